@@ -91,7 +91,7 @@ Uplink
 
 A word moves when ``ul_valid`` and ``ul_ready`` are both high at a rising edge of ``clk_up``. Once ``ul_valid`` is high, it and ``ul_data`` hold until the word has moved. ``ul_valid`` is low while ``rst_up_n`` or ``rst_core_n`` is asserted or its synchronized release has not reached ``clk_up``.
 
-Every uplink word belongs to a frame. A frame is a header word followed by the number of words that the header gives. A receiver parses the stream by header type and count. A word of type 0 in a header position is a link idle word, which the receiver skips.
+Every uplink word belongs to a frame. A frame is a header word followed by the number of words that the header gives. A receiver parses the stream by header type and count. A word of type 0 in a header position is a link idle word, which the receiver skips. The framer sends link idle words as all zeros.
 
 Downlink
 ~~~~~~~~
@@ -141,7 +141,7 @@ Downlink
 
 After ``rst_dn_n`` is released, and after power-up, the receiver ignores every byte until it has received eight idle bytes in a row. The sender must send at least eight idle bytes after each downlink reset before its first command. Because every command byte is non-zero and a command has at most three argument bytes, a non-zero byte that follows four or more idle bytes is always a command byte, so the receiver cannot start inside a packet.
 
-Commands cross from ``clk_dn`` to ``clk_core`` through an 8-entry command FIFO. The core side takes one command in each cycle, so the FIFO cannot fill: the downlink delivers at most one command in two ``clk_dn`` cycles. Trigger commands (L1, L2, time reset) go to the slot manager at once. Configuration commands go to a configuration queue of four packets behind the command FIFO, so a trigger never waits for a configuration access or a readback. A configuration packet that finds the queue full is dropped and counted in ``CFG_DROPS``.
+Commands cross from ``clk_dn`` to ``clk_core`` through an 8-entry command FIFO. The core side takes one command in each cycle, so the FIFO cannot fill: the downlink delivers at most one command per ``clk_dn`` cycle (back-to-back time resets), a third of the core's rate. Trigger commands (L1, L2, time reset) go to the slot manager at once. Configuration commands go to a configuration queue of four packets behind the command FIFO, so a trigger never waits for a configuration access or a readback. A configuration packet that finds the queue full is dropped and counted in ``CFG_DROPS``.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -190,7 +190,7 @@ A configuration read returns one readback frame on the uplink: a header of type 
      - ``WINDOW``
      - RW
      - 32
-     - bits 6:0, window length in frames; a write of 0 stores 1, a write above 96 stores 96
+     - bits 6:0, window length in frames; the 16-bit value written is clamped, so 0 stores 1 and any value above 96 stores 96
    * - 0x11
      - ``ECC_TEST``
      - RW
@@ -205,7 +205,7 @@ A configuration read returns one readback frame on the uplink: a header of type 
      - ``ECC_COUNTS``
      - RO
      - 0
-     - bits 7:0 corrected, bits 15:8 uncorrectable words seen by the reader, each saturating at 255
+     - bits 7:0 corrected, bits 15:8 uncorrectable words among the words the reader has sent or used as a trailer, each saturating at 255
    * - 0x14
      - ``EVENT_COUNTS``
      - RO
@@ -271,7 +271,7 @@ Sample path
 
 A frame is marked by ``adc_valid``, which a partition expects once in every 12 core cycles. ``adc_valid`` loads the partition's 80 bits of ``adc_data``. An ``adc_valid`` that comes less than 12 cycles after the previous accepted one is ignored and counted in ``EVENT_COUNTS``. A frame that is missing or late simply comes later: every count below is in accepted frames, not in time, and a late frame is counted as well.
 
-Each sample is pedestal-subtracted and clamped: s = max(adc - PEDESTAL[c], 0), 10 bits. The samples go into a ring of ``PRETRIG_DEPTH`` frames (12 in this design). The ring's output at a frame is the sample written ``PRETRIG_DEPTH`` frames earlier. The frame counter counts accepted frames from reset or from the last time reset, modulo 2^16.
+Each sample is pedestal-subtracted and clamped: s = max(adc - PEDESTAL[c], 0), 10 bits. The samples go into a ring of ``PRETRIG_DEPTH`` frames (12 in this design). The ring's output at a frame is the sample written ``PRETRIG_DEPTH`` frames earlier. Reset does not clear the ring, so its output is undefined until ``PRETRIG_DEPTH`` frames have been accepted after a core reset. An event whose window opens earlier has undefined samples in its first frames. The frame counter counts accepted frames from reset or from the last time reset, modulo 2^16.
 
 Windows
 ~~~~~~~
@@ -281,7 +281,7 @@ A window opens on ``trg_open`` for the slot in ``trg_slot``. Its first frame is 
 Clusters
 ~~~~~~~~
 
-Each channel forms clusters independently. A sample at or above ``THRESHOLD[c]`` opens a cluster or extends the open one. A cluster is closed by the first sample below threshold (which is not part of it), by the end of the window (after its last frame), or when it holds 16 samples. A run that reaches 16 samples continues, from the next sample at or above threshold, as a new cluster whose trailer has the continuation flag set. A cluster's time bin is the window frame index i of its first sample.
+Each channel forms clusters independently. A sample at or above ``THRESHOLD[c]`` opens a cluster or extends the open one. A cluster is closed by the first sample below threshold (which is not part of it), by the end of the window (after its last frame), or when it holds 16 samples. A run that reaches 16 samples continues as a new cluster. The continuation flag is set in the trailer of a cluster whose first sample is in the frame right after the 16th sample of a cluster that the cap closed on the same channel. A cluster's time bin is the window frame index i of its first sample.
 
 A cluster of n samples (1 to 16) occupies ceil(n/4) data words and one trailer word. Data word j holds samples 4j to 4j+3, the earliest sample in bits 9:0, the next in 19:10, then 29:20 and 39:30. Unused sample fields of the last word are zero.
 
@@ -299,7 +299,7 @@ Word formats
    * - 35:16
      - reserved
    * - 15
-     - continuation: the cluster directly follows a cluster on the same channel that was closed at 16 samples
+     - continuation: the cluster's first sample directly follows a cluster on the same channel that was closed at 16 samples
    * - 14:8
      - time bin, 0 to 95
    * - 7:5
@@ -344,14 +344,14 @@ Word formats
 Event slot layout
 ~~~~~~~~~~~~~~~~~
 
-A slot holds 256 words at offsets 0 to 255. Slot s lies in bank s/2 at addresses 256(s mod 2) + offset. The writer writes the clusters of a window at ascending offsets from 0, each cluster as its data words in order followed by its trailer, and never interleaves two clusters. Before it starts a cluster of k words (data words and trailer) at offset w, it checks that w + k is at most 255, so that one word always remains for the event trailer. A cluster that does not fit is dropped, the event is flagged truncated, and every later cluster of the window is dropped too. When the window has closed and every channel's clusters have been written, the event trailer is written at the next offset. Its length field is that offset plus one.
+A slot holds 256 words at offsets 0 to 255. The partition keeps the offset of each closed slot's event trailer, where its reader starts. Slot s lies in bank s/2 at addresses 256(s mod 2) + offset. The writer writes the clusters of a window at ascending offsets from 0, each cluster as its data words in order followed by its trailer, and never interleaves two clusters. The order of clusters within a slot is free: channels that have closed clusters waiting are served round-robin, so the order depends on when clusters close and on the writer's backlog. A receiver takes the clusters of a segment as a set, each one whole. Before it starts a cluster of k words (data words and trailer) at offset w, it checks that w + k is at most 255, so that one word always remains for the event trailer. A cluster that does not fit is dropped, the event is flagged truncated, and every later cluster of the window is dropped too. When the window has closed and every channel's clusters have been written, the event trailer is written at the next offset. Its length field is that offset plus one.
 
-Every word in the event buffer is protected by a SEC-DED code of 40 data bits and 7 check bits. Positions 1 to 46 of a Hamming code hold the word: the check bits c0 to c5 at positions 1, 2, 4, 8, 16 and 32, and data bits d0 to d39 in order at the remaining positions. Check bit cj is the exclusive OR of the data bits whose position has bit j set, and c6 is the exclusive OR of all 46 bits. The stored word holds d39..d0 in bits 39:0, c5..c0 in bits 45:40, c6 in bit 46 and zero in bit 47.
+Every word in the event buffer is protected by a SEC-DED code of 40 data bits and 7 check bits. Positions 1 to 46 of a Hamming code hold the word: the check bits c0 to c5 at positions 1, 2, 4, 8, 16 and 32, and data bits d0 to d39 in order at the remaining positions. Check bit cj is the exclusive OR of the data bits whose position has bit j set, and c6 is the exclusive OR of all 46 bits. The stored word holds d39..d0 in bits 39:0, c5..c0 in bits 45:40, c6 in bit 46 and zero in bit 47. Bit 47 is ignored on read.
 
 Readout
 ~~~~~~~
 
-The slot manager reads a slot through the merger, one partition after another. A partition's reader sends the event trailer first and then walks back through the clusters: for each cluster its trailer, then its data words from the highest address down. The walk is done when it reaches offset 0 at the start of a cluster. A reader always sends exactly the number of words that the event trailer's length gives. It ends early, and pads the rest with filler words, when a cluster trailer's length would take the walk below offset 0 (reason 1) or a cluster trailer has an uncorrectable error (reason 2). Data words are corrected where the code allows and sent as read otherwise.
+The slot manager reads a slot through the merger, one partition after another. A partition's reader sends the event trailer first and then walks back through the clusters: for each cluster its trailer, then its data words from the highest address down. The walk is done when it reaches offset 0 at the start of a cluster. A reader always sends exactly the number of words that the event trailer's length gives. It ends early, and pads the rest with filler words, when a cluster trailer's length would take the walk below offset 0 or the walk reaches offset 0 short of the count (reason 1), or when a cluster trailer has an uncorrectable error (reason 2). The trailer that ends the walk and its data words are not sent, and the filler words start in its place. If the count is reached before offset 0, the segment ends there without a filler word. Data words are corrected where the code allows and sent as read otherwise.
 
 An event trailer with an uncorrectable error is sent with the unreadable flag set and the length field forced to 1, and the segment ends there.
 

@@ -1,0 +1,376 @@
+Specification
+=============
+
+Cunner-MEB is the multi-event buffer and cluster packer of a 32-channel TPC readout chip, and the chip's whole digital back end. It samples 32 ADC channels at 9.6 MS/s, keeps each channel in a pedestal-subtracted pre-trigger ring, writes the zero-suppressed clusters of each triggered time window into one of four event slots, and sends accepted events off chip on a 40-bit uplink at 80 MHz. Triggers and configuration arrive on an 8-bit downlink at 40 MHz. The design is built on IHP SG13G2 and closes at 115.2 MHz at the slow corner (1.08 V, 125 C), with hold also met at the fast corner. The sky130 build of the same RTL is the reference and is synthesized only.
+
+What is seen at the ports and in the registers, the word and frame formats, and the behaviour of each reset are given in the Interface chapter, and are not repeated here.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 50
+
+   * - level
+     - module
+     - instances
+     - contents
+   * - partition
+     - ``meb_part``
+     - ``u_part0`` to ``u_part3``
+     - eight channels with capture, pedestal ring, cluster former and staging, the event writer, the event buffer (four macros) and the reader
+   * - top
+     - ``meb_top``
+     - 1
+     - downlink receiver, command FIFO, configuration queue and top registers, slot manager, merger, merge FIFO (two macros), uplink framer
+
+The partition is hardened once and placed four times. ``u_partN`` serves channels 8N to 8N+7. A partition does not know its own index, so the merger puts the index into the frame header. All RTL above the memory, clock-gate and synchronizer wrappers is one source for both kits.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 16 42
+
+   * - clock
+     - frequency
+     - period
+     - setup uncertainty
+     - logic
+   * - ``clk_core``
+     - 115.2 MHz
+     - 8.680 ns
+     - 0.26 ns
+     - partitions, configuration, slot manager, merger, write side of the merge FIFO, read side of the command FIFO
+   * - ``clk_up``
+     - 80 MHz
+     - 12.5 ns
+     - 0.38 ns
+     - read side of the merge FIFO, uplink framer
+   * - ``clk_dn``
+     - 40 MHz
+     - 25.0 ns
+     - 0.75 ns
+     - downlink receiver, write side of the command FIFO
+
+The core clock is twelve times the sample clock, so a sample frame is 12 core cycles. The constraint period of 8.680 ns is 0.6 ps shorter than 1/115.2 MHz, so the constraint is never looser than the clock. Hold uncertainty is 0.05 ns on every clock. The three clocks are asynchronous to each other, and the partition has ``clk_core`` only.
+
+Every crossing is a Gray-coded pointer or a reset through a two-stage synchronizer (``meb_sync``). Crossing paths are bounded at 8.0 ns, which is below the shortest source period (8.68 ns), so the bits of a Gray pointer never arrive a whole cycle apart.
+
+There are two modes. In ``func`` the clocks run at the rates above. In ``shift``, ``scan_en`` and ``test_mode`` are high and every clock runs at 25 MHz from the tester. Every scan chain stays inside one clock domain, so shift needs no lockup latch. ``test_mode`` opens every clock gate and bypasses the reset synchronizers.
+
+Resets
+------
+
+Each domain has its own reset input, asserted asynchronously and released through a two-stage synchronizer in each domain that it reaches. A partition receives the synchronized core reset on ``rst_n``. A reset also clears the far side of every FIFO that its domain shares, through a synchronized copy in the far domain, so that both pointers restart together.
+
+The minimum length of a reset is set by the slowest clock that it reaches. That clock needs two edges to pass the reset through its synchronizer, one edge at which the cleared logic acts, and one more edge because the reset may be asserted anywhere within its cycle. ``rst_core_n`` reaches ``clk_dn`` through the copy that clears the write side of the command FIFO, so it needs four ``clk_dn`` cycles (100 ns, 11.5 core cycles). ``rst_up_n`` reaches ``clk_core`` through the copy for the write side of the merge FIFO, and ``clk_up`` is the slower of its two clocks, so it needs four ``clk_up`` cycles (50 ns). ``rst_dn_n`` reaches ``clk_core`` through the copy for the read side of the command FIFO, and ``clk_dn`` is the slower, so it needs 100 ns. The lengths are listed in the Interface chapter, section Resets, together with what each reset alone does at the ports.
+
+Inside the design the reset rules come down to three mechanisms. Each FIFO's far side is held in reset by the synchronized copy, so that neither side accepts a transfer while the other is cleared. The header marker in every merge FIFO entry lets the framer find a frame boundary after either side was reset. The link idle words after ``rst_up_n`` and the eight idle bytes after ``rst_dn_n`` let the link partners find their own frame and packet boundaries again.
+
+Partition
+---------
+
+All partition logic runs on ``clk_core`` and is paced by ``adc_valid``, which marks one cycle in twelve.
+
+Capture and pedestal ring
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``adc_valid`` loads the partition's 80 bits of ``adc_data``. Each channel subtracts its pedestal and clamps at zero, and the eight results are written into a ring of ``PRETRIG_DEPTH`` frames in flops, with one write pointer shared by all channels. The ring's output at a frame is the sample written ``PRETRIG_DEPTH`` frames earlier. Each ring entry has its own clock gate, enabled in one cycle per frame. The frame counter counts accepted frames and gives the trigger time.
+
+Cluster former
+~~~~~~~~~~~~~~
+
+One comparator and one state update serve the eight channels in turn, channel c in cycle 2 + c of the frame. The former runs only while a window is open, and its clock is gated otherwise. The per-channel state is the open flag, the length, the time bin and a continuation flag.
+
+At each visit the former compares the ring output with the channel threshold and applies the cluster rules of the Interface chapter (section Clusters). Every close happens at a visit. A cluster ended by a sample below threshold is closed at that sample's visit, a cluster that reaches 16 samples is closed at the visit of its sixteenth sample, and a cluster still open in the last frame of the window is closed at that frame's visit, after its last sample has been added. A cluster is a continuation only when its first sample comes in the frame directly after a cluster of the same channel was closed at 16 samples. A sample below threshold between the two breaks the run, and the next cluster is not a continuation.
+
+Because the visits are one channel per cycle, at most one cluster closes in a cycle. Clusters closed in one frame close in channel order.
+
+Staging lanes
+~~~~~~~~~~~~~
+
+Each channel has a lane that packs four samples into a 40-bit word, holds the data words of its open cluster, and at the close pads the partial word with zeros and adds the cluster trailer. A lane holds up to two closed clusters besides the words of the cluster being assembled, because a lane can close a cluster while its previous one still waits for the writer (see `Staging lane depth`_). Each lane asserts that it never overflows.
+
+Event writer
+~~~~~~~~~~~~
+
+The writer serves the lanes round-robin and takes a lane only when its oldest cluster is closed. It writes that cluster from its first data word through its trailer, one word per cycle, without interleaving another lane, so every cluster lies contiguous below its own trailer. Words are SEC-DED encoded on the way to the macro. The fit check, truncation and the event trailer follow the Interface chapter, section Event slot layout. The writer writes the event trailer when the window has ended and every lane is empty, and then raises ``slot_closed`` for the slot.
+
+The order of clusters in a slot is the writer's service order. While the writer has no backlog across a frame boundary this is the order of closing, which is the frame of the closing visit and then the channel. With a backlog, round-robin can serve a lane whose cluster closed later than another lane's waiting cluster. The segment still parses correctly, because the walk needs only contiguous clusters, but the order then depends on the writer's timing.
+
+``trg_abort`` ends the open window early. The partition then discards its lanes and the former's per-channel state with their clock gates held open, writes no event trailer, and raises ``slot_closed`` once the discard is done.
+
+Event buffer
+~~~~~~~~~~~~
+
+The buffer is two banks. Bank b holds slots 2b and 2b+1 and is a 512x32 and a 512x16 two-port macro at the same address, holding bits 31 to 0 and 47 to 32 of the stored word. Port A writes and port B reads.
+
+The two ports of a macro never see the same address in one cycle. The writer writes only the open slot. The reader reads only a closed slot, forms its addresses as the slot's fixed bit and an 8-bit offset, and stops its reads ahead at the slot base. Only the selected bank's port B is enabled. An assertion in the buffer checks the rule in every simulation.
+
+Reader
+~~~~~~
+
+On ``rd_start`` the reader reads the slot's event trailer, sends it, and walks back through the clusters as the Interface chapter describes (section Readout). The following rules apply where the walk ends early:
+
+- A cluster is sent whole or not at all. When a cluster trailer is uncorrectable, or its length would take the walk below offset 0, neither that trailer nor its data words are sent, and filler words from that position make up the event trailer's count.
+- A walk that reaches offset 0 before the count is reached pads with filler words of reason 1, as a borrow does.
+- A walk that reaches the count inside a cluster stops there.
+
+The reader loop is the critical loop of the design. Data below a trailer are read at consecutive lower addresses without waiting for the loop, so a cluster of four data words streams at one word per cycle.
+
+.. list-table:: Reader loop
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - step
+   * - 0
+     - trailer address registered at port B
+   * - 1
+     - port B data captured in registers beside the macro pins of the selected bank
+   * - 2
+     - bank select and SEC-DED correction of the length field
+   * - 3
+     - length rounded up to words and subtracted from the trailer address
+   * - 4
+     - next trailer address registered
+   * - 5
+     - next trailer read starts
+
+Top
+---
+
+Downlink receiver and command FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receiver decodes the byte commands of the Interface chapter (section Downlink) in ``clk_dn``, and finds its packet alignment after a reset as that section describes. A decoded command enters an 8-entry dual-clock FIFO in flops with Gray pointers. The core side takes one command in every cycle and never stalls, because trigger commands go straight to the slot manager and configuration commands to the configuration queue.
+
+Configuration queue
+~~~~~~~~~~~~~~~~~~~
+
+Configuration packets wait in a queue behind the command FIFO, so a trigger never waits for a configuration access or for the uplink. The queue's size, its drop rule and the two places for readback frames are given in the Interface chapter, section Downlink and section Configuration. Partition registers are reached through each partition's ``cfg_*`` ports, one access at a time.
+
+Slot manager
+~~~~~~~~~~~~
+
+The slot manager keeps each slot's state, event number and accepted flag as the Interface chapter gives them (section Slot manager). It drives ``trg_open``, ``trg_abort`` and ``trg_free`` to all four partitions at once and watches the four ``slot_closed`` buses. A freed slot stays in freeing until all four partitions have lowered its ``slot_closed`` bit, so that a new window in a reused slot is never taken as closed by the old bits.
+
+Merger and merge FIFO
+~~~~~~~~~~~~~~~~~~~~~
+
+The merger takes queued slots in the order in which they were queued and reads partitions 0 to 3 in turn with ``rd_start``. Because each reader sends its event trailer first, the merger knows the segment's word count before the segment, writes the frame header (partition, event number, count) and then passes the segment through, one word per cycle at most. After the fourth segment it frees the slot. A waiting readback frame is written between two segments, never inside one.
+
+The merge FIFO is 256 entries of 64 bits in two 256x32 two-port macros. Port A writes in ``clk_core`` and port B reads in ``clk_up``. An entry holds the 40-bit word and a header marker, so 41 of the 64 bits are used.
+
+Uplink framer
+~~~~~~~~~~~~~
+
+The framer reads one entry per ``clk_up`` cycle and drives ``ul_data`` and ``ul_valid`` under ``ul_ready``. It keeps track of the header's count so that it can complete a frame with filler words after a core reset, and it uses the header marker to restart at a frame boundary. Its behaviour at each reset is given in the Interface chapter, section Resets.
+
+Memories and wrappers
+---------------------
+
+Memories, clock gates and synchronizers sit behind wrappers. The wrapper set is chosen at build time from ``rtl/ihp`` or ``rtl/sky130``, and ``meb_sync`` in ``rtl/common`` serves both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 30 10 12
+
+   * - wrapper
+     - IHP macro or cell
+     - sky130 reference
+     - count
+     - clocks
+   * - ``meb_sram_512x32``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 8
+     - ``clk_core``
+   * - ``meb_sram_512x16``
+     - ``RM_IHPSG13_2P_512x16_c2_bm_bist``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``, upper 16 bits unused
+     - 8
+     - ``clk_core``
+   * - ``meb_sram_256x32``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 2
+     - A ``clk_core``, B ``clk_up``
+   * - ``meb_clock_gate``
+     - ``sg13g2_slgcp_1``
+     - ``sky130_fd_sc_hd__sdlclkp_1``
+     -
+     -
+
+The IHP wrappers tie ``A_DLY`` and ``B_DLY`` to 1, the BIST inputs inactive and the bit masks to all ones. In the sky130 wrappers port 0 writes and port 1 reads. The sky130 SRAM models are typical-only, so every sky130 figure is an estimate. The IHP macros have no conflict handling, which is why the buffer keeps its two ports on different addresses (see `Event buffer`_). The FIFO reads an entry only after its write pointer has crossed, at least two ``clk_up`` cycles after the write.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+A partition takes 8 channels of 10 bits at 9.6 MS/s, 768 Mb/s, and the four partitions take 3.072 Gb/s. The uplink moves 40 bits at 80 MHz, 3.2 Gb/s. The raw input is therefore 96% of the link, and the sustained-workload run must show ``FIGURE uplink_gbps`` of at least 3.07, which is the link moving a word in at least 96% of its cycles.
+
+Writer load
+~~~~~~~~~~~
+
+The heaviest write load is a channel whose samples alternate above and below threshold. Each one-sample cluster costs a data word and a trailer, one word per frame per channel, so a partition writes 8 words per frame of 12 cycles. The writer writes one word per cycle and is busy 67% of the time in that case. At full occupancy a lane closes five words (four data words and a trailer) every 16 frames, so the partition writes 2.5 words per frame.
+
+Event size and window limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At full occupancy every channel closes a 16-sample cluster of five words every 16 frames. A 96-frame window holds six such clusters per channel, 48 clusters and 240 words, and the event trailer makes 241 words. The last cluster starts at offset 235 and passes the fit check (235 + 5 = 240, at most 255). A 97th frame would add eight one-sample continuation clusters of two words, and the eighth of them would fail the fit check at offset 254 (254 + 2 = 256). The longest full-occupancy window that is never truncated is therefore 96 frames, and ``WINDOW`` is clamped there. Time bins then run from 0 to 95.
+
+Data with many short clusters fill a slot sooner. With the heaviest write load above, a slot holds 127 clusters from the first 32 frames, and the event is flagged truncated.
+
+Reader loop
+~~~~~~~~~~~
+
+The SRAM's clock-to-output at the slow corner is 6.4 to 6.9 ns (6.45 to 6.86 ns over the clock-slew and load range of the 512x32 macro's slow Liberty table, and 6.25 to 6.67 ns for the 512x16). For a capture register beside the pins (0.19 ns clock slew, 10 fF) the table gives 6.63 ns, and 6.97 ns with the 5% derate on the late path. A scan flop (``sg13g2_sdfrbpq_1``) needs about 0.40 ns of setup at the macro's output slew of 0.23 ns, so with 0.26 ns of uncertainty the slack is 8.68 - 6.97 - 0.40 - 0.26 = 1.05 ns. At the table's worst corner (0.60 ns clock slew, 64 fF) it is still 0.81 ns. Port B data are therefore registered beside the macro pins with no logic before the register. The rest of the loop is spread over cycles 2 to 4 of the reader loop table, and the turnaround from one trailer read to the next is 5 cycles, which meets the limit of 5 core cycles (Interface, Timing rules at the ports).
+
+A full-occupancy cluster of five words takes exactly the 5 cycles of the loop, so a 241-word segment is read in about 241 cycles (2.1 us) and a whole event in about 8.4 us, well inside the 12.1 us that the uplink needs for it (see `Dead time at full occupancy`_). A one-sample cluster gives two words per 5 cycles, 46 M words/s, which is below the link's 80 M words/s. The link rate above is therefore a full-occupancy figure, and events made of small clusters are limited by the reader.
+
+Merge FIFO depth
+~~~~~~~~~~~~~~~~
+
+The merger writes up to 115.2 M words/s and the framer reads 80 M words/s, so the FIFO fills whenever the merger is busy and only has to bridge the merger's pauses and its own pointer round trip. A written entry is seen by the read side within three ``clk_up`` cycles (37.5 ns), and a read is seen by the write side within three core cycles (26 ns). With the registered write and read this is about 85 ns, 7 uplink words. The longest pause of the merger is between two segments, where ``rd_start``, the partition's input register, the event trailer's read and correction and the two output registers take about ten core cycles (87 ns), 7 uplink words. About 16 entries keep the link busy. The 256 entries of the 256x32 macros give 16 times that, and also hold a whole full-occupancy frame of 242 words, so one partition's segment can be read out while ``ul_ready`` is low.
+
+Command FIFO depth
+~~~~~~~~~~~~~~~~~~
+
+The downlink can deliver a command in every ``clk_dn`` cycle (a run of time-reset bytes, which have no argument), and every other command takes at least two cycles. The core side reads one command in every cycle and never stalls. An entry written at a ``clk_dn`` edge is seen by the core side within three core cycles (26 ns), read in the next (8.7 ns), and the read is seen by the write side within three ``clk_dn`` cycles (75 ns). The write side therefore counts an entry as occupied for at most 110 ns, and at most five entries are counted at once. The 8-entry FIFO never reports full, with three entries of margin.
+
+Dead time at full occupancy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At full occupancy the uplink is the bottleneck. Each event leaves as four frames of a header and a 241-word segment, 4 x (241 + 1) = 968 words, which takes 12.10 us at 80 MHz. A 96-frame window lasts 96 x 12 / 115.2 MHz = 10.00 us. Windows can therefore open no faster than one per 12.10 us, and in the remaining 2.10 us of each period every slot is busy and an L1 is rejected as busy.
+
+.. list-table:: Full occupancy, 96-frame windows, every event accepted, ``ul_ready`` high
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - quantity
+     - value
+     - from
+   * - uplink words per event
+     - 968
+     - 4 x (241 + 1)
+   * - uplink time per event
+     - 12.10 us
+     - 968 / 80 MHz
+   * - window length
+     - 10.00 us
+     - 96 x 12 / 115.2 MHz
+   * - sustained L1 rate
+     - 82.6 kHz
+     - 1 / 12.10 us
+   * - dead time
+     - 17.4%
+     - 1 - 10.00 / 12.10
+   * - busy-rejected L1s when one is offered per window (100 kHz)
+     - 17.4%
+     - 1 - 82.6 / 100
+   * - sample bits delivered (``FIGURE sample_gbps``)
+     - 2.54 Gb/s
+     - 32 x 96 x 10 bits per 12.10 us
+   * - uplink rate (``FIGURE uplink_gbps``)
+     - 3.2 Gb/s
+     - link busy in every cycle
+
+These are derived figures. The measured ones come from the ``workload`` run of the testbench. The cluster trailers add a quarter to the sample data, and the headers and event trailers add 2 words in 242, which together account for the difference between 2.54 and 3.2 Gb/s.
+
+Staging lane depth
+~~~~~~~~~~~~~~~~~~
+
+A lane can close clusters 24 cycles apart. Two one-sample clusters need a sample above, one below, one above and one below threshold, and close two frames apart. A cluster closed at 16 samples followed by a one-sample continuation behaves the same way. At the end of a window the interval can be 12 cycles, when a cluster closes at a sample below threshold in the second-to-last frame and the next one is closed at the window's end one frame later. The writer's worst wait before it serves a lane is seven other lanes with a five-word cluster each, 35 cycles. A lane can therefore close its next cluster while the previous one still waits, which is why a lane holds a second closed cluster.
+
+**Lane depth derivation (to be completed from the staging design).** This paragraph is to give the lane depth in words, the number of closed clusters it covers, and the margin against the 24-cycle and 12-cycle intervals and the 35-cycle wait above.
+
+Pre-trigger depth
+~~~~~~~~~~~~~~~~~
+
+``PRETRIG_DEPTH`` may be set from 8 to 16 and is planned at 12. The ring is 80 flops per frame of depth, 960 flops per partition at 12, and its size changes by 80 flops per partition for each step. Throughput does not depend on it, because the ring delays the samples but does not store clusters. It is set from the first synthesis to bring the size nearest the estimate below, and the Interface chapter and the testbench follow that value.
+
+Planned size
+~~~~~~~~~~~~
+
+A partition is estimated at about 15,000 placed cells, of which about 3,700 are scan flops (ring 960, staging 1,840) and about 10,000 are other logic cells, with about 335,000 um2 of cell area. The top is estimated at about 11,000 cells. The design is therefore about 71,000 placed cells and 18 macros (four per partition and two in the top). These are planning estimates until the first synthesis.
+
+Floorplan
+---------
+
+Utilization is standard-cell area (taps and buffers included, fill excluded) plus macro area, over the core area. It is 52% in the partitions. The outlines below are derived from the estimates and are fixed at RTL freeze from the placed area at that time.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The four macros of a partition cover 478,264 um2 (two 512x32 of 685.49 by 219.77 um and two 512x16 of 402.61 by 219.77 um). With 335,000 um2 of cells the core area at 52% is 1.56 mm2. The width is set by one macro row: 685.49 + 100 (spine) + 402.61 um and a 20 um halo at each side give 1,228 um, so the partition is 1,230 um wide and 1,280 um tall (1,272 um needed).
+
+- North row, at the north edge: bank 0 in R0 with pins facing south, the 512x32 at the west and the 512x16 at the east.
+- South row: bank 1 in MX with pins facing north, at the same x positions, so that bit i of both banks lies at the same x.
+- Band between the rows, about 200 um: the port B capture registers, bank select, reader, writer and SEC-DED logic.
+- Below the south row, about 620 um: the eight channel front ends in channel order from west to east above their ADC pins, with the cluster former and staging above them.
+- Spine, about 100 um wide, through both rows: the staging output up into the band, and the band's ports up to the north edge.
+
+Macros are never rotated, because their Metal2 pins must be reached in the preferred direction. The macro halo is at least 20 um.
+
+Top outline
+~~~~~~~~~~~
+
+The top is 5,020 um wide and 1,520 um tall. The four partitions stand in a row along the south edge, ``u_part0`` at the west, with plain channels of 20 um between them and at both ends: 4 x 1,230 + 5 x 20 = 5,020 um. The channel limit is 40 um. A strip of 220 um along the north edge holds the top logic, and a 20 um channel separates it from the partitions: 1,280 + 20 + 220 = 1,520 um. The two FIFO macros (702.83 by 136.97 um each) sit in R0 at the middle of the strip's north edge, with a gap between them for the uplink pins. The merger sits between the FIFO pins and the partitions' spines, which keeps the readout paths from the four partitions short.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - level
+     - edge
+     - pins
+   * - partition
+     - south
+     - ``adc_data[79:0]`` and ``adc_valid`` (81), channel 0 at the west end
+   * - partition
+     - north
+     - every other port (110), above the spine
+   * - top
+     - south
+     - ``adc_data[319:0]`` and ``adc_valid[3:0]`` (324), under each partition's own pins
+   * - top
+     - north
+     - clocks, resets, downlink, uplink and scan (98), the uplink between the FIFO macros
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+``clk_core`` enters each partition in the spine at the north edge, and the partition's root gates sit beside its root, so that the ungated tree is short. The root gates of a partition serve:
+
+- the capture registers, the frame counter and the ring's entry gates, open in the ``adc_valid`` cycle
+- the cluster former and staging, open while a window is open, draining or discarding
+- the writer, open while a closed cluster waits
+- the reader, open while a slot is read
+- the configuration registers, open for a write
+
+In the top the merger and the FIFO write side are gated by a queued slot or a readback, the FIFO read side and framer by a non-empty FIFO, and the configuration block by a command. Only logic that can start work stays on the ungated trees: the downlink receiver, both FIFOs' pointer synchronizers and flags, the command decode, and each partition's trigger, readout and configuration input registers. No function depends on a gate being closed.
+
+Power
+-----
+
+The partition grid is Metal1 rails, Metal5 straps across the whole partition (crossing the SRAMs' Metal4 supply pins) and TopMetal1 straps, which are the partition's supply pins. The top has its own Metal1, Metal5 and TopMetal1 grid in the strip, and TopMetal2 straps across the whole die that join the partitions' TopMetal1 pins. TopMetal2 carries only power. A TopMetal2 line wider than 5 um keeps 5 um to any neighbour that runs beside it for more than 50 um (the kit's TM2.bR), in straps and rings alike. Signals route on Metal1 to TopMetal1 at both levels.
+
+The drops of the two levels add, so the static IR-drop limit of 3% per rail is shared as 1.5% in the partition and 1.5% in the top, 18 mV each on the 1.2 V supply.
+
+Idle power (ADCs running, no triggers) must be at most 15% of the sustained workload's standard-cell power, because the front-end card's cooling is sized for long idle stretches. A first estimate from the cell Liberty, at 33 fJ per clocked flop and cycle with the gating above, is about 3 mW idle against about 25 mW sustained, 12%. The measured figures come from the ``idle`` and ``workload`` runs of the testbench on the final netlist.
+
+Reference model
+---------------
+
+``model/meb_model.py`` is a reference model of the data path in plain Python. It covers pedestal subtraction and clamping, the ring delay, cluster forming with the 16-sample cap and continuation, packing, SEC-DED encoding and decoding, the slot layout with the fit check and truncation, the event trailer, the backward walk with its end conditions and filler words, the merger's frames and the framer's link idle words. ``tests/test_model.py`` checks it against examples worked by hand from this chapter and the Interface chapter.
+
+The model writes clusters in the order of closing, which is the writer's order while it has no backlog (see `Event writer`_). Where a segment may have been written with a backlog, it is compared with the model cluster by cluster, as a set. The model does not cover windows that open within ``PRETRIG_DEPTH`` frames of a reset, the register clamps, the slot manager or any timing.
