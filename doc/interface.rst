@@ -163,9 +163,9 @@ The configuration address is one byte. Bits 7 to 5 select a target and bits 4 to
    * - 5, 6
      - none; a write is ignored and a read returns 0
 
-A read of an address that holds no register returns 0, and a write to it is ignored. Registers take a write within 16 core cycles of the packet's arrival in the configuration queue.
+A read of an address that holds no register returns 0, and a write to it is ignored. A configuration packet is carried out within 16 core cycles of reaching the head of the configuration queue.
 
-A configuration read returns one readback frame on the uplink: a header of type 2 with the address and the 16-bit value, and no further words (see `Uplink frames`_). The value is read when the packet leaves the configuration queue. Readback frames leave in the order of the reads. Up to two readback frames wait for the uplink; while both places are taken, the configuration queue holds its next packet, and further packets queue behind it up to its four places. A readback frame is inserted between event segments, never inside one.
+A configuration read returns one readback frame on the uplink: a header of type 2 with the address and the 16-bit value, and no further words (see `Uplink frames`_). The value is read when the packet leaves the configuration queue. Readback frames leave in the order of the reads. Up to two readback frames wait in the readback queue for the merger; while both places are taken, a read at the head of the configuration queue waits, and further packets queue behind it up to its four places. A readback frame is inserted between event segments, never inside one.
 
 .. list-table:: Partition registers (address[4:0])
    :header-rows: 1
@@ -497,7 +497,7 @@ All partition ports are on ``clk_core``. Every input except ``adc_data`` and ``a
      - pulse: read the slot; ignored while a read is in progress
    * - ``rd_data[39:0]``, ``rd_valid``, ``rd_last``
      - out
-     - segment words; ``rd_last`` marks the last; a word moves when ``rd_valid`` and ``rd_ready`` are both high
+     - segment words; ``rd_last`` marks the last
    * - ``rd_ready``
      - in
      - the merger takes the word
@@ -511,7 +511,7 @@ All partition ports are on ``clk_core``. Every input except ``adc_data`` and ``a
      - in, out
      - scan
 
-``rd_valid`` and ``rd_data`` hold once ``rd_valid`` is high until the word moves. The partition never accepts ``rd_start`` for a slot whose ``slot_closed`` bit is low; such a pulse is ignored and the merger must not send it.
+``rd_ready`` is registered at the partition's edge like every other input, so a word moves at a rising edge at which ``rd_valid`` is high and ``rd_ready`` was high at the edge before. ``rd_valid`` and ``rd_data`` hold once ``rd_valid`` is high until the word moves. The partition never accepts ``rd_start`` for a slot whose ``slot_closed`` bit is low; such a pulse is ignored and the merger must not send it.
 
 Resets
 ------

@@ -1,0 +1,91 @@
+module meb_cmd_fifo (
+  input  logic        wr_clk,
+  input  logic        wr_rst_n,
+  input  logic        push,
+  input  logic [26:0] push_word,
+  input  logic        rd_clk,
+  input  logic        rd_rst_n,
+  output logic        cmd_valid,
+  output logic [26:0] cmd_word
+);
+
+  logic [26:0] entry [8];
+  logic [3:0]  wr_bin;
+  logic [3:0]  wr_gray;
+  logic [3:0]  rd_gray_sync;
+  logic        full;
+  logic [3:0]  rd_bin;
+  logic [3:0]  rd_gray;
+  logic [3:0]  wr_gray_sync;
+  logic        empty;
+  logic [3:0]  wr_bin_next;
+  logic [3:0]  rd_bin_next;
+
+  // write side
+  assign full = wr_gray == {~rd_gray_sync[3:2], rd_gray_sync[1:0]};
+  assign wr_bin_next = wr_bin + 4'd1;
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_bin <= 4'd0;
+      wr_gray <= 4'd0;
+    end else if (push && !full) begin
+      wr_bin <= wr_bin_next;
+      wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
+    end
+  end
+
+  always_ff @(posedge wr_clk) begin
+    if (push && !full) begin
+      entry[wr_bin[2:0]] <= push_word;
+    end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_rd_sync
+    meb_sync u_sync (
+      .clk  (wr_clk),
+      .rst_n(wr_rst_n),
+      .d    (rd_gray[i]),
+      .q    (rd_gray_sync[i])
+    );
+  end
+
+  // read side, one command per cycle
+  assign empty = rd_gray == wr_gray_sync;
+  assign rd_bin_next = rd_bin + 4'd1;
+
+  for (genvar i = 0; i < 4; i++) begin : g_wr_sync
+    meb_sync u_sync (
+      .clk  (rd_clk),
+      .rst_n(rd_rst_n),
+      .d    (wr_gray[i]),
+      .q    (wr_gray_sync[i])
+    );
+  end
+
+  always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_bin <= 4'd0;
+      rd_gray <= 4'd0;
+      cmd_valid <= 1'b0;
+    end else begin
+      cmd_valid <= !empty;
+      if (!empty) begin
+        rd_bin <= rd_bin_next;
+        rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+      end
+    end
+  end
+
+  // the entry was written before its pointer crossed
+  always_ff @(posedge rd_clk) begin
+    if (!empty) begin
+      cmd_word <= entry[rd_bin[2:0]];
+    end
+  end
+
+  /* verilator lint_off SYNCASYNCNET */
+  a_no_overflow: assert property (@(posedge wr_clk) disable iff (!wr_rst_n) !(push && full));
+  /* verilator lint_on SYNCASYNCNET */
+
+endmodule

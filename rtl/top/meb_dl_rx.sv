@@ -1,0 +1,94 @@
+module meb_dl_rx (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [7:0]  dl_data,
+  output logic        cmd_push,
+  output logic [26:0] cmd_word
+);
+
+  localparam logic [2:0] OP_UNKNOWN = 3'd7;
+  localparam logic [3:0] IDLE_RUN = 4'd8;
+
+  logic [7:0] byte_q;
+  logic       byte_valid;
+  logic       aligned;
+  logic [3:0] idle_run;
+  logic [1:0] args_left;
+  logic [2:0] op;
+  logic [7:0] arg_first;
+  logic [7:0] arg_second;
+
+  // port register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_q <= 8'h00;
+      byte_valid <= 1'b0;
+    end else begin
+      byte_q <= dl_data;
+      byte_valid <= 1'b1;
+    end
+  end
+
+  // alignment after reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned <= 1'b0;
+      idle_run <= 4'd0;
+    end else if (byte_valid && !aligned) begin
+      if (byte_q != 8'h00) begin
+        idle_run <= 4'd0;
+      end else if (idle_run == IDLE_RUN - 4'd1) begin
+        aligned <= 1'b1;
+      end else begin
+        idle_run <= idle_run + 4'd1;
+      end
+    end
+  end
+
+  // packet decode
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      args_left <= 2'd0;
+      op <= 3'd0;
+      arg_first <= 8'h00;
+      arg_second <= 8'h00;
+      cmd_push <= 1'b0;
+      cmd_word <= '0;
+    end else begin
+      cmd_push <= 1'b0;
+      if (byte_valid && aligned) begin
+        if (args_left != 2'd0) begin
+          args_left <= args_left - 2'd1;
+          if (args_left == 2'd1) begin
+            cmd_push <= 1'b1;
+            if (op == 3'd5) begin
+              cmd_word <= {op, arg_first, arg_second, byte_q};
+            end else begin
+              cmd_word <= {op, byte_q, 16'h0000};
+            end
+          end else if (args_left == 2'd3) begin
+            arg_first <= byte_q;
+          end else begin
+            arg_second <= byte_q;
+          end
+        end else begin
+          op <= byte_q[2:0];
+          case (byte_q)
+            8'h00: ;
+            8'h01, 8'h02, 8'h03, 8'h06: args_left <= 2'd1;
+            8'h05: args_left <= 2'd3;
+            8'h04: begin
+              cmd_push <= 1'b1;
+              cmd_word <= {3'd4, 24'h000000};
+            end
+            default: begin
+              cmd_push <= 1'b1;
+              cmd_word <= {OP_UNKNOWN, byte_q, 16'h0000};
+            end
+          endcase
+        end
+      end
+    end
+  end
+
+endmodule
