@@ -1,0 +1,186 @@
+Targets measured by the project
+===============================
+
+Sign-off judges timing, the layout, the power grid and the testbench runs of each level. The targets of the Specification that it does not measure, and the scan, reset and hierarchy checks that the design needs besides, are measured by the scripts in ``scripts/``. Each script prints ``PASS`` or ``FAIL`` lines that carry its figure, and exits non-zero on a ``FAIL``. A script that cannot run fails too: a missing file, signal or report section, a line it cannot read, a tool that stops or a simulation that does not end in ``BENCH PASS`` is a failure and never a pass.
+
+Scripts and limits
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - script
+     - measures
+     - limit
+   * - ``check_utilization.py``
+     - utilization of a placed level
+     - 52% in the partitions (Specification, section Floorplan), read as 49% to 53%
+   * - ``check_channels.py``
+     - width of each channel between neighbouring partitions in the top
+     - at most 40 um (Specification, section Top outline)
+   * - ``check_tm2_spacing.py``
+     - TopMetal2 space beside lines wider than 5 um (the kit's TM2.bR)
+     - 5 um wherever the lines run side by side for more than 50 um, straps and rings included (Specification, section Power)
+   * - ``check_ir_sum.py``
+     - static IR drop of each rail, partition and top added
+     - 3% per rail, shared as 1.5% in the partition and 1.5% in the top (Specification, section Power)
+   * - ``reader_turnaround.py``
+     - cycles from one trailer read of a reader to the next, in the sustained workload
+     - at most 5 core cycles, the SRAM read included (Interface, section Timing rules at the ports)
+   * - ``power_ratio.py`` with ``power_ratio.tcl``
+     - idle standard-cell power as a share of the sustained workload's
+     - at most 15% (Specification, section Power)
+   * - ``scan_shift.py``
+     - a shift through every scan chain of a netlist
+     - every chain returns its pattern after its own length, and the chains hold every scan flop
+   * - ``xprop_reset.sh``
+     - a four-state simulation of a netlist through reset
+     - no unknown value on ``slot_closed``, ``rd_valid``, ``rd_last`` and ``cfg_ack`` (partition) or ``ul_valid`` and ``ul_data`` (top) after reset
+   * - ``clock_report.tcl``
+     - insertion delay, skew and the slew at every clock-network pin of a level
+     - the constraints' ``set_max_transition -clock_path``, where they set one
+   * - ``flat_timing.tcl``
+     - setup and hold of the top with the netlists and parasitics of all four partition copies
+     - no negative slack at the slow and fast corners, in ``func`` and ``shift``
+
+The Specification states utilization as a single figure. The project reads it as a band of 49% to 53%, which allows one point above the planned 52% and three below it, because a layout that grows past the plan loses routing room, while one that ends a little lower has only spent area.
+
+Running the scripts
+-------------------
+
+The Python scripts run with ``python3`` from the project's root, and ``check_tm2_spacing.py`` needs the ``klayout`` Python module. The Tcl scripts run in OpenROAD, and take their inputs from the environment. They read the flow's run-time kit views in ``build/platform/ihp`` and, by default, the final layout of a level in ``build/LEVEL/final``.
+
+.. code-block:: sh
+
+   python3 scripts/check_utilization.py meb_part build/meb_part/final/meb_part.def build/platform/ihp/lef/*.lef
+   python3 scripts/check_channels.py build/meb_top/final/meb_top.def build/meb_part/abstract/meb_part.lef
+   python3 scripts/check_tm2_spacing.py build/meb_top/final/meb_top.gds
+   python3 scripts/check_ir_sum.py build/signoff/meb_part/report.json build/signoff/meb_top/report.json
+   python3 scripts/reader_turnaround.py
+   python3 scripts/power_ratio.py meb_part
+   python3 scripts/scan_shift.py meb_part build/meb_part/final/meb_part.v
+   python3 scripts/scan_shift.py meb_top build/meb_top/final/meb_top.v build/meb_part/final/meb_part.v
+   scripts/xprop_reset.sh meb_part build/meb_part/final/meb_part.v
+   scripts/xprop_reset.sh meb_top build/meb_top/final/meb_top.v build/meb_part/final/meb_part.v
+   CLOCK_LEVEL=meb_part openroad -exit -no_init scripts/clock_report.tcl
+   openroad -exit -no_init scripts/flat_timing.tcl
+
+Work folders are kept under ``build/targets``. The simulations build with four threads (``THREADS`` changes it).
+
+Utilization
+-----------
+
+``check_utilization.py`` adds the area of every standard cell in the DEF, taps, buffers, tie cells and antenna diodes included, and the area of every macro (LEF class ``BLOCK``). Cells of class ``CORE SPACER`` and cells named as fill or decap are left out. The sum is divided by the core area, which is the bounding box of the DEF's rows, as OpenROAD reports it. An unplaced component is a failure. The top has no utilization target, so its figure is only reported.
+
+Channels
+--------
+
+``check_channels.py`` finds the four instances of ``meb_part`` in the top's DEF, places their outlines from the partition's LEF, and measures the gap between each pair of neighbours from west to east. Partitions that overlap, or that do not stand side by side, fail. The gaps at the die's ends and the channel between the partitions and the top strip are not judged, and whether a channel holds cells is not checked.
+
+TopMetal2 space
+---------------
+
+``check_tm2_spacing.py`` reads layer 134/0 of the GDS, merges it, and keeps the parts of lines wider than 5 um by shrinking and regrowing the layer by 2.5 um, so a line of exactly 5 um is not wide. It then checks the space between those parts and every TopMetal2 shape with the projection metric, counting only pairs that face each other over more than 50 um. A pair is reported once, with its place, and the closest pairs under 20 um are listed even where they pass. A GDS with no TopMetal2 fails, because the top's straps must be on that layer. Inductor exclusions are not applied, since the design has none.
+
+IR drop across the levels
+-------------------------
+
+``check_ir_sum.py`` reads sign-off's ``report.json`` of each level and takes the drop of each rail from the items ``drop/NET`` of the check ``ir``. The worst rail must equal the report's figure ``ir_drop_pct``, so that a change in the report's wording fails instead of being misread. The drops of a rail at the two levels are added and held to 3%. Each level's own share is judged by sign-off and is only printed here. The sum adds the worst point of each level wherever it lies, so it is an upper bound on the drop that a cell in a partition sees.
+
+Reader turnaround
+-----------------
+
+``reader_turnaround.py`` builds the testbench on the RTL with Verilator and tracing on, runs ``+test=workload`` and traces the core clock and four signals of each partition's ``meb_reader``. The trailer-read strobe is ``issue_trailer``, which is high in the cycle before a trailer address is registered at port B. An interval is the number of core cycles between two strobes of one reader with no ``start`` between them. Where the reader wanted a read but had no buffer credit (``issue_wanted`` high with ``credits`` at zero) within an interval, the merger was holding ``rd_ready`` low, and the interval is reported apart and not judged, since the limit concerns the loop and not the downstream back-pressure. A run without a free interval fails. ``--vcd`` reads a given trace instead of simulating.
+
+Idle power
+----------
+
+``power_ratio.py`` simulates the testbench with the level's newest netlist in place of its RTL: the final layout's netlist, else the placed one, else the synthesized netlist, and it prints which. The cells come from the typical Liberty through Yosys's ``read_liberty``. The clock gate comes from ``tb/models/sg13g2_slgcp_1.v``, because ``read_liberty`` leaves out cells whose function is a latch without a data pin. The SRAMs use the kit's models. Each run is first made without a trace, for its verdict and its window. The idle run must print ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``, and only that window is traced. The workload run is traced over ``FIGURE workload_start_ns`` to ``workload_end_ns`` where it prints them, and over the whole run otherwise, which then includes the power-up and the drain at its end.
+
+``power_ratio.tcl`` then reads the layout, its parasitics and the constraints in ``func`` at the typical corner, reads each trace under the level's scope (``meb_tb/dut/u_part0`` for the partition, ``meb_tb/dut`` for the top) and runs ``report_power``. Standard-cell power is the design's total less every instance whose LEF class is not a core class, which leaves out the SRAMs and, in the top, the partitions. A trace that gives the activity of fewer than 95% of the pins fails. Without a layout the netlist is read alone and wires add only their pins' load, so such a figure is an early estimate. Glitches are not counted, since the simulation has no delays.
+
+Scan shift
+----------
+
+``scan_shift.py`` simulates a netlist in Verilator with the same Liberty-made cells, in shift mode (``scan_en`` and ``test_mode`` high, resets released, every clock at 25 MHz and in phase, since each chain lies in one clock domain). Each chain first shifts zeros for one more cycle than the netlist has scan flops, then a 64-bit pattern of its own that opens with a one. A chain's length is the number of shifts until that one appears at its ``scan_out``, and the whole pattern must follow, with zeros after it. The lengths of all chains must add up to the number of scan flops. The top is simulated with the partition's netlist below it, so chains 0 to 15 are traced through the partitions. Capture cycles are not simulated, and the two-state simulation does not show unknown values. ``--cut`` first ties the scan input of one flop in the middle of a chain low, in a copy of the netlist.
+
+Values after reset
+------------------
+
+``xprop_reset.sh`` runs a harness, ``scripts/xprop_reset_part.sv`` or ``scripts/xprop_reset_top.sv``, on the netlists in the four-state simulator, through its wrapper in ``tools/``, with the kit's Verilog cell models and their timing off. Every register starts unknown. The resets are held for 100 ns, the longest minimum length in the Interface chapter (section Resets), and released together. ADC frames run throughout, ``ul_ready`` is high, and every other input is held at its idle value. The outputs are sampled in each of 240 core cycles (partition) or 400 uplink cycles (top) after the release. Gate-level models can be pessimistic about unknowns where logic reconverges, so an unknown found here is traced in the netlist before it is taken as a design fault. No traffic is applied.
+
+Clock report
+------------
+
+``clock_report.tcl`` runs one OpenROAD session for each corner (slow, typical, fast) and mode (``func``, ``shift``), because a session with several corners mixes their clock latencies. It reads the level's DEF and SPEF (one file, or one a corner named ``LEVEL_CORNER.spef``), then the SDC with the clocks propagated. For each clock it reports the earliest, latest and mean arrival at the register and macro clock pins, which is the insertion delay, and their spread, which is the skew. It then reads the larger of the rising and falling slew at every pin of every clock network, the clock ports included. Each ``set_max_transition -clock_path`` in the SDC is noted as it is read, and a pin of a clock that it names (or of any clock, where it names none) over that value fails. Without such a limit the slews are reported and nothing is judged. ``CLOCK_DEF``, ``CLOCK_SPEF`` and ``CLOCK_SDC`` replace the default inputs.
+
+Flat timing
+-----------
+
+``flat_timing.tcl`` reads the final netlists of both levels, links the top with its hierarchy kept, reads the top's SPEF and then the partition's SPEF once for each of ``u_part0`` to ``u_part3`` with ``read_spef -path``. It reads the top's SDC in each mode, on the built tree, with the clocks propagated, at the slow and the fast corner in sessions of their own. It prints the setup and hold WNS and TNS of each, and up to three failing endpoints of each path group. Crosstalk is not analysed. ``FLAT_NO_PARASITICS=1`` runs it before there are parasitics, and says so. ``FLAT_PART_NETLIST``, ``FLAT_TOP_NETLIST``, the two ``_SPEF`` variables and ``FLAT_SDC`` replace the default inputs.
+
+Seen to fail
+------------
+
+Each script was run once on an input that breaks its limit. The inputs are in ``tests/cases``, except the broken scan chain, which ``scan_shift.py --cut`` makes in ``build``. The VCD and GDS cases are written by the Python file of the same name beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - script
+     - input
+     - line printed
+   * - ``check_utilization.py``
+     - ``targets_utilization.def`` and ``.lef``: 12 cells and a macro in a 100 um core
+     - ``FAIL utilization meb_part 72.00% (target 52%, band 49% to 53%)``
+   * - ``check_channels.py``
+     - ``targets_channels.def`` and ``.lef``: one gap of 60 um
+     - ``FAIL channel u_part1 to u_part2 60.00 um wide over 120.00 um (at most 40 um)``
+   * - ``check_tm2_spacing.py``
+     - ``targets_tm2_spacing.gds``: two 8 um lines 3 um apart over 60 um
+     - ``FAIL TM2.bR 1 place under 5 um beside lines wider than 5 um over more than 50 um, closest 3.000 um``
+   * - ``check_ir_sum.py``
+     - ``targets_ir_sum_part.json`` and ``targets_ir_sum_top.json``: 1.45% and 1.62% on VDD
+     - ``FAIL ir drop VDD 3.070% = partition 1.450% (share 1.5%) + top 1.620% (share 1.5%), at most 3%``
+   * - ``reader_turnaround.py --vcd``
+     - ``targets_reader_turnaround.vcd``: one interval of 6 cycles
+     - ``FAIL reader turnaround 6 core cycles worst over 3 intervals (at most 5)``
+   * - ``power_ratio.py`` with given traces
+     - ``targets_power_ratio.v``, ``.sdc``, ``_idle.vcd`` and ``_workload.vcd``: the same activity in both traces
+     - ``FAIL idle power 0.024 mW is 100.0% of the workload's 0.024 mW (at most 15%)``
+   * - ``scan_shift.py --cut``
+     - the netlist of a trial placement of the partition by the flow, with the scan input of one flop in chain 1 tied low
+     - ``FAIL chain 1: the pattern never came out (output stuck at 0)``
+   * - ``xprop_reset.sh``
+     - ``targets_xprop_reset.v``: ``rd_last`` from a flop that reset does not reach
+     - ``FAIL xprop rd_last unknown in 240 of 240 cycles after reset``
+   * - ``clock_report.tcl``
+     - ``targets_clock_report.def`` and ``.sdc``: 0.2 ns of clock slew against a limit of 0.1 ns
+     - ``FAIL clocks meb_part slow func: 3 of 3 clock-network pins over the -clock_path slew limit``
+   * - ``flat_timing.tcl``
+     - ``targets_flat_timing_top.v``, ``_part.v``, ``_top.spef``, ``_part.spef`` and ``.sdc``: a 0.3 ns clock through four partition copies
+     - ``FAIL flat timing slow func: setup WNS -7.222 ns TNS -29.019 ns, hold WNS 0.047 ns TNS 0.000 ns``
+
+The commands for the cases:
+
+.. code-block:: sh
+
+   python3 scripts/check_utilization.py meb_part tests/cases/targets_utilization.def tests/cases/targets_utilization.lef
+   python3 scripts/check_channels.py tests/cases/targets_channels.def tests/cases/targets_channels.lef
+   python3 scripts/check_tm2_spacing.py tests/cases/targets_tm2_spacing.gds
+   python3 scripts/check_ir_sum.py tests/cases/targets_ir_sum_part.json tests/cases/targets_ir_sum_top.json
+   python3 scripts/reader_turnaround.py --vcd tests/cases/targets_reader_turnaround.vcd
+   python3 scripts/power_ratio.py meb_part --netlist tests/cases/targets_power_ratio.v --top counter \
+       --sdc tests/cases/targets_power_ratio.sdc --scope bench/dut \
+       --lef build/platform/ihp/lef/sg13g2_tech.lef --lef build/platform/ihp/lef/sg13g2_stdcell.lef \
+       --lib build/platform/ihp/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+       --idle-vcd tests/cases/targets_power_ratio_idle.vcd --workload-vcd tests/cases/targets_power_ratio_workload.vcd
+   python3 scripts/scan_shift.py meb_part build/meb_part/layout/6_place.v --cut
+   scripts/xprop_reset.sh meb_part tests/cases/targets_xprop_reset.v
+   CLOCK_LEVEL=meb_part CLOCK_DEF=tests/cases/targets_clock_report.def CLOCK_SDC=tests/cases/targets_clock_report.sdc \
+       openroad -exit -no_init scripts/clock_report.tcl
+   FLAT_PART_NETLIST=tests/cases/targets_flat_timing_part.v FLAT_TOP_NETLIST=tests/cases/targets_flat_timing_top.v \
+       FLAT_PART_SPEF=tests/cases/targets_flat_timing_part.spef FLAT_TOP_SPEF=tests/cases/targets_flat_timing_top.spef \
+       FLAT_SDC=tests/cases/targets_flat_timing.sdc openroad -exit -no_init scripts/flat_timing.tcl
