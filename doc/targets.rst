@@ -139,7 +139,7 @@ Each script was run once on an input that breaks its limit. The inputs are in ``
      - ``targets_channels.def`` and ``.lef``: one gap of 60 um
      - ``FAIL channel u_part1 to u_part2 60.00 um wide over 120.00 um (at most 40 um)``
    * - ``check_tm2_spacing.py``
-     - ``targets_tm2_spacing.gds``: two 8 um lines 3 um apart over 60 um
+     - ``targets_tm2_spacing.py`` draws two 8 um lines 3 um apart over 60 um
      - ``FAIL TM2.bR 1 place under 5 um beside lines wider than 5 um over more than 50 um, closest 3.000 um``
    * - ``check_ir_sum.py``
      - ``targets_ir_sum_part.json`` and ``targets_ir_sum_top.json``: 1.45% and 1.62% on VDD
@@ -169,7 +169,8 @@ The commands for the cases:
 
    python3 scripts/check_utilization.py meb_part tests/cases/targets_utilization.def tests/cases/targets_utilization.lef
    python3 scripts/check_channels.py tests/cases/targets_channels.def tests/cases/targets_channels.lef
-   python3 scripts/check_tm2_spacing.py tests/cases/targets_tm2_spacing.gds
+   $PYTHON_EXE tests/cases/targets_tm2_spacing.py build/targets/tm2_bad.gds
+   python3 scripts/check_tm2_spacing.py build/targets/tm2_bad.gds
    python3 scripts/check_ir_sum.py tests/cases/targets_ir_sum_part.json tests/cases/targets_ir_sum_top.json
    python3 scripts/reader_turnaround.py --vcd tests/cases/targets_reader_turnaround.vcd
    python3 scripts/power_ratio.py meb_part --netlist tests/cases/targets_power_ratio.v --top counter \

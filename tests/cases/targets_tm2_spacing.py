@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-# writes targets_tm2_spacing.gds beside this file: two 8 um TopMetal2 lines 3 um apart over 60 um
+# writes a GDS with two 8 um TopMetal2 lines 3 um apart over 60 um to the path given
 import pathlib
+import sys
 
 import klayout.db as db
 
@@ -14,4 +15,6 @@ cell.shapes(metal).insert(db.DBox(0.0, 11.0, 60.0, 19.0))
 options = db.SaveLayoutOptions()
 options.format = "GDS2"
 options.gds2_libname = "made by targets_tm2_spacing.py"
-layout.write(str(pathlib.Path(__file__).with_suffix(".gds")), options)
+target = pathlib.Path(sys.argv[1])
+target.parent.mkdir(parents=True, exist_ok=True)
+layout.write(str(target), options)
