@@ -1,0 +1,2 @@
+# steps and reports aim at what sign-off will read
+set_signoff_aim
