@@ -1,0 +1,191 @@
+BUILD := build
+THREADS ?= 4
+PYTHON ?= python3
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+.PHONY: all help tool-versions platform synth synth-ref floorplan place pictures ci-flow check-floorplan check-floorplan-top clean FORCE
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+all: place
+
+help:
+	@echo "platform         run-time kit views of IHP and the sky130 reference under $(BUILD)/platform"
+	@echo "synth            synthesis of meb_part and meb_top on IHP"
+	@echo "synth-ref        synthesis of meb_part and meb_top on sky130"
+	@echo "floorplan        outline, macros, pins, scan swap and power grid of both levels"
+	@echo "place            placement with scan stitching and timing repair of both levels"
+	@echo "pictures         pictures of the placed levels"
+	@echo "ci-flow          meb_part through placement, its layout checks and the equivalence proof"
+	@echo "check-floorplan  the placed meb_part held to its floorplan and scan targets"
+	@echo "check-floorplan-top  the same for the placed meb_top"
+	@echo "tool-versions    the versions of the installed tools"
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+# constraints, which may source the sign-off helpers
+SDC_meb_part ?= flow/constraints/meb_part.sdc
+SDC_meb_top ?= flow/constraints/meb_top.sdc
+SDC_DIR ?= /opt/signoff
+
+# sources of a level on a kit: $(call sources,LEVEL,KIT)
+sources = $(sort $(wildcard rtl/part/*.sv)) $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/$(2)/*.sv)) \
+	$(if $(filter meb_top,$(1)),$(sort $(wildcard rtl/top/*.sv)))
+
+# stamps hold the hash of a step's inputs, so a step is redone when their content changes
+stamp = $(PYTHON) flow/stamp.py $(1) $(filter-out FORCE,$(2))
+
+# platform
+KITS := ihp sky130
+platform: $(foreach kit,$(KITS),$(BUILD)/platform/$(kit)/platform.tcl)
+
+$(BUILD)/platform/%/platform.tcl: $(BUILD)/platform/%.stamp
+	$(PYTHON) flow/platform.py $* $(BUILD)/platform/$*
+
+$(BUILD)/platform/%.stamp: flow/platform.py FORCE
+	@$(call stamp,$@,--word $(PDK_ROOT) --word $(FLOW_HOME) $^)
+
+$(BUILD)/platform/%/platform.mk: $(BUILD)/platform/%/platform.tcl
+	@test -f $@
+
+-include $(BUILD)/platform/ihp/platform.mk
+-include $(BUILD)/platform/sky130/platform.mk
+KIT_FILES_ihp = $(IHP_TECH_LEF) $(IHP_CELL_LEF) $(IHP_MACRO_LEFS) $(IHP_LIBS_SLOW) $(IHP_LIBS_TYPICAL) $(IHP_LIBS_FAST) \
+	$(IHP_TRACKS) $(IHP_LAYERS) $(IHP_RC)
+KIT_FILES_sky130 = $(SKY130_TECH_LEF) $(SKY130_CELL_LEF) $(SKY130_MACRO_LEFS) $(SKY130_LIBS_SLOW)
+
+# synthesis: $(call synthesis,LEVEL,KIT,FOLDER)
+define synthesis
+$(3)/$(1).v: $(3)/inputs.stamp
+	rm -rf $(3)/stages $(3)/hints
+	SYNTH_TOP=$(1) SYNTH_OUT=$(3) SYNTH_PLATFORM=$(BUILD)/platform/$(2)/platform.tcl SYNTH_SDC=$(SDC_$(1)) SYNTH_SDC_DIR=$(SDC_DIR) \
+	SYNTH_THREADS=$(THREADS) SYNTH_FILES="$(call sources,$(1),$(2))" $(if $(filter meb_top,$(1)),SYNTH_BLACKBOX=meb_part) \
+	$$(call synthesize,$(3)/synth.log)
+	@grep -E '^(cells|registers|area|worst slack)' $(3)/results.txt
+
+$(3)/inputs.stamp: $(call sources,$(1),$(2)) $(SDC_$(1)) tools/synth.tcl $(BUILD)/platform/$(2)/platform.tcl $(KIT_FILES_$(2)) FORCE
+	@$$(call stamp,$$@,$$^)
+endef
+
+$(eval $(call synthesis,meb_part,ihp,$(BUILD)/meb_part/synth))
+$(eval $(call synthesis,meb_top,ihp,$(BUILD)/meb_top/synth))
+$(eval $(call synthesis,meb_part,sky130,$(BUILD)/ref/meb_part/synth))
+$(eval $(call synthesis,meb_top,sky130,$(BUILD)/ref/meb_top/synth))
+
+synth: $(BUILD)/meb_part/synth/meb_part.v $(BUILD)/meb_top/synth/meb_top.v
+synth-ref: $(BUILD)/ref/meb_part/synth/meb_part.v $(BUILD)/ref/meb_top/synth/meb_top.v
+
+# partition views for the top, one corner a session, from constraints without a driving cell
+ABSTRACT := $(BUILD)/meb_part/abstract
+ABSTRACT_VIEWS := $(ABSTRACT)/meb_part.lef $(ABSTRACT)/meb_part_slow.lib $(ABSTRACT)/meb_part_fast.lib $(ABSTRACT)/meb_part_typical.lib
+
+$(ABSTRACT)/meb_part.sdc: $(SDC_meb_part)
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(ABSTRACT)/meb_part_%.lib: $(ABSTRACT)/inputs.stamp
+	FLOW_DESIGN=meb_part FLOW_OUT=$(ABSTRACT) FLOW_PLATFORM=$(BUILD)/platform/ihp/platform.tcl \
+	FLOW_SETTINGS=flow/meb_part.cfg.tcl FLOW_THREADS=$(THREADS) FLOW_SDC=$(ABSTRACT)/meb_part.sdc \
+	FLOW_IN=$(BUILD)/meb_part/layout/6_place.odb FLOW_CORNER=$* \
+	$(call layout,flow/abstract.tcl,$(ABSTRACT)/$*.log)
+
+$(ABSTRACT)/meb_part.lef: $(ABSTRACT)/meb_part_slow.lib
+	@test -f $@
+
+$(ABSTRACT)/inputs.stamp: flow/abstract.tcl flow/common.tcl $(ABSTRACT)/meb_part.sdc \
+		$(BUILD)/meb_part/layout/6_place.odb $(KIT_FILES_ihp) FORCE
+	@$(call stamp,$@,$^)
+
+# layout of a level, a database and a DEF after each stage
+BLOCK_ENV_meb_top = FLOW_BLOCK_LEFS=$(ABSTRACT)/meb_part.lef \
+	FLOW_BLOCK_LIBS_slow=$(ABSTRACT)/meb_part_slow.lib FLOW_BLOCK_LIBS_fast=$(ABSTRACT)/meb_part_fast.lib
+BLOCK_VIEWS_meb_top = $(ABSTRACT_VIEWS)
+
+layout_env = FLOW_DESIGN=$(1) FLOW_OUT=$(BUILD)/$(1)/layout FLOW_PLATFORM=$(BUILD)/platform/ihp/platform.tcl \
+	FLOW_SETTINGS=flow/$(1).cfg.tcl FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(BUILD)/$(1)/synth/$(1).v \
+	FLOW_SDC=$(SDC_$(1)) FLOW_HOOKS=tools/hooks $(BLOCK_ENV_$(1))
+
+# $(call stage,LEVEL,STAGE,SCRIPT,INPUT)
+define stage
+$(BUILD)/$(1)/layout/$(2).odb: $(BUILD)/$(1)/layout/$(2).stamp
+	mkdir -p $(BUILD)/$(1)/layout
+	$(call layout_env,$(1)) FLOW_IN=$(4) $$(call layout,$(3),$(BUILD)/$(1)/layout/$(2).log)
+
+$(BUILD)/$(1)/layout/$(2).def: $(BUILD)/$(1)/layout/$(2).odb
+	@test -f $$@
+
+$(BUILD)/$(1)/layout/$(2).stamp: $(3) $(4) flow/common.tcl flow/$(1).cfg.tcl $(SDC_$(1)) $(wildcard tools/hooks/*.tcl) \
+		$(BUILD)/platform/ihp/platform.tcl $(KIT_FILES_ihp) $(BLOCK_VIEWS_$(1)) FORCE
+	@$$(call stamp,$$@,$$^)
+endef
+
+define level
+$(call stage,$(1),1_floorplan,flow/$(1).floorplan.tcl,$(BUILD)/$(1)/synth/$(1).v)
+$(call stage,$(1),2_scan_swap,flow/scan_swap.tcl,$(BUILD)/$(1)/layout/1_floorplan.odb)
+$(call stage,$(1),3_grid,flow/$(1).grid.tcl,$(BUILD)/$(1)/layout/2_scan_swap.odb)
+$(call stage,$(1),4_place_initial,flow/place_initial.tcl,$(BUILD)/$(1)/layout/3_grid.odb)
+$(call stage,$(1),5_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/$(1)/layout/4_place_initial.odb)
+$(call stage,$(1),6_place,flow/place.tcl,$(BUILD)/$(1)/layout/5_scan_stitch.odb)
+
+.PHONY: floorplan-$(1) place-$(1)
+floorplan-$(1): $(BUILD)/$(1)/layout/3_grid.odb
+place-$(1): $(BUILD)/$(1)/layout/6_place.odb
+
+$(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/layout/6_place.def flow/image.tcl
+	FLOW_PLATFORM=$(BUILD)/platform/ihp/platform.tcl FLOW_IN=$$< IMAGE_OUT=$$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$(1)) \
+	$(BLOCK_ENV_$(1)) $$(call picture,flow/image.tcl,$(BUILD)/$(1)/image.log)
+endef
+
+IMAGE_RESOLUTION_meb_part = 1.0
+IMAGE_RESOLUTION_meb_top = 4.0
+$(eval $(call level,meb_part))
+$(eval $(call level,meb_top))
+
+floorplan: floorplan-meb_part floorplan-meb_top
+place: place-meb_part place-meb_top
+pictures: $(BUILD)/meb_part/meb_part.png $(BUILD)/meb_top/meb_top.png
+
+# layout checks on the placed partition
+PART_LAYOUT := $(BUILD)/meb_part/layout
+
+$(PART_LAYOUT)/check.pass: $(PART_LAYOUT)/6_place.odb flow/check_layout.tcl flow/common.tcl flow/meb_part.cfg.tcl $(SDC_meb_part)
+	$(call layout_env,meb_part) FLOW_IN=$< $(call layout,flow/check_layout.tcl,$(PART_LAYOUT)/check.log)
+	$(call unmatched,$(PART_LAYOUT)/check.log)
+	touch $@
+
+check-floorplan: $(PART_LAYOUT)/6_place.def flow/check_floorplan.py
+	$(PYTHON) flow/check_floorplan.py --level meb_part --settings flow/meb_part.cfg.tcl \
+		--platform $(BUILD)/platform/ihp/platform.tcl --def $(PART_LAYOUT)/6_place.def
+
+check-floorplan-top: $(BUILD)/meb_top/layout/6_place.def $(ABSTRACT)/meb_part.lef flow/check_floorplan.py
+	$(PYTHON) flow/check_floorplan.py --level meb_top --settings flow/meb_top.cfg.tcl \
+		--platform $(BUILD)/platform/ihp/platform.tcl --def $(BUILD)/meb_top/layout/6_place.def --lef $(ABSTRACT)/meb_part.lef
+
+# equivalence of the placed partition and its RTL, scan outputs left out, scan_en and test_mode held low;
+# the proof runs in the resolved build folder, as the checker takes no path through a link
+PROOF_LIBS = $(IHP_LIBS_SLOW)
+
+$(BUILD)/meb_part/proof.pass: $(PART_LAYOUT)/6_place.odb $(BUILD)/meb_part/synth/meb_part.v $(call sources,meb_part,ihp) \
+		$(EQUIV_JOB) flow/drop_ports.py
+	proof=$$(cd $(BUILD) && pwd -P)/meb_part/proof && \
+	rm -rf $$proof && mkdir -p $$proof/in && \
+	cp -r $(BUILD)/meb_part/synth/hints $$proof/in/hints && \
+	cp $(PROOF_LIBS) $$proof/in/ && \
+	{ $(call reference,meb_part,$$proof/in/ref.v,$(PROOF_LIBS),$(call sources,meb_part,ihp),scan_out) \
+		> $$proof/reference.log 2>&1 || { tail -20 $$proof/reference.log; exit 1; }; } && \
+	$(PYTHON) flow/drop_ports.py $(PART_LAYOUT)/6_place.v $$proof/in/net.v scan_out && \
+	sed -e 's|@TOP@|meb_part|g' -e 's|@CLOCKS@|clk_core|' -e 's|@RESET@|rst_n|' -e 's|@THREADS@|$(THREADS)|' \
+		-e "s|@LIBS@|$(foreach lib,$(PROOF_LIBS),'in/$(notdir $(lib))',)|" -e 's|,\]|]|' $(EQUIV_JOB) > $$proof/job.yaml && \
+	$(call prove,$$proof,proof.log)
+	touch $@
+
+ci-flow: $(PART_LAYOUT)/6_place.odb $(PART_LAYOUT)/check.pass check-floorplan $(BUILD)/meb_part/proof.pass
+
+clean:
+	rm -rf $(BUILD)/platform $(BUILD)/meb_part $(BUILD)/meb_top $(BUILD)/ref
+
+FORCE:

@@ -1,0 +1,16 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# one corner a session, or every view gets the slow clock-to-output
+set corner $::env(FLOW_CORNER)
+foreach lib $platform(libs_$corner) {
+    read_liberty $lib
+}
+read_db $::env(FLOW_IN)
+read_sdc $::env(FLOW_SDC)
+source $platform(rc)
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out/$design.lef
+}

@@ -1,0 +1,121 @@
+set design $::env(FLOW_DESIGN)
+set out $::env(FLOW_OUT)
+file mkdir $out
+source $::env(FLOW_PLATFORM)
+source $::env(FLOW_SETTINGS)
+set_thread_count $::env(FLOW_THREADS)
+
+proc run_hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)]} {
+        set hook [file join $::env(FLOW_HOOKS) $name.tcl]
+        if {[file exists $hook]} {
+            source $hook
+        }
+    }
+}
+
+proc read_libraries {} {
+    global platform
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach lib $platform(libs_$corner) {
+            read_liberty -corner $corner $lib
+        }
+        if {[info exists ::env(FLOW_BLOCK_LIBS_$corner)]} {
+            foreach lib $::env(FLOW_BLOCK_LIBS_$corner) {
+                read_liberty -corner $corner $lib
+            }
+        }
+    }
+}
+
+proc read_physical {} {
+    global platform
+    read_lef $platform(tech_lef)
+    read_lef $platform(cell_lef)
+    foreach lef $platform(macro_lefs) {
+        read_lef $lef
+    }
+    if {[info exists ::env(FLOW_BLOCK_LEFS)]} {
+        foreach lef $::env(FLOW_BLOCK_LEFS) {
+            read_lef $lef
+        }
+    }
+}
+
+proc read_constraints {} {
+    global platform
+    read_sdc $::env(FLOW_SDC)
+    source $platform(rc)
+    set_dont_use $platform(dont_use)
+    if {[llength [[ord::get_db_block] getTrackGrids]]} {
+        routing_layers
+    }
+    run_hook constraints
+}
+
+proc routing_layers {} {
+    global platform
+    set_routing_layers -signal $::signal_layers
+    source $platform(layers)
+}
+
+proc open_stage {} {
+    read_libraries
+    read_db $::env(FLOW_IN)
+    read_constraints
+}
+
+proc save_stage {name} {
+    global out
+    write_db $out/$name.odb
+    write_def $out/$name.def
+}
+
+# the RTL's clock gates fed straight from a clock port go beside that port, to keep
+# the ungated part of the tree short; they are legalized and then held in place
+proc place_root_gates {pattern inset} {
+    global platform
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set gates {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getIoType] ne "INPUT"} continue
+        set box [$bterm getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset * $dbu), [$core yMax] - $inset * $dbu)}]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] ne $platform(clock_gate) || ![string match $pattern [$inst getName]]} continue
+            $inst setLocation [expr {int($x)}] [expr {int($y)}]
+            $inst setPlacementStatus PLACED
+            lappend gates $inst
+        }
+    }
+    detailed_placement
+    foreach inst $gates {
+        $inst setPlacementStatus FIRM
+    }
+    puts "root clock gates: [llength $gates] placed beside their clock ports"
+}
+
+proc report_stage {name} {
+    global out
+    with_output_to_variable text {
+        report_design_area
+        puts [format "setup slow: worst %.3f ns, total %.3f ns" \
+            [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
+        puts [format "hold fast: worst %.3f ns, total %.3f ns" \
+            [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
+        report_checks -path_delay max -corner slow -group_path_count 10 -format end
+        report_checks -path_delay max -corner slow -fields {fanout capacitance slew}
+        report_checks -path_delay min -corner fast -group_path_count 10 -format end
+        report_checks -path_delay min -corner fast
+    }
+    set file [open $out/$name.rpt w]
+    puts $file $text
+    close $file
+    puts $text
+}

@@ -1,0 +1,20 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage
+
+# timing-driven placement from the stitched netlist
+global_placement -timing_driven -incremental -density $placement_density
+place_root_gates $root_gate_pattern $root_gate_inset
+estimate_parasitics -placement
+
+# buffer trees for scan_en and the other wide nets, then setup
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+run_hook place
+save_stage 6_place
+write_verilog $out/6_place.v
+report_stage 6_place
