@@ -354,10 +354,22 @@ module meb_top (
     .busy     (framer_busy)
   );
 
+  // partition resets, one stage beside each partition
+  logic [3:0] part_rst_n;
+
+  for (genvar p = 0; p < 4; p++) begin : g_part_rst
+    meb_reset_stage u_stage (
+      .clk      (clk_core),
+      .rst_in_n (rst_core_core_n),
+      .test_mode(test_mode),
+      .rst_out_n(part_rst_n[p])
+    );
+  end
+
   // partitions
   meb_part u_part0 (
     .clk_core      (clk_core),
-    .rst_n         (rst_core_core_n),
+    .rst_n         (part_rst_n[0]),
     .adc_data      (adc_data[79:0]),
     .adc_valid     (adc_valid[0]),
     .trg_open      (trg_open),
@@ -387,7 +399,7 @@ module meb_top (
 
   meb_part u_part1 (
     .clk_core      (clk_core),
-    .rst_n         (rst_core_core_n),
+    .rst_n         (part_rst_n[1]),
     .adc_data      (adc_data[159:80]),
     .adc_valid     (adc_valid[1]),
     .trg_open      (trg_open),
@@ -417,7 +429,7 @@ module meb_top (
 
   meb_part u_part2 (
     .clk_core      (clk_core),
-    .rst_n         (rst_core_core_n),
+    .rst_n         (part_rst_n[2]),
     .adc_data      (adc_data[239:160]),
     .adc_valid     (adc_valid[2]),
     .trg_open      (trg_open),
@@ -447,7 +459,7 @@ module meb_top (
 
   meb_part u_part3 (
     .clk_core      (clk_core),
-    .rst_n         (rst_core_core_n),
+    .rst_n         (part_rst_n[3]),
     .adc_data      (adc_data[319:240]),
     .adc_valid     (adc_valid[3]),
     .trg_open      (trg_open),
