@@ -139,7 +139,7 @@ Downlink
      -
      - ignored and counted in ``DL_ERRORS``; the next byte is taken as a command byte
 
-After ``rst_dn_n`` is released, and after power-up, the receiver ignores every byte until it has received eight idle bytes in a row. The sender must send at least eight idle bytes after each downlink reset before its first command. Because every command byte is non-zero and a command has at most three argument bytes, a non-zero byte that follows four or more idle bytes is always a command byte, so the receiver cannot start inside a packet.
+After ``rst_dn_n`` is released, and after power-up, the receiver ignores every byte until it has received eight idle bytes in a row. It starts counting when its synchronized reset is released, two ``clk_dn`` cycles after ``rst_dn_n`` rises, so the sender must send at least ten idle bytes after each downlink reset before its first command. Because every command byte is non-zero and a command has at most three argument bytes, a non-zero byte that follows four or more idle bytes is always a command byte, so the receiver cannot start inside a packet.
 
 Commands cross from ``clk_dn`` to ``clk_core`` through an 8-entry command FIFO. The core side takes one command in each cycle, so the FIFO cannot fill: the downlink delivers at most one command per ``clk_dn`` cycle (back-to-back time resets), a third of the core's rate. Trigger commands (L1, L2, time reset) go to the slot manager at once. Configuration commands go to a configuration queue of four packets behind the command FIFO, so a trigger never waits for a configuration access or a readback. A configuration packet that finds the queue full is dropped and counted in ``CFG_DROPS``.
 
@@ -232,7 +232,7 @@ Register values take effect as follows. ``PEDESTAL`` and ``THRESHOLD`` apply to 
      - ``L2_TIMEOUT``
      - RW
      - 0x0100
-     - a closed slot with no L2 for this many units of 4,096 core cycles is freed; 0 disables the timeout
+     - a closed slot with no L2 for this many units of 4,096 core cycles, counted from the cycle in which it entered closed, is freed; 0 disables the timeout; a new value applies to slots already closed
    * - 0x02
      - ``BUSY_REJECTS``
      - RO
@@ -271,12 +271,12 @@ Sample path
 
 A frame is marked by ``adc_valid``, which a partition expects once in every 12 core cycles. ``adc_valid`` loads the partition's 80 bits of ``adc_data``. An ``adc_valid`` that comes less than 12 cycles after the previous accepted one is ignored and counted in ``EVENT_COUNTS``. A frame that is missing or late simply comes later: every count below is in accepted frames, not in time, and a late frame is counted as well.
 
-Each sample is pedestal-subtracted and clamped: s = max(adc - PEDESTAL[c], 0), 10 bits. The samples go into a ring of ``PRETRIG_DEPTH`` frames (12 in this design). The ring's output at a frame is the sample written ``PRETRIG_DEPTH`` frames earlier. Reset does not clear the ring, so its output is undefined until ``PRETRIG_DEPTH`` frames have been accepted after a core reset. An event whose window opens earlier has undefined samples in its first frames. The frame counter counts accepted frames from reset or from the last time reset, modulo 2^16.
+Each sample is pedestal-subtracted and clamped: s = max(adc - PEDESTAL[c], 0), 10 bits. The samples go into a ring of ``PRETRIG_DEPTH`` frames (12 in this design). The ring's output at a frame is the sample written ``PRETRIG_DEPTH`` frames earlier. Reset does not clear the ring, so its output is undefined until ``PRETRIG_DEPTH`` frames have been accepted after a core reset. An event whose window opens earlier has undefined samples in its first frames. The frame counter counts accepted frames from reset or from the last time reset, modulo 2^16, the current frame included, so it reads 1 at the first accepted frame after either.
 
 Windows
 ~~~~~~~
 
-A window opens on ``trg_open`` for the slot in ``trg_slot``. Its first frame is the first accepted frame after ``trg_open`` reaches the partition. It lasts ``WINDOW`` frames. At its frame i (0 to WINDOW-1) the cluster former sees the ring's output, which is the sample of frame i - ``PRETRIG_DEPTH`` relative to the opening frame. The trigger time of the event is the frame counter at the opening frame.
+A window opens on ``trg_open`` for the slot in ``trg_slot``. Its first frame is the first accepted frame after ``trg_open`` reaches the partition. It lasts ``WINDOW`` frames. At its frame i (0 to WINDOW-1) the cluster former sees the ring's output, which is the sample of frame i - ``PRETRIG_DEPTH`` relative to the opening frame. The trigger time of the event is the frame counter at the opening frame. An L1's window opens at most 500 ns after the event number's byte was on ``dl_data``.
 
 Clusters
 ~~~~~~~~
@@ -543,7 +543,7 @@ The minimum length is four cycles of the slowest clock that the reset reaches: t
 
 What each reset alone does at the ports:
 
-- ``rst_core_n`` alone: open slots and their data are lost and ADC samples are ignored until the release. The framer, if it is inside a frame, completes that frame with filler words of reason 3 up to the header's count, then drops merge FIFO entries until a marked header. Commands in the command FIFO are lost. The downlink receiver keeps its packet alignment.
+- ``rst_core_n`` alone: open slots and their data are lost and ADC samples are ignored until the release. Commands whose first byte arrives before the command FIFO's write side leaves reset, two ``clk_dn`` cycles after ``rst_core_n`` rises, are lost. The framer, if it is inside a frame, completes that frame with filler words of reason 3 up to the header's count, then drops merge FIFO entries until a marked header. Commands in the command FIFO are lost. The downlink receiver keeps its packet alignment.
 - ``rst_up_n`` alone: the merge FIFO is emptied. After the release the framer sends 264 link idle words, more than the longest frame of 257 words, so that a receiver that was inside a frame finds a header position again. It then drops merge FIFO entries until a marked header. While the FIFO's write side is held in reset, the merger waits. Slots and events are not lost, apart from the frame that was being sent and the entries that were dropped.
 - ``rst_dn_n`` alone: commands in the command FIFO are lost, and the receiver ignores ``dl_data`` until eight idle bytes in a row have been received.
 
