@@ -1,7 +1,7 @@
 Design review
 =============
 
-Before design work the plan was reviewed against the requirements alone. Each finding is a case worked step by step through the plan until it failed. The plan was then changed for every finding, and the specification carries the fix. The last column names the testbench run (``+test=...``) or the check that covers the case. An entry marked planned names a run or check that does not exist yet.
+Before design work the plan was reviewed against the requirements alone. Each finding is a case worked step by step through the plan until it failed. The plan was then changed for every finding, and the specification carries the fix. The last column names the testbench run (``+test=...``) or the check that covers the case.
 
 .. list-table:: Review of the plan
    :header-rows: 1
@@ -16,57 +16,57 @@ Before design work the plan was reviewed against the requirements alone. Each fi
      - high
      - A track crosses channels 3 and 4, and both close five-sample clusters in the same frame. Written word by word in turn, the slot holds D3a, D4a, D3b, D4b, T3, T4. The walk from T4 (two data words) takes T3 and D4b as channel 4's data and then reads D3b as a trailer, so the rest of the segment is garbage. For the same reason a slot can never be truncated at a cluster boundary.
      - Clusters are capped at 16 samples and continued under a new trailer. A lane holds closed clusters, and the writer writes a whole closed cluster through its trailer without interleaving, after checking that it fits.
-     - ``+test=review`` (adjacent channels) and ``+test=workload``, both planned. Reference model tests of adjacent channels and of a full-occupancy window.
+     - ``+test=review_b`` (adjacent channels) and ``+test=workload``. Reference model tests of adjacent channels and of a full-occupancy window.
    * - R2
      - high
      - Slots were tagged with a local count of L1s. The first busy-rejected L1 shifts every later tag, so L2 accept k ships trigger k+1's data, and a core reset alone restarts the count. A repeated or wrapped 8-bit L2 can also free a slot that is queued or being read, and the writer then overwrites it under the reader.
      - The L1 carries the trigger system's event number, which is stored in the slot. An L2 acts only on a slot in writing or closed with that number, and any other is counted and ignored. A closed slot with no L2 within a set time is freed and counted.
-     - ``+test=review`` (busy-rejected L1, duplicate and unknown L2, event-number wrap), planned
+     - ``+test=review_a`` (busy-rejected L1, duplicate and unknown L2, event-number wrap) and ``+test=random``
    * - R3
      - high
      - An L2 accept that arrives while its window is open had no transition. Queued at once, the slot is read with the previous event's trailer, shipped as this event and freed under the writer. Ignored, the slot stays closed, and after four events every L1 is rejected.
      - An accepted flag in the writing state. The slot is queued once it is accepted and closed in all four partitions.
-     - ``+test=review`` (L2 accept before the window ends), planned
+     - ``+test=review_a`` (L2 accept before the window ends) and ``+test=random``
    * - R4
      - high
      - ``rst_up_n`` alone in mid-frame: the merger refills the FIFO from the middle of a segment, and the first word after the reset is a data word that the link partner takes as a header. ``rst_core_n`` alone leaves the framer 90 words short of its header's count. The 40-bit stream has no marker, so it never realigns.
      - Every merge FIFO entry carries a header marker. After its own reset the framer drops entries until a marked header, and after a core-side reset inside a frame it pads the frame to its count. ``ul_valid`` is low while either side is in reset.
-     - ``+test=resets`` (each reset alone in mid-frame, with the frame parser checking alignment), planned
+     - ``+test=review_c`` and ``+test=resets`` (each reset alone in mid-frame, with the frame parser checking alignment)
    * - R5
      - medium
      - An L2 reject at frame 20 of a 40-frame window frees the slot at once. An L1 then opens the next window while up to 16 words of the rejected window wait for the writer, and they land in the new event. Discarding them instead leaves stale state in the gated former, so the next cluster's length is wrong.
      - ``trg_abort`` ends the window early. The partitions discard lanes and former state with their gates held open and then raise ``slot_closed``. The slot is freed only when all four have raised it.
-     - ``+test=review`` (L2 reject in mid-window followed at once by an L1), planned
+     - ``+test=review_a`` (L2 reject in mid-window followed at once by an L1)
    * - R6
      - medium
      - A double error in a cluster trailer's length field reads 6 samples as 134, and the next trailer address becomes 20 - 34 - 1 = 497, inside the slot being written. The walk reads another event, can meet port A on one address, and may never raise ``rd_last``.
      - Reader addresses are the slot bit and an 8-bit offset. The walk ends at the slot base, on a borrow, on an uncorrectable trailer or at the event trailer's count, and pads the segment to the count with flagged filler words.
-     - ``+test=review`` (single and double errors through ``ECC_TEST``), planned. Reference model tests of the walk.
+     - ``+test=review_b`` (single and double errors through ``ECC_TEST``). Reference model tests of the walk.
    * - R7
      - medium
      - Reads ahead of the loop below the base of slot 1 (last trailer at 257) reach addresses 255 to 253 in slot 0, which the writer may be writing in the same cycle. Capturing both banks' port B also reads the unselected bank at an address that may be under write. The macro has no conflict handling.
      - Reads ahead stop at the slot base, and only the selected bank's port B is enabled.
-     - assertion in the event buffer that ports A and B never share an address, active in every run, planned
+     - assertion in the event buffer that ports A and B never share an address, active in every run
    * - R8
      - medium
      - The planned gating left the top's merger, configuration and framer ungated (about 1.8 mW) and a 700 um ungated trunk to the capture registers, about 17.5% idle against sustained. It also gated the command FIFO's read side and the partitions' trigger inputs, so an L1 could never wake the chip.
      - Root gates for the capture registers, frame counter and ring (open in the ``adc_valid`` cycle), for each partition unit and for each top unit. The command path stays ungated. First estimate 12%.
-     - ``+test=idle`` and ``+test=workload``, with power from their activity on the final netlist, planned
+     - ``+test=idle`` and ``+test=workload``, with power from their activity on the final netlist by the project's power script; so far measured on a synthesized partition only (10.5%, an estimate)
    * - R9
      - medium
      - With clusters of any length a slot holds a full-occupancy window of at most 120 frames, and a longer window reaches word 255 with no cluster closed, so truncation empties the event.
      - With 16-sample clusters a full-occupancy event grows by 2.5 words per frame. The window is limited to 96 frames (241 words), and the register clamps it.
-     - ``+test=workload`` and ``+test=review`` (longest window, a write of ``WINDOW`` over 96), planned. Reference model test of a full-occupancy window.
+     - ``+test=workload`` and ``+test=review_b`` (longest window, a write of ``WINDOW`` over 96). Reference model test of a full-occupancy window.
    * - R10
      - medium
      - ``FIGURE uplink_gbps`` counts every link word, so trailers and headers pass it while the sample payload falls behind the input at short windows.
      - None to the figure, because the requirement is on the link's own rate. ``FIGURE sample_gbps`` is recorded beside it, and the specification states the dead time at full occupancy.
-     - ``+test=workload``, planned
+     - ``+test=workload``
    * - R11
      - low
      - At 52% with the macros counted, 1,230 by 1,000 um leaves 10.7 um2 per cell, less than the flops alone need. About 3,700 scan flops and 10,000 other cells need 1.56 mm2, about 1,270 um of height.
      - The partition is planned at 1,230 by 1,280 um and the top at 5,020 by 1,520 um, to be derived again from the first synthesis.
-     - first synthesis and placement, and the floorplan check in CI, both planned
+     - first synthesis and placement, and the floorplan check in CI
 
 A later review of the plan, made in the same way, found the following cases.
 
@@ -83,24 +83,24 @@ A later review of the plan, made in the same way, found the following cases.
      - high
      - A lane can close two clusters 24 cycles apart (12 at the end of a window), while the writer can take 35 cycles to reach it. With a 17-sample pulse on all eight channels, lane 7's 16-sample cluster closes in cycle 9 and is reached at about cycle 38, and its one-sample continuation closes in cycle 33. A lane with room for one closed cluster overflows.
      - A lane holds a second closed cluster. The lane depth is derived again in the specification, and each lane asserts that it never overflows.
-     - ``+test=review`` (17-sample pulse on all eight channels) and the lane assertion, planned
+     - ``+test=review_b`` (17-sample pulse on all eight channels) and the lane assertion
    * - S2
      - high
      - ``rst_up_n`` inside a frame: the link partner is still counting that frame's words, so it takes the next header for a data word and stays out of step.
      - After ``rst_up_n`` the framer sends 264 link idle words, more than the longest frame of 257 words. The partner skips the reserved idle code (type 0) at header positions.
-     - ``+test=resets`` and ``+test=review`` (uplink reset inside a frame), planned. Reference model test of the framer after an uplink reset.
+     - ``+test=resets`` and ``+test=review_c`` (uplink reset inside a frame). Reference model test of the framer after an uplink reset.
    * - S3
      - high
      - A configuration read waits for room on the uplink for its readback frame. Held in the command FIFO, it stops every command behind it, and that wait has no bound while ``ul_ready`` is low. An L1 delayed by more than the pre-trigger depth opens its window after the triggered samples have left the ring.
      - A configuration queue of four packets behind the command FIFO, so a trigger never waits. A packet that finds the queue full is dropped and counted. Two places hold readback frames for the merger.
-     - ``+test=review`` (configuration reads while the merge FIFO is full, then an L1), planned
+     - ``+test=review_a`` (configuration reads while the merge FIFO is full, then an L1)
    * - S4
      - high
      - A freed slot is reused by the next L1 at once. Its old ``slot_closed`` bits fall only two cycles after ``trg_free``, so the slot manager sees all four high and takes the new window as closed.
      - ``trg_free`` clears ``slot_closed``, and the freed slot waits in freeing until all four bits are low.
-     - ``+test=review`` (reused slot with the old ``slot_closed`` still high), planned
+     - ``+test=review_a`` (reused slot with the old ``slot_closed`` still high) and the slot protocol model
    * - S5
      - medium
      - ``rst_dn_n`` in the middle of a configuration write: after the release the receiver takes the packet's remaining bytes as commands, so a data byte of 0x01 runs as an L1 accept.
      - After a downlink reset the receiver ignores every byte until eight idle bytes in a row, and the sender supplies them.
-     - ``+test=resets`` and ``+test=review`` (downlink reset between the bytes of a packet), planned
+     - ``+test=resets`` and ``+test=review_c`` (downlink reset between the bytes of a packet)
