@@ -423,13 +423,13 @@ Each of the four slots is in one of the states free, writing, closing, closed, q
    * - any
      - L1 accept, a slot in writing or closing, or no slot free
      - rejected, counted in ``BUSY_REJECTS``
-   * - writing
+   * - writing, not accepted
      - L2 accept with its number
      - accepted flag set
    * - writing
      - all four partitions report the slot closed
      - queued if accepted, else closed
-   * - writing
+   * - writing, not accepted
      - L2 reject with its number
      - ``trg_abort`` to all partitions, closing
    * - closing
@@ -457,7 +457,7 @@ Each of the four slots is in one of the states free, writing, closing, closed, q
      - L2 accept or reject
      - ignored, counted in ``L2_IGNORED``
 
-An L2 that matches more than one slot in writing or closed acts on the lowest-numbered one. Queued slots are read in the order in which they were queued. Commands are taken one per core cycle in their downlink order.
+The first L2 for a slot in writing decides its outcome: once the accepted flag is set, a later L2 with its number is ignored and counted, so an accepted event is never aborted. An L2 that matches more than one slot acts on the lowest-numbered one. Queued slots are read in the order in which they were queued. Commands are taken one per core cycle in their downlink order.
 
 Partition ports
 ---------------

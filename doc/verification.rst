@@ -42,7 +42,7 @@ The rules below are the Interface's, and a run fails on any word that breaks one
 - An event arrives only for an L1 whose L2 accept has been sent, in four segments for partitions 0 to 3, at most once, and never after an L2 reject, a timeout or a core reset since its L1. An event that the bench knows to be accepted must arrive.
 - Readbacks arrive in the order of the reads. A register that the bench knows is compared exactly, ``FRAME_COUNT`` against the frames accepted between the read and its readback, and counters after the traffic has drained.
 - ``ul_valid`` and ``ul_data`` hold until the word moves. ``ul_valid`` is low in reset and in the first two ``clk_up`` cycles after it, and never unknown. After ``rst_up_n`` the first 264 words are link idle words, all zeros. A frame cut by ``rst_core_n`` ends in filler words of reason 3, one cut by ``rst_up_n`` in link idle words.
-- ``BUSY_REJECTS`` equals the L1s that opened no window, ``L2_IGNORED`` equals ``BUSY_REJECTS`` plus the L2s sent for no open slot, and ``EVENTS_SENT`` the events that arrived. ``TIMEOUTS``, ``CFG_DROPS``, ``DL_ERRORS``, ``ECC_COUNTS`` and ``EVENT_COUNTS`` are compared with the bench's own counts.
+- ``BUSY_REJECTS`` equals the L1s that opened no window, ``L2_IGNORED`` equals ``BUSY_REJECTS`` plus the L2s sent for no open slot or for a slot already accepted, and ``EVENTS_SENT`` the events that arrived. ``TIMEOUTS``, ``CFG_DROPS``, ``DL_ERRORS``, ``ECC_COUNTS`` and ``EVENT_COUNTS`` are compared with the bench's own counts.
 
 Where the Interface leaves a choice, the bench takes the reading below.
 

@@ -113,7 +113,7 @@ module meb_slot_mgr (
       is_busy[s] = state[s] == WRITING || state[s] == CLOSING;
       is_closed[s] = state[s] == CLOSED;
       is_reading[s] = state[s] == READING;
-      l2_match[s] = (state[s] == WRITING || state[s] == CLOSED) && event_num[s] == trig_event;
+      l2_match[s] = ((state[s] == WRITING && !accepted[s]) || state[s] == CLOSED) && event_num[s] == trig_event;
       timed_out[s] = state[s] == CLOSED && l2_timeout != 16'h0000 && closed_time[s][27:12] >= l2_timeout;
       free_wait[s] = state[s] == FREEING && !free_sent[s];
     end
