@@ -1,0 +1,48 @@
+module meb_bank (
+  input  logic        clk,
+  input  logic        capture_clk,
+  input  logic        wr_en,
+  input  logic [8:0]  wr_addr,
+  input  logic [46:0] wr_data,
+  input  logic        rd_en,
+  input  logic [8:0]  rd_addr,
+  output logic [46:0] rd_data
+);
+
+  logic [31:0] lo_data;
+  // bit 15 of the upper macro is the spare bit 47, written as zero and never read
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [15:0] hi_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  meb_sram_512x32 u_lo (
+    .wr_clk(clk),
+    .wr_en(wr_en),
+    .wr_addr(wr_addr),
+    .wr_data(wr_data[31:0]),
+    .rd_clk(clk),
+    .rd_en(rd_en),
+    .rd_addr(rd_addr),
+    .rd_data(lo_data)
+  );
+
+  meb_sram_512x16 u_hi (
+    .wr_clk(clk),
+    .wr_en(wr_en),
+    .wr_addr(wr_addr),
+    .wr_data({1'b0, wr_data[46:32]}),
+    .rd_clk(clk),
+    .rd_en(rd_en),
+    .rd_addr(rd_addr),
+    .rd_data(hi_data)
+  );
+
+  // port b capture, no logic between the macro pins and these flops
+  always_ff @(posedge capture_clk) begin
+    rd_data <= {hi_data[14:0], lo_data};
+  end
+
+  // the macro has no collision handling; enables are unknown until the first reset edge
+  a_port_collision : assert property (@(posedge clk) !((wr_en === 1'b1) && (rd_en === 1'b1) && (wr_addr == rd_addr)));
+
+endmodule
