@@ -37,7 +37,6 @@
     "files": [
       "rtl/ihp/meb_sram_256x32.sv",
       "rtl/top/meb_reset_sync.sv",
-      "rtl/top/meb_reset_stage.sv",
       "rtl/top/meb_dl_rx.sv",
       "rtl/top/meb_cmd_fifo.sv",
       "rtl/top/meb_cmd_dispatch.sv",
@@ -61,7 +60,9 @@
       "+test=resets",
       "+test=review_a",
       "+test=review_b",
-      "+test=review_c"
+      "+test=review_c",
+      "+test=protocol_a",
+      "+test=protocol_b"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,5 +1,6 @@
 module meb_bank (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        capture_clk,
   input  logic        wr_en,
   input  logic [8:0]  wr_addr,
@@ -43,6 +44,6 @@ module meb_bank (
   end
 
   // the macro has no collision handling; enables are unknown until the first reset edge
-  a_port_collision : assert property (@(posedge clk) !((wr_en === 1'b1) && (rd_en === 1'b1) && (wr_addr == rd_addr)));
+  a_port_collision : assert property (@(posedge clk) disable iff (!rst_n) !((wr_en === 1'b1) && (rd_en === 1'b1) && (wr_addr == rd_addr)));
 
 endmodule

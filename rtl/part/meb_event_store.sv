@@ -120,6 +120,7 @@ module meb_event_store (
   // event buffer, slots 0 and 1 in bank 0
   meb_bank u_bank0 (
     .clk(clk),
+    .rst_n(rst_n),
     .capture_clk(reader_clk),
     .wr_en(bank_wr_en[0]),
     .wr_addr(bank_wr_addr),
@@ -131,6 +132,7 @@ module meb_event_store (
 
   meb_bank u_bank1 (
     .clk(clk),
+    .rst_n(rst_n),
     .capture_clk(reader_clk),
     .wr_en(bank_wr_en[1]),
     .wr_addr(bank_wr_addr),

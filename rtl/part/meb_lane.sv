@@ -174,8 +174,8 @@ module meb_lane (
   assign word = head_trailer ? {4'hC, 20'd0, head_info[14:7], channel, head_info[6:2]} : head_data;
   assign empty = data_count == 4'd0 && info_count == 3'd0;
 
-  a_data_overflow: assert property (@(posedge clk) discard || !push_data || pop_data || data_count < 4'(DATA_DEPTH));
-  a_info_overflow: assert property (@(posedge clk) discard || !push_info || pop_info || info_count < 3'(INFO_DEPTH));
-  a_pop_closed: assert property (@(posedge clk) discard || !pop || valid);
+  a_data_overflow: assert property (@(posedge clk) disable iff (!rst_n) discard || !push_data || pop_data || data_count < 4'(DATA_DEPTH));
+  a_info_overflow: assert property (@(posedge clk) disable iff (!rst_n) discard || !push_info || pop_info || info_count < 3'(INFO_DEPTH));
+  a_pop_closed: assert property (@(posedge clk) disable iff (!rst_n) discard || !pop || valid);
 
 endmodule

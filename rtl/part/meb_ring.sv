@@ -10,7 +10,7 @@ module meb_ring #(
   output logic [7:0][9:0]  read_data
 );
 
-  // arrays span the full pointer range, entries beyond the depth read as zero
+  // the entry array spans the full pointer range, entries beyond the depth read as zero
   logic [3:0]               pointer;
   logic [15:0]              filled;
   logic [PRETRIG_DEPTH-1:0] entry_clock;
@@ -51,7 +51,8 @@ module meb_ring #(
     assign entry[k] = value;
   end
 
-  // the oldest entry is copied out in the cycle after the write, so the former reads it from flip-flops through the next frame
+  // the oldest entry is copied out in the cycle after the write, so the former reads it from flip-flops through the next frame;
+  // entries have no reset, and one not yet written since reset reads as zero so that no unknown value reaches the former
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;

@@ -144,7 +144,7 @@ module meb_window (
     end
   end
 
-  a_clean_open: assert property (@(posedge clk) state != PENDING || !accepted || abort_request || (lanes_empty && former_idle));
-  a_clean_discard: assert property (@(posedge clk) !win_discarded || (lanes_empty && former_idle));
+  a_clean_open: assert property (@(posedge clk) disable iff (!rst_n) state != PENDING || !accepted || abort_request || (lanes_empty && former_idle));
+  a_clean_discard: assert property (@(posedge clk) disable iff (!rst_n) !win_discarded || (lanes_empty && former_idle));
 
 endmodule

@@ -305,13 +305,13 @@ module meb_writer (
 
   // lane contract
   always_ff @(posedge clk) begin
-    if (popping && may_pop) begin
+    if (rst_n && popping && may_pop) begin
       a_trailer_last : assert (popped_trailer == last_pop);
     end
-    if (arbitrate && winner != 8'd0) begin
+    if (rst_n && arbitrate && winner != 8'd0) begin
       a_cluster_size : assert (winner_words >= 3'd2 && winner_words <= 3'd5);
     end
-    if (write && word_kind == KIND_EVENT) begin
+    if (rst_n && write && word_kind == KIND_EVENT) begin
       a_event_offset : assert (write_offset == reserved_offset);
     end
   end

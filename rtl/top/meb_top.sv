@@ -354,13 +354,13 @@ module meb_top (
     .busy     (framer_busy)
   );
 
-  // partition resets, one stage beside each partition
+  // partition resets, a synchronizer beside each partition
   logic [3:0] part_rst_n;
 
   for (genvar p = 0; p < 4; p++) begin : g_part_rst
-    meb_reset_stage u_stage (
+    meb_reset_sync u_sync (
       .clk      (clk_core),
-      .rst_in_n (rst_core_core_n),
+      .rst_in_n (rst_core_n),
       .test_mode(test_mode),
       .rst_out_n(part_rst_n[p])
     );
