@@ -92,7 +92,7 @@ Because the visits are one channel per cycle, at most one cluster closes in a cy
 Staging lanes
 ~~~~~~~~~~~~~
 
-Each channel has a lane that packs four samples into a 40-bit word, holds the data words of its open cluster, and at the close pads the partial word with zeros and adds the cluster trailer. A lane holds up to two closed clusters besides the words of the cluster being assembled, because a lane can close a cluster while its previous one still waits for the writer (see `Staging lane depth`_). Each lane asserts that it never overflows.
+Each channel has a lane that packs four samples into a 40-bit word, holds the data words of its open cluster, and at the close pads the partial word with zeros and adds the cluster trailer. A lane holds up to three closed clusters besides the word being assembled, because a lane can close clusters while an earlier one still waits for the writer (see `Staging lane depth`_). Each lane asserts that it never overflows.
 
 Event writer
 ~~~~~~~~~~~~
@@ -286,9 +286,9 @@ These are derived figures. The measured ones come from the ``workload`` run of t
 Staging lane depth
 ~~~~~~~~~~~~~~~~~~
 
-A lane can close clusters 24 cycles apart. Two one-sample clusters need a sample above, one below, one above and one below threshold, and close two frames apart. A cluster closed at 16 samples followed by a one-sample continuation behaves the same way. At the end of a window the interval can be 12 cycles, when a cluster closes at a sample below threshold in the second-to-last frame and the next one is closed at the window's end one frame later. The writer's worst wait before it serves a lane is seven other lanes with a five-word cluster each, 35 cycles. A lane can therefore close its next cluster while the previous one still waits, which is why a lane holds a second closed cluster.
+A lane can close clusters 24 cycles apart. Two one-sample clusters need a sample above, one below, one above and one below threshold, and close two frames apart. A cluster closed at 16 samples followed by a one-sample continuation behaves the same way. At the end of a window the interval can be 12 cycles, when a cluster closes at a sample below threshold in the second-to-last frame and the next one is closed at the window's end one frame later. The writer's worst wait before it serves a lane is seven other lanes with a five-word cluster each, 35 cycles. A lane can therefore close its next cluster while the previous one still waits, which is why a lane holds more than one closed cluster.
 
-**Lane depth derivation (to be completed from the staging design).** This paragraph is to give the lane depth in words, the number of closed clusters it covers, and the margin against the 24-cycle and 12-cycle intervals and the 35-cycle wait above.
+A cluster that closes within 48 cycles of the previous close in its lane holds at most four samples, so one data word. Once a cluster is closed, the writer starts it within 43 cycles: seven other lanes with a five-word cluster each (35 cycles), one cycle from ``lane_valid`` to the first pop, and seven idle cycles for a writer that rests one cycle between clusters. Its data words have left the lane 4 cycles later, 47 cycles after its close. In that time the lane can close at most two more clusters, 24 and 36 cycles later at the end of a window or 24 and 48 cycles later otherwise, each of one data word, and a cluster opened after them cannot complete a word in that time. A lane therefore holds at most 4 + 1 + 1 = 6 data words and 3 closed clusters. The bound holds for any wait up to 55 cycles, because a third further close needs 24 + 24 + 12 = 60 cycles. Each lane stores 7 data words and 4 closed clusters, one word and one cluster above the bound. A closed cluster is kept as a 15-bit entry and its trailer word is built as it leaves, and the word being assembled, up to three samples, sits in a 30-bit register of its own. In the partition's unit simulation a writer that rests one cycle between clusters reached exactly 6 words and 3 clusters; with the writer as built the lanes reach 5 words and 2 clusters.
 
 Pre-trigger depth
 ~~~~~~~~~~~~~~~~~
