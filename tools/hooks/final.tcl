@@ -1,0 +1,2 @@
+# opens, dead ends and loops of the routed metal
+puts "wiring faults: [check_wiring]"
