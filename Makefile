@@ -6,7 +6,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 
-.PHONY: all help tool-versions platform synth synth-ref floorplan place pictures ci-flow check-floorplan check-floorplan-top clean FORCE
+.PHONY: all help tool-versions platform synth synth-ref floorplan place route gds views pictures ci-flow check-floorplan check-floorplan-top clean FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -18,7 +18,10 @@ help:
 	@echo "synth-ref        synthesis of meb_part and meb_top on sky130"
 	@echo "floorplan        outline, macros, pins, scan swap and power grid of both levels"
 	@echo "place            placement with scan stitching and timing repair of both levels"
-	@echo "pictures         pictures of the placed levels"
+	@echo "route            clock tree, repair, routing and fill of both levels, to the final database"
+	@echo "gds              the final layout of both levels as GDS"
+	@echo "views            the partition's LEF and Liberty at the slow, typical and fast corners"
+	@echo "pictures         pictures of the routed levels"
 	@echo "ci-flow          meb_part through placement, its layout checks and the equivalence proof"
 	@echo "check-floorplan  the placed meb_part held to its floorplan and scan targets"
 	@echo "check-floorplan-top  the same for the placed meb_top"
@@ -90,20 +93,22 @@ $(ABSTRACT)/meb_part.sdc: $(SDC_meb_part)
 $(ABSTRACT)/meb_part_%.lib: $(ABSTRACT)/inputs.stamp
 	FLOW_DESIGN=meb_part FLOW_OUT=$(ABSTRACT) FLOW_PLATFORM=$(BUILD)/platform/ihp/platform.tcl \
 	FLOW_SETTINGS=flow/meb_part.cfg.tcl FLOW_THREADS=$(THREADS) FLOW_SDC=$(ABSTRACT)/meb_part.sdc \
-	FLOW_IN=$(BUILD)/meb_part/layout/6_place.odb FLOW_CORNER=$* \
+	FLOW_IN=$(BUILD)/meb_part/final/meb_part.odb FLOW_SPEF=$(BUILD)/meb_part/final/meb_part.spef FLOW_CORNER=$* FLOW_HOOKS=tools/hooks \
 	$(call layout,flow/abstract.tcl,$(ABSTRACT)/$*.log)
 
 $(ABSTRACT)/meb_part.lef: $(ABSTRACT)/meb_part_slow.lib
 	@test -f $@
 
-$(ABSTRACT)/inputs.stamp: flow/abstract.tcl flow/common.tcl $(ABSTRACT)/meb_part.sdc \
-		$(BUILD)/meb_part/layout/6_place.odb $(KIT_FILES_ihp) FORCE
+$(ABSTRACT)/inputs.stamp: flow/abstract.tcl flow/common.tcl $(ABSTRACT)/meb_part.sdc $(wildcard tools/hooks/*.tcl) \
+		$(BUILD)/meb_part/final/meb_part.odb $(BUILD)/meb_part/final/meb_part.spef $(KIT_FILES_ihp) FORCE
 	@$(call stamp,$@,$^)
 
 # layout of a level, a database and a DEF after each stage
 BLOCK_ENV_meb_top = FLOW_BLOCK_LEFS=$(ABSTRACT)/meb_part.lef \
 	FLOW_BLOCK_LIBS_slow=$(ABSTRACT)/meb_part_slow.lib FLOW_BLOCK_LIBS_fast=$(ABSTRACT)/meb_part_fast.lib
 BLOCK_VIEWS_meb_top = $(ABSTRACT_VIEWS)
+BLOCK_LEF_meb_top = $(ABSTRACT)/meb_part.lef
+BLOCK_GDS_meb_top = $(BUILD)/meb_part/final/meb_part.gds
 
 layout_env = FLOW_DESIGN=$(1) FLOW_OUT=$(BUILD)/$(1)/layout FLOW_PLATFORM=$(BUILD)/platform/ihp/platform.tcl \
 	FLOW_SETTINGS=flow/$(1).cfg.tcl FLOW_THREADS=$(THREADS) FLOW_NETLIST=$(BUILD)/$(1)/synth/$(1).v \
@@ -130,23 +135,53 @@ $(call stage,$(1),3_grid,flow/$(1).grid.tcl,$(BUILD)/$(1)/layout/2_scan_swap.odb
 $(call stage,$(1),4_place_initial,flow/place_initial.tcl,$(BUILD)/$(1)/layout/3_grid.odb)
 $(call stage,$(1),5_scan_stitch,flow/scan_stitch.tcl,$(BUILD)/$(1)/layout/4_place_initial.odb)
 $(call stage,$(1),6_place,flow/place.tcl,$(BUILD)/$(1)/layout/5_scan_stitch.odb)
+$(call stage,$(1),7_cts,flow/cts.tcl,$(BUILD)/$(1)/layout/6_place.odb)
+$(call stage,$(1),8_cts_repair,flow/cts_repair.tcl,$(BUILD)/$(1)/layout/7_cts.odb)
+$(call stage,$(1),9_global_route,flow/global_route.tcl,$(BUILD)/$(1)/layout/8_cts_repair.odb)
+$(call stage,$(1),10_antennas,flow/antennas.tcl,$(BUILD)/$(1)/layout/9_global_route.odb)
+$(call stage,$(1),11_detail_route,flow/detail_route.tcl,$(BUILD)/$(1)/layout/10_antennas.odb)
+$(call stage,$(1),12_fill,flow/fill.tcl,$(BUILD)/$(1)/layout/11_detail_route.odb)
 
-.PHONY: floorplan-$(1) place-$(1)
+# the final database, DEF, netlist and parasitics, then the GDS
+$(BUILD)/$(1)/final/$(1).odb: $(BUILD)/$(1)/final/inputs.stamp
+	mkdir -p $(BUILD)/$(1)/final
+	$(call layout_env,$(1)) FLOW_OUT=$(BUILD)/$(1)/final FLOW_IN=$(BUILD)/$(1)/layout/12_fill.odb \
+	$$(call layout,flow/final.tcl,$(BUILD)/$(1)/final/final.log)
+
+$(BUILD)/$(1)/final/$(1).def $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef: $(BUILD)/$(1)/final/$(1).odb
+	@test -f $$@
+
+$(BUILD)/$(1)/final/inputs.stamp: flow/final.tcl $(BUILD)/$(1)/layout/12_fill.odb flow/common.tcl flow/$(1).cfg.tcl \
+		$(SDC_$(1)) $(wildcard tools/hooks/*.tcl) $(BUILD)/platform/ihp/platform.tcl $(KIT_FILES_ihp) $(BLOCK_VIEWS_$(1)) FORCE
+	@$$(call stamp,$$@,$$^)
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/$(1).def flow/gds.py $(KIT_FILES_ihp) $(BLOCK_GDS_$(1))
+	$(PYTHON) flow/gds.py $$< $$@ --map $(IHP_LAYER_MAP) \
+		$$(foreach lef,$(IHP_TECH_LEF) $(IHP_CELL_LEF) $(IHP_MACRO_LEFS) $(BLOCK_LEF_$(1)),--lef $$(lef)) \
+		$$(foreach gds,$(BLOCK_GDS_$(1)) $(IHP_CELL_GDS) $(IHP_MACRO_GDS),--gds $$(gds)) \
+		> $(BUILD)/$(1)/final/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/final/gds.log; exit 1; }
+
+.PHONY: floorplan-$(1) place-$(1) route-$(1) gds-$(1)
 floorplan-$(1): $(BUILD)/$(1)/layout/3_grid.odb
 place-$(1): $(BUILD)/$(1)/layout/6_place.odb
+route-$(1): $(BUILD)/$(1)/final/$(1).odb
+gds-$(1): $(BUILD)/$(1)/final/$(1).gds
 
-$(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/layout/6_place.def flow/image.tcl
+$(BUILD)/$(1)/$(1).png: $(BUILD)/$(1)/final/$(1).def flow/image.tcl
 	FLOW_PLATFORM=$(BUILD)/platform/ihp/platform.tcl FLOW_IN=$$< IMAGE_OUT=$$@ IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$(1)) \
 	$(BLOCK_ENV_$(1)) $$(call picture,flow/image.tcl,$(BUILD)/$(1)/image.log)
 endef
 
-IMAGE_RESOLUTION_meb_part = 1.0
-IMAGE_RESOLUTION_meb_top = 4.0
+IMAGE_RESOLUTION_meb_part = 4.0
+IMAGE_RESOLUTION_meb_top = 10.0
 $(eval $(call level,meb_part))
 $(eval $(call level,meb_top))
 
 floorplan: floorplan-meb_part floorplan-meb_top
 place: place-meb_part place-meb_top
+route: route-meb_part route-meb_top
+gds: gds-meb_part gds-meb_top
+views: $(ABSTRACT_VIEWS)
 pictures: $(BUILD)/meb_part/meb_part.png $(BUILD)/meb_top/meb_top.png
 
 # layout checks on the placed partition
@@ -189,3 +224,30 @@ clean:
 	rm -rf $(BUILD)/platform $(BUILD)/meb_part $(BUILD)/meb_top $(BUILD)/ref
 
 FORCE:
+
+# landing checks, the README's test command; each sign-off run gets its own folder
+SIGNOFF_CI := $(BUILD)/signoff/ci
+
+.PHONY: test test-model test-bench test-early
+test: test-model test-bench ci-flow test-early
+
+test-model:
+	$(PYTHON) -m pytest -q tests/test_model.py
+
+test-bench:
+	signoff run signoff/meb_part.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_CI)/meb_part
+	signoff run signoff/meb_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_CI)/meb_top
+
+test-early: $(PART_LAYOUT)/6_place.def $(BUILD)/meb_top/synth/meb_top.v
+	signoff run signoff/meb_part.toml --early $(PART_LAYOUT)/6_place.def --out $(SIGNOFF_CI)/meb_part_early
+	signoff run signoff/meb_top.toml --early $(BUILD)/meb_top/synth/meb_top.v --out $(SIGNOFF_CI)/meb_top_early
+
+# protocol model of the slot manager, outside CI (needs the rumur package)
+.PHONY: model
+model:
+	model/run.sh
+
+# the testbench on the sky130 reference netlists
+.PHONY: ref-gatesim
+ref-gatesim: $(BUILD)/ref/meb_part/synth/meb_part.v $(BUILD)/ref/meb_top/synth/meb_top.v
+	THREADS=$(THREADS) scripts/ref_gatesim.sh

@@ -6,9 +6,13 @@ foreach lib $platform(libs_$corner) {
     read_liberty $lib
 }
 read_db $::env(FLOW_IN)
+
+# the routed tree's latency goes into the view, and the port budgets count from it
+set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $platform(rc)
-estimate_parasitics -placement
+read_spef $::env(FLOW_SPEF)
+run_hook abstract
 
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 if {$corner eq "slow"} {

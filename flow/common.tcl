@@ -109,6 +109,10 @@ proc report_stage {name} {
             [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
         puts [format "hold fast: worst %.3f ns, total %.3f ns" \
             [worst_slack -min -corner fast] [total_negative_slack -min -corner fast]]
+        if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+            report_clock_latency -corner slow
+            report_clock_latency -corner fast
+        }
         report_checks -path_delay max -corner slow -group_path_count 10 -format end
         report_checks -path_delay max -corner slow -fields {fanout capacitance slew}
         report_checks -path_delay min -corner fast -group_path_count 10 -format end

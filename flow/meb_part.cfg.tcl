@@ -1,6 +1,7 @@
 # floorplan
 set utilization 0.52
-set placement_growth 0.06
+# the port buffers, the clock tree and hold repair add about 15% to the synthesized cells
+set placement_growth 0.15
 set die_width 1230.72
 set core_margin 3.84
 set macro_halo 20.0
@@ -51,4 +52,27 @@ set scan_not_last {*stage1*}
 set signal_layers Metal1-TopMetal1
 set placement_density 0.60
 set root_gate_pattern *.u_cell
-set root_gate_inset 15.0
+set root_gate_inset 40.0
+
+# clock tree: the kit's fanout limit of 8 binds the leaves too
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set cts_max_sink_slew 0.22
+
+# repair after the tree; the SRAMs ask up to 0.35 ns of hold at the fast corner
+set repair_setup_margin 0.0
+set repair_hold_margin 0.1
+
+# global route
+set global_route_adjustments {Metal2 0.5 Metal3 0.5 Metal4 0.1 Metal5 0.15 TopMetal1 0.15}
+
+# antennas
+set antenna_cell sg13g2_antennanp
+set block_antenna_masters {}
+set antenna_margin 30
+
+# detailed route
+set route_end_iterations 64
+
+# fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

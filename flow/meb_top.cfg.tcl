@@ -1,8 +1,10 @@
 # floorplan
 set side_margin 20.16
 set channel_width 20.16
-set south_gap 7.56
-set strip_height 219.24
+# rows under each partition's halo hold the buffers of the ADC ports
+set south_gap 41.58
+# the strip holds the top logic and the 20 um channel above the partitions, whose halo takes it
+set strip_height 238.14
 set macro_halo 20.0
 
 # macros
@@ -44,3 +46,28 @@ set signal_layers Metal1-TopMetal1
 set placement_density 0.60
 set root_gate_pattern *.u_cell
 set root_gate_inset 15.0
+
+# clock tree: the kit's fanout limit of 8 binds the leaves too; the
+# partitions' clock pins are sinks with the latency that their views give
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set cts_max_sink_slew 0.22
+
+# repair after the tree; the FIFO macros ask up to 0.35 ns of hold at the fast corner
+set repair_setup_margin 0.0
+set repair_hold_margin 0.1
+
+# global route: detailed routing takes seconds at this level, so the lower
+# layers keep more of their capacity than in the partition
+set global_route_adjustments {Metal1 0.5 Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+
+# antennas
+set antenna_cell sg13g2_antennanp
+set block_antenna_masters {meb_part}
+set antenna_margin 30
+
+# detailed route
+set route_end_iterations 64
+
+# fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -7,7 +7,8 @@ global_placement -timing_driven -incremental -density $placement_density
 place_root_gates $root_gate_pattern $root_gate_inset
 estimate_parasitics -placement
 
-# buffer trees for scan_en and the other wide nets, then setup
+# a buffer at every port, then buffer trees for scan_en and the other wide nets, then setup
+buffer_ports
 repair_design
 repair_timing -setup
 detailed_placement

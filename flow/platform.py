@@ -80,6 +80,9 @@ def ihp(pdk_root, flow_home, out):
     tech_lef = copy(cells / "lef" / "sg13g2_tech.lef", out / "lef")
     cell_lef = copy(cells / "lef" / "sg13g2_stdcell.lef", out / "lef")
     macro_lefs = [copy(srams / "lef" / f"{macro}.lef", out / "lef") for macro in IHP_MACROS]
+    cell_gds = copy(cells / "gds" / "sg13g2_stdcell.gds", out / "gds")
+    macro_gds = [copy(srams / "gds" / f"{macro}.gds", out / "gds") for macro in IHP_MACROS]
+    layer_map = copy(pdk_root / "ihp-sg13g2" / "libs.tech" / "klayout" / "tech" / "sg13g2.map", out)
 
     corners = {
         "slow": ("slow_1p08V_125C", "slow_1p08V_125C"),
@@ -113,6 +116,9 @@ def ihp(pdk_root, flow_home, out):
         ("tech_lef", tech_lef),
         ("cell_lef", cell_lef),
         ("macro_lefs", macro_lefs),
+        ("cell_gds", cell_gds),
+        ("macro_gds", macro_gds),
+        ("layer_map", layer_map),
         ("libs_slow", libs["slow"]),
         ("libs_typical", libs["typical"]),
         ("libs_fast", libs["fast"]),

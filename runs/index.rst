@@ -1,0 +1,210 @@
+Runs
+====
+
+Each layout below was built by ``make`` from the RTL and settings of its day and kept apart under ``build/phys2`` (``part_a``, ``top_a`` and so on) for sign-off, so that a later build could not change it during a run. Timing is given twice where both exist. The flow's figures are those of its own stage report, under the layout tool's sign-off aim (``tools/README.rst``), which reads the SRAM read paths about 1 ns worse than sign-off does. Sign-off's figures come from ``signoff run`` on the same files, with extracted parasitics at the slow corner for setup and the fast corner for hold.
+
+Overflow is the global router's count of tracks over the adjusted capacity. No run had an edge short of real tracks. Router violations are those left by detailed routing. Cell area counts standard cells without fill, and utilization counts them with the macros over the core.
+
+Partition ``meb_part``
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 10 14 9 14 8 6 10 8
+
+   * - record
+     - layout
+     - stage
+     - setup WNS / TNS, flow (ns)
+     - hold WNS, flow (ns)
+     - sign-off setup / hold (ns)
+     - overflow
+     - router
+     - cells (um2)
+     - util.
+   * - 001
+     - first tree, before repair
+     - tree
+     - -0.316 / -8.713
+     - -0.355
+     - not run
+     - -
+     - -
+     - 521,858
+     - 54%
+   * - 002
+     - Metal2 0.65 (start)
+     - global route
+     - -0.160 / -8.214
+     - -0.083
+     - not run
+     - 10
+     - -
+     - 531,055
+     - 54%
+   * - 002
+     - Metal2 0.6, Metal4 0.1, gates at 40 um
+     - global route
+     - -0.244 / -14.034
+     - -0.035
+     - not run
+     - 1
+     - -
+     - not read
+     - 54%
+   * - 003
+     - first route, no port buffers
+     - final
+     - -0.072 / -2.835
+     - +0.013
+     - +1.092 / +0.004
+     - 4
+     - 0
+     - 532,835
+     - 54.14%
+   * - 003, 007
+     - ``part_a``, port buffers
+     - final
+     - -0.008 / -0.019
+     - +0.044
+     - +0.885 / +0.087
+     - 2
+     - 0
+     - 547,557
+     - 54.12%
+   * - 007
+     - ``part_b``, outline for 52%
+     - final
+     - -0.025 / -0.351
+     - -0.024
+     - +0.954 / +0.076
+     - 1
+     - 0
+     - 547,829
+     - 51.86%
+
+Top ``meb_top``
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 10 14 9 14 8 6 10 8
+
+   * - record
+     - layout
+     - stage
+     - setup WNS / TNS, flow (ns)
+     - hold WNS, flow (ns)
+     - sign-off setup / hold (ns)
+     - overflow
+     - router
+     - cells (um2)
+     - util.
+   * - 005
+     - ADC buffers above the partitions
+     - placement
+     - -12.437 / -2374.5
+     - -0.214
+     - not run
+     - -
+     - -
+     - not read
+     - 90%
+   * - 005
+     - rows under the partitions
+     - placement
+     - +0.724 / 0
+     - -0.205
+     - not run
+     - -
+     - -
+     - not read
+     - 88%
+   * - 006
+     - first route
+     - final
+     - -0.616 / -3.583
+     - -0.002
+     - not run
+     - 15,268
+     - 0
+     - not read
+     - 89%
+   * - 006
+     - ``top_a``, lighter adjustments
+     - final
+     - -1.065 / -11.176
+     - -0.010
+     - +1.102 / +0.116
+     - 1,675
+     - 0
+     - 204,002
+     - 88.66%
+   * - 006
+     - ``top_b``, strip with the channel
+     - final
+     - -0.785 / -215.670
+     - +0.025
+     - +1.149 / +0.143
+     - 30
+     - 0
+     - 200,620
+     - 87.71%
+   * - 007
+     - ``top_c`` on ``part_b``
+     - final
+     - -0.828 / -32.952
+     - +0.017
+     - +1.294 / +0.137
+     - 2
+     - 0
+     - 199,250
+     - see 007
+
+The top's utilization counts the four partitions as macros, so it is only reported.
+
+Sign-off runs
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 30 40
+
+   * - run
+     - layout
+     - checks
+     - verdict and misses
+   * - ``part_tl1``
+     - first route
+     - timing, layout
+     - ``electrical`` failed on 68 ports without a buffer (003)
+   * - ``part_tl3``
+     - ``part_a``
+     - timing, layout
+     - every check passed
+   * - ``part_full2``
+     - ``part_a``
+     - all, 32 minutes
+     - FAIL: 27 passed, DRC and LVS among them. ``mutants`` failed only because the pending row ``meb_part:mutants`` no longer covers a failure, and ``record`` because ``runs/signoff.csv`` had no row yet
+   * - ``part_tl4``
+     - ``part_b``
+     - timing, layout
+     - every check passed
+   * - ``part_full3``
+     - ``part_b``
+     - all, 22 minutes, ``--record``
+     - FAIL: 27 passed, DRC and LVS among them. ``mutants`` failed only on the stale pending row (008)
+   * - ``top_tl1``
+     - ``top_a`` on ``part_a``
+     - timing, layout
+     - every check passed
+   * - ``top_tl2``
+     - ``top_b`` on ``part_a``
+     - timing, layout
+     - every check passed
+   * - ``top_tl3``
+     - ``top_c`` on ``part_b``
+     - timing, layout
+     - every check passed
+
+The sign-off folders are ``build/signoff_phys2/RUN``. ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of ``part_full3``. A run of the timing and layout groups took 5 to 10 minutes on the shared machine. The flow itself took about 90 s for the partition and 90 s for the top, from the floorplan to the GDS and views, with four to eight threads.
