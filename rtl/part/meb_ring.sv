@@ -10,40 +10,36 @@ module meb_ring #(
   output logic [7:0][9:0]  read_data
 );
 
-  // the entry array spans the full pointer range, entries beyond the depth read as zero
-  logic [3:0]               pointer;
-  logic [15:0]              filled;
+  logic [PRETRIG_DEPTH-1:0] pointer;
+  logic [PRETRIG_DEPTH-1:0] filled;
   logic [PRETRIG_DEPTH-1:0] entry_clock;
-  logic [7:0][9:0]          entry [16];
+  logic [7:0][9:0]          entry [PRETRIG_DEPTH];
+  logic [7:0][9:0]          oldest;
 
-  // one write pointer for all channels
+  // one write pointer for all channels, one-hot so that it selects entries without a decoder
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pointer <= 4'd0;
+      pointer <= PRETRIG_DEPTH'(1);
       filled <= '0;
     end else if (write) begin
-      pointer <= pointer == 4'(PRETRIG_DEPTH - 1) ? 4'd0 : pointer + 4'd1;
-      filled[pointer] <= 1'b1;
+      pointer <= {pointer[PRETRIG_DEPTH-2:0], pointer[PRETRIG_DEPTH-1]};
+      filled <= filled | pointer;
     end
   end
 
   // entries, each behind its own gate
-  for (genvar k = PRETRIG_DEPTH; k < 16; k++) begin : g_unused
-    assign entry[k] = '0;
-  end
-
   for (genvar k = 0; k < PRETRIG_DEPTH; k++) begin : g_entry
     logic [7:0][9:0] value;
 
     meb_clock_gate u_gate (
       .clk(clk),
-      .en(write && pointer == 4'(k)),
+      .en(write && pointer[k]),
       .test_en(test_mode),
       .gclk(entry_clock[k])
     );
 
     always_ff @(posedge entry_clock[k]) begin
-      if (write && pointer == 4'(k)) begin
+      if (write && pointer[k]) begin
         value <= write_data;
       end
     end
@@ -51,13 +47,20 @@ module meb_ring #(
     assign entry[k] = value;
   end
 
-  // the oldest entry is copied out in the cycle after the write, so the former reads it from flip-flops through the next frame;
   // entries have no reset, and one not yet written since reset reads as zero so that no unknown value reaches the former
+  always_comb begin
+    oldest = '0;
+    for (int k = 0; k < PRETRIG_DEPTH; k++) begin
+      oldest = oldest | (entry[k] & {80{pointer[k] && filled[k]}});
+    end
+  end
+
+  // the oldest entry is copied out in the cycle after the write, so the former reads it from flip-flops through the next frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
     end else if (copy) begin
-      read_data <= filled[pointer] ? entry[pointer] : '0;
+      read_data <= oldest;
     end
   end
 
