@@ -17,7 +17,7 @@ Testbench
    * - power-up
      - Two pulses of all three resets, 100 ns from 1 ns and 200 ns from 161 ns. Every synchronized reset falls on the second pulse whatever the start state, which a register behind a closed clock gate needs in simulation to see its asynchronous reset.
    * - ADC driver
-     - One frame grid per partition, ``adc_valid`` one cycle in 12, with noise below threshold, full occupancy, random pulses or samples alternating about the threshold, and directed pulses on top. Early, missing and late frames can be injected. ``adc_data`` carries random values outside frames.
+     - One frame grid per partition, ``adc_valid`` one cycle in 12, with noise below threshold, full occupancy, random pulses or samples alternating about the threshold, and directed pulses on top. Random pulses can come at a higher rate in one partition, and a channel can be held at one value. Early, missing and late frames can be injected. ``adc_data`` carries random values outside frames.
    * - downlink driver
      - Commands from a queue, idle bytes otherwise. Random non-idle bytes while ``rst_dn_n`` is asserted, then ten idle bytes after its release (eight, and two for the synchronizer) before the next command.
    * - ``ul_ready``
@@ -27,7 +27,7 @@ Testbench
    * - scoreboard
      - Records every accepted frame per partition, keeps a shadow of the configuration, a record of every L1 and L2, and the expected readbacks, and compares each segment and readback word by word.
 
-Inputs change on the falling edge of their clock and outputs are sampled on the rising edge, so no check depends on the order of events within a time step. Every check failure calls ``$error``. ``+verbose`` prints every uplink word and the time of every command. The last line of a run is ``BENCH PASS``, or ``BENCH FAIL`` where the simulator continues after an error. A watchdog ends each run after 60 us (idle), 400 us (workload), 900 us (random) or 2 ms.
+Inputs change on the falling edge of their clock and outputs are sampled on the rising edge, so no check depends on the order of events within a time step. Every check failure calls ``$error``. ``+verbose`` prints every uplink word and the time of every command. The last line of a run is ``BENCH PASS``, or ``BENCH FAIL`` where the simulator continues after an error. A watchdog ends each run after 60 us (idle), 400 us (workload), 900 us (random), 3 ms (protocol) or 2 ms.
 
 Scoreboard rules
 ----------------
@@ -39,8 +39,8 @@ The rules below are the Interface's, and a run fails on any word that breaks one
 - Clusters follow the threshold, the 16-sample cap with the continuation flag, and the window end. A segment is compared as a set of whole clusters, since the order of clusters within a slot is free. Each cluster trailer and each data word is compared exactly, reserved fields included.
 - A truncated event must lack at least one cluster, and one of the missing clusters must not fit in the words left. An event that is not flagged must hold every cluster.
 - An injected single error changes no word and counts as corrected. A double error in the first cluster trailer ends the walk with filler words of reason 2 in place of exactly that cluster, a double error in the first data word reaches the uplink with both bits flipped, and a double error in the event trailer gives a one-word segment with the unreadable flag.
-- An event arrives only for an L1 whose L2 accept has been sent, in four segments for partitions 0 to 3, at most once, and never after an L2 reject, a timeout or a core reset since its L1. An event that the bench knows to be accepted must arrive.
-- Readbacks arrive in the order of the reads. A register that the bench knows is compared exactly, ``FRAME_COUNT`` against the frames accepted between the read and its readback, and counters after the traffic has drained.
+- An event arrives only for an L1 whose L2 accept has been sent, in four segments for partitions 0 to 3, at most once, and never after an L2 reject, a timeout or a core reset since its L1. Its window opens within 500 ns of the L1's last byte. An event that the bench knows to be accepted must arrive.
+- Readbacks arrive in the order of the reads, and never inside a segment. A register that the bench knows is compared exactly, ``FRAME_COUNT`` against the frames accepted between the read and its readback, and counters after the traffic has drained.
 - ``ul_valid`` and ``ul_data`` hold until the word moves. ``ul_valid`` is low in reset and in the first two ``clk_up`` cycles after it, and never unknown. After ``rst_up_n`` the first 264 words are link idle words, all zeros. A frame cut by ``rst_core_n`` ends in filler words of reason 3, one cut by ``rst_up_n`` in link idle words.
 - ``BUSY_REJECTS`` equals the L1s that opened no window, ``L2_IGNORED`` equals ``BUSY_REJECTS`` plus the L2s sent for no open slot or for a slot already accepted, and ``EVENTS_SENT`` the events that arrived. ``TIMEOUTS``, ``CFG_DROPS``, ``DL_ERRORS``, ``ECC_COUNTS`` and ``EVENT_COUNTS`` are compared with the bench's own counts.
 
@@ -56,8 +56,12 @@ Where the Interface leaves a choice, the bench takes the reading below.
      - The frame counter has counted the opening frame, so the first frame after a reset or a time reset has trigger time 1 (``FIRST_TRIGGER_TIME``).
    * - first frame after a reset
      - A frame less than 4.5 core cycles after the release of ``rst_core_n`` may or may not be accepted. After a time reset, any frame in the next 500 ns may be the first one counted. The first event after each narrows the choice, and every later event must agree with it.
-   * - opening frame
-     - The window opens within 500 ns of the L1's last byte. This bound is the bench's own, since the Interface gives none.
+   * - closing of an aborted slot
+     - The Interface gives no closing time. The bench takes an aborted slot to be free again 2 us after its L2 reject, so an L1 sent then, with no other slot writing or closing, must open a window.
+   * - end of an 8-frame window
+     - Every partition has written its event trailer 2.5 us after the L1 (500 ns to the opening frame, nine frames and 1 us to drain). This bound is the bench's own and is used only by the L2 timeout case.
+   * - readback during an event
+     - A readback that is waiting when a segment ends is written before the next segment. The bench checks this for a read sent during the first segment of an event of four 81-word segments, whose readback must come before the fourth, with a merge FIFO that never fills.
    * - first command after ``rst_core_n``
      - A command in the first ``clk_dn`` cycle after the release may be carried out or lost, but not twice.
    * - downlink after ``rst_dn_n``
@@ -65,12 +69,12 @@ Where the Interface leaves a choice, the bench takes the reading below.
    * - reads at a full merge FIFO
      - Two readbacks wait and four packets queue, so six of eight reads are answered and two are dropped.
    * - configuration changes
-     - Pedestals, thresholds, windows and aimed error injections change only with no window open. The bench then reads a register back and waits 14 frames before the next L1. Writes that change no word (read-only and empty addresses, an injection aimed at no word) also come during traffic.
+     - Pedestals, thresholds, windows and aimed error injections change only with no window open. The bench then reads a register back and waits 14 frames before the next L1. An injection aimed at a data word of a 4-frame window is the exception, since that word is written four frames after the window opens, and the L1 follows the write at once. Writes that change no word (read-only and empty addresses, an injection aimed at no word) also come during traffic.
 
 Runs
 ----
 
-Each run is one entry of the bench's plusargs. The wall times are for the RTL in Verilator 5.046 on this machine, with a build of about 70 s before them.
+Each run is one entry of the bench's plusargs. The wall times are for the RTL in Verilator 5.046 on this machine, with a build of about 70 s before them. The machine is shared with other jobs, and the times of two runs of the list differ by up to a third.
 
 .. list-table::
    :header-rows: 1
@@ -95,24 +99,79 @@ Each run is one entry of the bench's plusargs. The wall times are for the RTL in
    * - ``+test=resets``
      - Each reset alone in mid-frame and all three together, at their minimum lengths (100 ns, 50 ns, 100 ns), released with every clock low. In the first cycle after the release an ADC frame, a configuration read and ``ul_ready`` arrive. A read is then swept against ``rst_dn_n`` (24 points of 4.3 ns) and ``rst_core_n`` (24 points of 6.7 ns) across its crossing, and a readback against ``rst_up_n`` (24 points of 6.1 ns) across the merge FIFO. Every reset is followed by a check of alignment, of the registers' reset values and of a new event.
      - R4, Interface Resets
-     - 0.5 s
+     - 0.6 s
    * - ``+test=review_a``
-     - L2 accept while the window is open, a busy-rejected L1 and its L2, a duplicate L2, unknown L2s, event numbers across the wrap, two closed slots with one number, the L2 timeout at two units and at zero, an L2 reject in mid-window followed at once by an L1, a freed slot reused while L1s stream in, and eight reads at a full merge FIFO followed by an L1 that must open its window at once.
+     - L2 accept while the window is open, a busy-rejected L1 and its L2, a duplicate L2, unknown L2s, event numbers across the wrap, two closed slots with one number, the L2 timeout at two units and at zero, an L2 reject in mid-window followed at once by an L1, a freed slot reused while L1s stream in, a read sent during the first segment of an event whose readback must come before the last segment, and eight reads at a full merge FIFO followed by an L1 that must open its window at once.
      - R2, R3, R5
-     - 0.9 s
+     - 1.1 s
    * - ``+test=review_b``
-     - Clusters on adjacent channels at once, runs of 16, 17, 32 and 33 samples, 17 samples on all eight channels of a partition, a clamped pedestal, a zero threshold, reserved input bits, a window write of 127 that stores 96 with a full-occupancy event of 241 words per partition, a window of 1, a truncated event, single and double errors in each word kind, and early, missing and late frames inside a window.
+     - Clusters on adjacent channels at once, runs of 16, 17, 32 and 33 samples, 17 samples on all eight channels of a partition, a clamped pedestal, a zero threshold, reserved input bits, a window write of 127 that stores 96 with a full-occupancy event of 241 words per partition, a window of 1, a truncated event, single and double errors in each word kind, and early, missing and late frames inside a window. Single errors are also put on bits stored as one in each word kind, and on each of the 40 bits of a data word stored as all ones and as all zeros, in every partition and in slots of both banks (160 events of a 4-frame window).
      - R1, R6, R9, lane depth
-     - 0.4 s
+     - 1.4 s
    * - ``+test=review_c``
      - ``rst_up_n`` inside a frame with ``ul_ready`` stalls, ``rst_core_n`` inside a frame, ``rst_dn_n`` between the bytes of a write, unknown command bytes and every reset together inside a frame.
      - R4
      - 0.2 s
+   * - ``+test=protocol_a``
+     - The late abort, the L2 reject after an L2 accept and the freed slot of the slot protocol cases below, an L2 reject right behind its L1, and the freed slot again after a read.
+     - R2, R3, slot protocol
+     - 3.8 s
+   * - ``+test=protocol_b``
+     - The L2 accept before the window ends, the L2 at the window end and the L2 at the timeout of the slot protocol cases below, and an L2 accept of a closed slot swept across the close of an accepted one.
+     - R2, R3, R5, slot protocol
+     - 4.8 s
+
+Slot protocol cases
+-------------------
+
+The six bench cases of the Slot protocol model chapter (section Bench cases) run in ``protocol_a`` and ``protocol_b``. Unless stated, ``WINDOW`` is 8 frames, every partition has random pulses above threshold and ``ul_ready`` is high. A sweep moves the marked command by one ``clk_dn`` cycle (25 ns) per point, counted from the L1's last byte. The slot counters are read before and after each case, or each point where the case asks for it, and their change is compared exactly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 40 34
+
+   * - case
+     - run
+     - stimulus
+     - checks at every point
+   * - late abort
+     - ``protocol_a``
+     - L1 0x10 and its L2 reject 20 to 100 cycles later (81 points), partition 3 at twice the pulse rate, then L1 0x11 with its L2 accept 2 us after the reject
+     - no frame of 0x10, 0x11 whole with its own clusters, ``BUSY_REJECTS``, ``L2_IGNORED`` and ``TIMEOUTS`` unchanged over the sweep
+   * - reject after accept
+     - ``protocol_a``
+     - ``WINDOW`` 32, L1 0x20 and L2 accept 0x20, then a second L2 reject or accept 0x20, back to back and 16 frames into the window (four events)
+     - each event once and whole, ``EVENTS_SENT`` and ``L2_IGNORED`` each up by four in all
+   * - freed slot
+     - ``protocol_a``
+     - L1 0x30 to 0x33 with no L2 close all four slots, L2 reject 0x30, then L1 0x34 and its L2 accept 0 to 20 cycles after the reject (21 points), then L2 reject 0x31 to 0x33
+     - either ``BUSY_REJECTS`` and ``L2_IGNORED`` up by one and no frame of 0x34, or 0x34 whole with its first header after its window and the counters unchanged
+   * - accept in window
+     - ``protocol_b``
+     - L1 0x40 with its L2 accept after the window, then ``WINDOW`` 32 and L1 0x41 with its L2 accept at once, in the same slot
+     - first header of 0x41 after its 32 frames, 0x41's own clusters, 0x40 not sent again
+   * - L2 at window end
+     - ``protocol_b``
+     - L1 0x50 and its L2 accept 16 to 68 cycles later (53 points), the same with an L2 reject followed by L1 0x51 and its L2 accept 2 us later (53 points), then the accept again from 40 to 50 cycles with the L1 at ten phases of the frame grid (110 points)
+     - 0x50 once and whole after an accept, no 0x50 and 0x51 whole after a reject, ``BUSY_REJECTS``, ``L2_IGNORED`` and ``TIMEOUTS`` unchanged
+   * - L2 at timeout
+     - ``protocol_b``
+     - ``L2_TIMEOUT`` 1. Rounds of four L1s 0x60 to 0x63 close all four slots, and each L2 accept follows its L1 by one unit (35,575 ns, rounded up to ``clk_dn``) and 30 to 53 cycles (24 points), plus one round at 16 to 19 and one at 100 to 103 cycles
+     - in each round ``TIMEOUTS`` and ``L2_IGNORED`` up by the events that did not arrive and ``EVENTS_SENT`` by the others, every event at 16 to 19 cycles arriving and none at 100 to 103, and the sweep seeing both outcomes
+
+Three more stimuli sit beside the cases. In ``protocol_a`` an L2 reject follows its L1 with 0, 1 or 2 idle bytes, at five phases of partition 3's frame grid and with a 40-frame window, so that it reaches the partitions before the opening frame, and the L1 sent 2 us later must open its window. Also in ``protocol_a`` three slots stay closed while the fourth is read 20 times in a row, and during each read 40 L1s with one number and a single L2 accept cross the end of the read. Exactly one of them must take the freed slot and its event must arrive. In ``protocol_b`` an L2 accept for a closed slot is swept from 36 to 44 cycles after the L1 and L2 accept of the next slot, with that L1 at five phases of the frame grid (45 points), so that both slots may queue in the same cycle, and both events must arrive.
+
+The sweeps gave the outcomes below in the runs recorded under Results.
+
+- Freed slot: the L1 opened the freed slot at all 21 points, even when sent right behind the reject.
+- L2 at window end: the first header of 0x50 follows the window end up to an L2 about 45 cycles (1.1 us) after the L1, and the L2 from there on.
+- L2 at timeout: every L2 up to 40 cycles past one unit was read, and every one from 43 cycles (1.08 us) on found its slot timed out. Of the two between, the first timed out and the second was read, since the close of each slot moves by a cycle or two.
+- Freed slot after a read: the L1 that took the slot was number 8 to 17 of the 40.
 
 Results
 -------
 
-On the RTL as it stands every run passes in Verilator, 3.1 s together, and in the four-state simulator, 3.8 s together. The sign-off's bench check passes for both configurations, the top with 13 of 13 items and the partition, tested as ``dut.u_part0`` to ``dut.u_part3``, with 11 of 11. Every run also passes from all ones and from three random start states (``+verilator+rand+reset``). From two of those random states some RTL assertions fire at the first ``clk_core`` edge, before the reset reaches them, so those runs pass only with the RTL's assertions switched off.
+On the RTL as it stands every run passes in Verilator, 13.0 s together, and in the four-state simulator, 8.3 s together. The sign-off's bench check passes for both configurations, the top with 15 of 15 items and the partition, tested as ``dut.u_part0`` to ``dut.u_part3``, with 13 of 13. The runs ``review_a``, ``review_b``, ``protocol_a`` and ``protocol_b`` also pass from all ones and from random start states with seeds 1 to 3 (``+verilator+rand+reset``). The other six runs are unchanged and were not repeated from those start states.
 
 .. list-table:: Figures of ``+test=workload``
    :header-rows: 1
@@ -122,10 +181,10 @@ On the RTL as it stands every run passes in Verilator, 3.1 s together, and in th
      - value
      - note
    * - ``uplink_gbps``
-     - 3.1997
-     - 9,680 words from 17,383 ns to 138,396 ns, against 3.07 required
+     - 3.2000
+     - 9,680 words from 17,396 ns to 138,396 ns, against 3.07 required
    * - ``sample_gbps``
-     - 2.5386
+     - 2.5388
      - 30,720 samples in 10 events, no bound
    * - ``cycles``
      - 16,519
@@ -136,7 +195,7 @@ On the RTL as it stands every run passes in Verilator, 3.1 s together, and in th
 Faults the bench catches
 ------------------------
 
-Each fault below was put into a copy of one RTL file under ``build/``, and the bench was run on it. The copies are not kept.
+Each fault below was put into a copy of one RTL file under ``build/``, and the bench was run on it. The copies are not kept. A fault in a module changes all its instances, where a mutant changes one.
 
 .. list-table::
    :header-rows: 1
@@ -163,11 +222,156 @@ Each fault below was put into a copy of one RTL file under ``build/``, and the b
    * - an L1 is accepted while a slot is closing
      - none
      - not caught, see below
+   * - a corrected data bit is set to zero instead of being inverted
+     - ``review_b``
+     - event 168 partition 0: word 21 is 4000000b03 where a cluster trailer was due (a single error on bit 39)
+   * - only the correction of data bit 23 gives zero
+     - ``review_b``
+     - event 3 partition 2: data word ffff7fffff, expected ffffffffff
+   * - only the correction of data bit 5 gives one
+     - ``review_b``
+     - event 5 partition 0: data word 0000000020, expected 0000000000
+   * - a partition ignores ``trg_abort`` before its opening frame
+     - ``protocol_a``
+     - event 0x19 did not arrive within 20 us, since the L1 sent 2 us after the reject found the slot still closing
+   * - slot 3's timeout count restarts in every cycle except the one in which it enters closed
+     - ``protocol_b``
+     - slot 3 was read under an L2 sent 103 ``clk_dn`` cycles after one unit
+   * - a readback goes out only with the merger idle
+     - ``review_a``
+     - the readback of a read sent in the first segment of event 95 followed the header of partition 3
+   * - an L2 reject aborts an accepted slot in writing (the rule before the first L2 decided)
+     - ``protocol_a``
+     - event 0x20 did not arrive within 100 us
+   * - an L2 accept queues a slot in writing at once
+     - ``protocol_b``
+     - event 0x41 did not arrive within 100 us, since the merger waited for a segment that the partitions would not start
+   * - a freed slot is free as soon as its ``trg_free`` is sent
+     - ``protocol_a`` (``review_a`` passes)
+     - no header of partition 3 of event 0x94 within 20 us, in the fifth trial of the freed slot after a read
+   * - the close of a writing slot sees the accepted flag before this cycle's L2 accept
+     - ``protocol_b`` from seeds 1, 3, 4 and 5, not from seed 2
+     - event 0x50 did not arrive within 20 us
+
+Mutants
+-------
+
+The sign-off's mutant check was run on both configurations with the runs above (``signoff run signoff/meb_top.toml --only mutants -j 4`` and the same for ``meb_part``), and both pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - configuration
+     - all modules
+     - control logic
+     - survivors
+   * - top
+     - 28 of 30 (93 %, bar 85 %)
+     - 16 of 20 (80 %, bar 70 %)
+     - 2, 22, 92, 93, 100, 108
+   * - partition
+     - 27 of 30 (90 %), 2 more proved equivalent
+     - 17 of 20 (85 %), 2 more proved equivalent
+     - 7, 9, 22, 92, 95, 111
+
+The top's previous run, with the first eight runs only, caught 27 of 30 and 13 of 20, below the control bar. The table below lists each survivor of that run and of the two runs above, the test that now answers it and the result. A survivor that changes nothing the Interface constrains at the ports stays one, with the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - survivor
+     - test or reason
+     - result
+   * - ``meb_ecc_decode.sv:40``, the correction of one data bit gives 0 instead of the inverted bit (``u_part1``, bank 0)
+     - ``review_b`` now flips each of the 40 bits of a data word stored as all ones and as all zeros, in every partition and in both banks. The earlier single errors hit only check bits and bits stored as zero.
+     - caught by ``review_b``
+   * - ``meb_window.sv:77``, a partition ignores ``trg_abort`` before its opening frame (``u_part3``)
+     - ``protocol_a`` sends an L2 reject right behind its L1, with 0 to 2 idle bytes between them and at five phases of the frame grid, and needs the L1 sent 2 us later to open its window. The window lasts 40 frames, so an abort that is lost keeps the slot closing far beyond that.
+     - caught by ``protocol_a``
+   * - ``meb_slot_mgr.sv:225``, slot 3's timeout count restarts in every cycle but the one in which it enters closed
+     - ``protocol_b`` closes all four slots in each round of the timeout case, and an L2 sent 2.5 us past one unit must find every slot timed out.
+     - caught by ``protocol_b``
+   * - ``meb_merger.sv:101``, a readback goes out only with the merger idle, never between segments
+     - ``review_a`` sends a read during the first segment of an event, and its readback must come before the last segment.
+     - caught by ``review_a``
+   * - ``meb_ring.sv``, a ``filled`` bit stuck at 1 (top 2, ``u_part2``, and partition 7)
+     - It changes the ring's output only before the entry has been written after a core reset, which the Interface leaves undefined for the first 12 frames.
+     - survivor
+   * - ``meb_event_store.sv``, ``reset_done`` stuck at 1 (top 22, ``u_part1``) or inverted at the reader's gate (partition 9)
+     - It only changes when the writer's and reader's gates are open, in reset or while idle. Every flop behind them that matters has an asynchronous reset, and the others are loaded before use. Only a simulation whose reset never falls would differ, and the bench's power-up makes every synchronized reset fall.
+     - survivor
+   * - ``meb_reader.sv:129``, the reads ahead below a cluster trailer at offset 0 or 1 are two more (top 92, ``u_part0``)
+     - The extra reads are discarded below the slot base, and the reader finishes two cycles later, long before its next ``rd_start``. No word, count or port timing changes.
+     - survivor
+   * - ``meb_reader.sv:106``, the reader keeps issuing reads ahead after the segment's last word (partition 22)
+     - The same, with at most four discarded reads.
+     - survivor
+   * - ``meb_window.sv:133``, ``win_discarded`` high in every cycle (top 93 and 100, ``u_part2`` and ``u_part1``)
+     - The writer of that partition then raises ``slot_closed`` for an aborted window one cycle early. The Interface gives no closing time, and the window is idle again long before a new ``trg_open`` can reach it.
+     - survivor
+   * - ``meb_writer.sv:279``, ``event_truncated`` without its reset (top 108, ``u_part0``)
+     - The writer's gate is open throughout a reset and the register's input is zero there, so it is cleared within any reset of the specified length.
+     - survivor
+   * - ``meb_window.sv:77``, ``win_time`` not loaded when an abort comes before the opening frame (partition 92)
+     - An aborted window writes no event trailer, so its trigger time is never used.
+     - survivor
+   * - ``meb_reader.sv:375``, the reader's gate ignores its uncorrectable-error pulse (partition 95)
+     - The pulse follows the word that raised it by one cycle, and the reader stays busy until that word has left, so the pulse is always cleared.
+     - survivor
+   * - ``meb_former.sv:57``, channel 0's sample taken in the cycle before its turn (partition 111)
+     - The ring's output changes only at the frame's copy cycle, so the sample taken a cycle early is the same one.
+     - survivor
+
+The reasons for the survivors come from reading the RTL of each mutant's module. None was shown with a proof, and the sign-off's own proof did not decide them.
+
+Coverage
+--------
+
+The sign-off's coverage check was run on both configurations (``--only coverage``), and both pass the bars of 90 % of lines and of branches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - configuration
+     - lines
+     - branches
+   * - top
+     - 99.5 %, 1,286 of 1,292
+     - 98.8 %, 584 of 591
+   * - partition
+     - 99.7 %, 722 of 724
+     - 99.2 %, 353 of 356
+
+The branch of the slot manager in which an accepted slot closes in the cycle in which an L2 accept queues a closed slot, so that it queues one cycle later, is reached by the last stimulus of ``protocol_b``. Its sweep hit that cycle once in 45 points, counted with a print in a copy of the slot manager under ``build/``, so a change of timing in the RTL can lose it again. The items below cannot be reached from the ports in functional use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - reason
+   * - ``meb_reader.sv``, ``else if (borrow)`` and its body
+     - A borrow needs a cluster length that the code corrects wrongly. Error injection flips at most two bits, which the code always detects.
+   * - ``meb_ring.sv``, the else arm of ``if (write && pointer[k])``
+     - The entry's clock gate opens on the same condition, so the arm is reached only with ``test_mode`` high.
+   * - ``meb_window.sv``, the else arm of ``if (open_request)`` in idle
+     - The window's clock gate opens in idle only for ``open_request``, so the arm is reached only with ``test_mode`` high.
+   * - ``meb_merger.sv``, the zero arm of ``length == 9'd0 ? ...``
+     - A segment starts with its event trailer, whose length is 1 to 256, and an unreadable trailer is sent with a length of 1.
+   * - ``meb_merger.sv`` and ``meb_slot_mgr.sv``, ``default:`` of the state case
+     - Reset and every transition keep the state on its encoded values.
+   * - ``meb_reset_sync.sv``, the ``test_mode`` arm of ``rst_out_n``
+     - ``test_mode`` bypasses the synchronizer for scan and is held low in functional use.
 
 What is not checked
 -------------------
 
-- An L1 that arrives while an aborted slot is still closing must be rejected, but the closing time is not specified. The earliest L1 after an L2 reject arrives about six core cycles later, and the RTL has then left closing, so the bench accepts either outcome there.
+- An L1 that arrives while an aborted slot is still closing must be rejected, but the Interface gives no closing time. The bench only requires the slot to be free 2 us after the reject, and accepts either outcome before that. The one-cycle earlier close of the survivors 93 and 100 is therefore not seen.
+- The freeing hazard that the slot protocol model found, a reused slot taken as closed by the old ``slot_closed`` bits, cannot follow an L2 reject. The earliest L1 after the reject reaches the slot manager about six core cycles later, when the bits have fallen, and in the freed-slot case every L1 opened the slot. The hazard is reached only after a free by the merger, and the stream of L1s in ``protocol_a`` reaches it by chance, since only an L1 that the slot manager takes in one particular cycle after the free meets the old bits.
+- The race of an L2 accept with the last ``slot_closed`` of its slot in the same cycle is also hit at random, by the phases of the window-end case. The fault that lets such a close miss the L2 was caught from 4 of 5 seeds of ``protocol_b``, the run's own seed 1 among them.
 - Filler words of reason 1 need a cluster length that the code corrects wrongly or a short walk. Error injection flips at most two bits, which the code always detects, so reason 1 cannot be reached from the ports.
 - The reader's turnaround and the ``rd_*`` handshake are not visible at the top ports. The uplink's one word per cycle is seen only as the throughput figure.
 - The 16-cycle limit for a configuration packet is not timed, since configuration changes are made with no window open.

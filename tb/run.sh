@@ -46,6 +46,8 @@ runs=(
   "+test=review_a"
   "+test=review_b"
   "+test=review_c"
+  "+test=protocol_a"
+  "+test=protocol_b"
 )
 
 status=0
