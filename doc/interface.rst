@@ -457,7 +457,7 @@ Each of the four slots is in one of the states free, writing, closing, closed, q
      - L2 accept or reject
      - ignored, counted in ``L2_IGNORED``
 
-The first L2 for a slot in writing decides its outcome: once the accepted flag is set, a later L2 with its number is ignored and counted, so an accepted event is never aborted. An L2 that matches more than one slot acts on the lowest-numbered one. Queued slots are read in the order in which they were queued. Commands are taken one per core cycle in their downlink order.
+The first L2 for a slot in writing decides its outcome: once the accepted flag is set, a later L2 with its number is ignored and counted, so an accepted event is never aborted. An L2 that matches more than one slot acts on the lowest-numbered one. A slot aborted by an L2 reject is free again within 2 us of the reject's last byte, and every partition reports a window closed within 2.5 us of its last frame. Queued slots are read in the order in which they were queued. Commands are taken one per core cycle in their downlink order.
 
 Partition ports
 ---------------
