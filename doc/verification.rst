@@ -27,7 +27,7 @@ Testbench
    * - scoreboard
      - Records every accepted frame per partition, keeps a shadow of the configuration, a record of every L1 and L2, and the expected readbacks, and compares each segment and readback word by word.
 
-Inputs change on the falling edge of their clock and outputs are sampled on the rising edge, so no check depends on the order of events within a time step. Every check failure calls ``$error``. ``+verbose`` prints every uplink word and the time of every command. The last line of a run is ``BENCH PASS``, or ``BENCH FAIL`` where the simulator continues after an error. A watchdog ends each run after 60 us (idle), 400 us (workload), 900 us (random), 3 ms (protocol) or 2 ms.
+Inputs change on the falling edge of their clock and outputs are sampled on the rising edge, so no check depends on the order of events within a time step, and ``ul_ready`` draws from a random generator of its own, because a falling edge of ``clk_up`` and one of ``clk_core`` can share a time step and the order of two draws from one generator there differs between the RTL and a netlist. A drain ends 2 us after both the last uplink word and the last L2 accept; an L2-accepted event whose L1 may have been rejected as busy, and that has not arrived by then, is counted as rejected. Every check failure calls ``$error``. ``+verbose`` prints every uplink word and the time of every command. The last line of a run is ``BENCH PASS``, or ``BENCH FAIL`` where the simulator continues after an error. A watchdog ends each run after 60 us (idle), 400 us (workload), 900 us (random), 3 ms (protocol) or 2 ms.
 
 Scoreboard rules
 ----------------
