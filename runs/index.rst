@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each layout below was built by ``make`` from the RTL and settings of its day and kept apart under ``build/phys2`` (``part_a``, ``top_a`` and so on) for sign-off, so that a later build could not change it during a run. Timing is given twice where both exist. The flow's figures are those of its own stage report, under the layout tool's sign-off aim (``tools/README.rst``), which reads the SRAM read paths about 1 ns worse than sign-off does. Sign-off's figures come from ``signoff run`` on the same files, with extracted parasitics at the slow corner for setup and the fast corner for hold.
+Each layout below was built by ``make`` from the RTL and settings of its day and kept apart under ``build/held`` (``part_a``, ``top_a`` and so on) for sign-off, so that a later build could not change it during a run. Timing is given twice where both exist. The flow's figures are those of its own stage report, under the layout tool's sign-off aim (``tools/README.rst``), which reads the SRAM read paths about 1 ns worse than sign-off does. Sign-off's figures come from ``signoff run`` on the same files, with extracted parasitics at the slow corner for setup and the fast corner for hold.
 
 Overflow is the global router's count of tracks over the adjusted capacity. No run had an edge short of real tracks. Router violations are those left by detailed routing. Cell area counts standard cells without fill, and utilization counts them with the macros over the core.
 
@@ -82,6 +82,26 @@ Partition ``meb_part``
      - 0
      - 547,829
      - 51.86%
+   * - 009
+     - ``part_c``, RTL with the partitions' own reset synchronizers
+     - final
+     - -0.096 / -4.158
+     - +0.025
+     - +0.907 / +0.087
+     - 0
+     - 0
+     - 552,067
+     - 52.07%
+   * - 010
+     - ``part_d``, RTL with the one-hot ring pointer
+     - final
+     - -0.125 / -6.666
+     - +0.003
+     - +1.017 / +0.106
+     - 0
+     - 0
+     - 548,286
+     - 51.88%
 
 Top ``meb_top``
 ---------------
@@ -159,7 +179,27 @@ Top ``meb_top``
      - 2
      - 0
      - 199,250
-     - see 007
+     - 88.07%
+   * - 009
+     - ``top_d`` on ``part_c``
+     - final
+     - -0.493 / -11.068
+     - +0.079
+     - +0.877 / +0.119
+     - 10
+     - 0
+     - 198,171
+     - 88.05%
+   * - 010
+     - ``top_e`` on ``part_d``
+     - final
+     - -0.225 / -0.234
+     - +0.003
+     - +1.304 / +0.149
+     - 7
+     - 0
+     - 197,610
+     - 88.05%
 
 The top's utilization counts the four partitions as macros, so it is only reported.
 
@@ -194,6 +234,26 @@ Sign-off runs
      - ``part_b``
      - all, 22 minutes, ``--record``
      - FAIL: 27 passed, DRC and LVS among them. ``mutants`` failed only on the stale pending row (008)
+   * - ``part_full4``
+     - ``part_c``
+     - all, 29 minutes, ``--record``
+     - SIGNOFF PASS, 28 checks (009)
+   * - ``top_full1``
+     - ``top_c`` on ``part_b``
+     - all
+     - FAIL: ``mutants`` on a stale pending row, ``gatesim``, and ``levels`` on RTL that had changed since the partition's build
+   * - ``top_full2``
+     - ``top_d`` on ``part_c``
+     - all, 22 minutes, ``--record``
+     - FAIL: 28 passed, ``gatesim`` (random run, seed 1, netlists before and after layout) and ``levels`` (``meb_ring.sv`` changed after ``part_full4``), both in ``signoff/pending`` (009)
+   * - ``part_full5``
+     - ``part_d``
+     - all, 23 minutes, ``--record``
+     - SIGNOFF PASS, 28 checks (010)
+   * - ``top_full3``
+     - ``top_e`` on ``part_d``
+     - all, 14 minutes, ``--record``
+     - FAIL: 29 passed, ``gatesim`` failed only on its own pending row, which covered a failure that no longer occurs and was then removed (010)
    * - ``top_tl1``
      - ``top_a`` on ``part_a``
      - timing, layout
@@ -207,4 +267,4 @@ Sign-off runs
      - timing, layout
      - every check passed
 
-The sign-off folders are ``build/signoff_phys2/RUN``. ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of ``part_full3``. A run of the timing and layout groups took 5 to 10 minutes on the shared machine. The flow itself took about 90 s for the partition and 90 s for the top, from the floorplan to the GDS and views, with four to eight threads.
+The sign-off folders are ``build/signoff_runs/RUN``. ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of ``part_full5`` and ``top_full3``. A run of the timing and layout groups took 5 to 10 minutes on the shared machine. The flow itself took about 90 s for the partition and 90 s for the top, from the floorplan to the GDS and views, with four to eight threads.
