@@ -251,3 +251,60 @@ model:
 .PHONY: ref-gatesim
 ref-gatesim: $(BUILD)/ref/meb_part/synth/meb_part.v $(BUILD)/ref/meb_top/synth/meb_top.v
 	THREADS=$(THREADS) scripts/ref_gatesim.sh
+
+# every level from the RTL to GDS, then the whole sign-off and the project's own target scripts;
+# run it with -k so that one miss does not hide the others
+TARGET_SCRIPTS := check-utilization check-channels check-tm2 check-ir reader-turnaround power-ratio \
+	scan-shift-meb_part scan-shift-meb_top xprop-meb_part xprop-meb_top clock-report-meb_part clock-report-meb_top \
+	flat-timing ref-gatesim
+.PHONY: signoff signoff-meb_part signoff-meb_top $(TARGET_SCRIPTS)
+
+signoff: signoff-meb_part signoff-meb_top $(TARGET_SCRIPTS)
+
+signoff-meb_part: gds-meb_part
+	signoff run signoff/meb_part.toml -j $(THREADS) --out $(BUILD)/signoff/meb_part
+
+signoff-meb_top: gds-meb_top signoff-meb_part
+	signoff run signoff/meb_top.toml -j $(THREADS) --out $(BUILD)/signoff/meb_top
+
+check-utilization: gds-meb_part
+	$(PYTHON) scripts/check_utilization.py meb_part $(BUILD)/meb_part/final/meb_part.def $(BUILD)/platform/ihp/lef/*.lef
+
+check-channels: gds-meb_top
+	$(PYTHON) scripts/check_channels.py $(BUILD)/meb_top/final/meb_top.def $(ABSTRACT)/meb_part.lef
+
+check-tm2: gds-meb_top
+	$(PYTHON) scripts/check_tm2_spacing.py $(BUILD)/meb_top/final/meb_top.gds
+
+check-ir: signoff-meb_part signoff-meb_top
+	$(PYTHON) scripts/check_ir_sum.py $(BUILD)/signoff/meb_part/report.json $(BUILD)/signoff/meb_top/report.json
+
+reader-turnaround:
+	$(PYTHON) scripts/reader_turnaround.py
+
+power-ratio: gds-meb_part
+	$(PYTHON) scripts/power_ratio.py meb_part
+
+scan-shift-meb_part xprop-meb_part: gds-meb_part
+scan-shift-meb_top xprop-meb_top: gds-meb_top
+
+scan-shift-meb_part:
+	$(PYTHON) scripts/scan_shift.py meb_part $(BUILD)/meb_part/final/meb_part.v
+
+scan-shift-meb_top:
+	$(PYTHON) scripts/scan_shift.py meb_top $(BUILD)/meb_top/final/meb_top.v $(BUILD)/meb_part/final/meb_part.v
+
+xprop-meb_part:
+	scripts/xprop_reset.sh meb_part $(BUILD)/meb_part/final/meb_part.v
+
+xprop-meb_top:
+	scripts/xprop_reset.sh meb_top $(BUILD)/meb_top/final/meb_top.v $(BUILD)/meb_part/final/meb_part.v
+
+clock-report-meb_part: gds-meb_part
+	CLOCK_LEVEL=meb_part openroad -exit -no_init scripts/clock_report.tcl
+
+clock-report-meb_top: gds-meb_top
+	CLOCK_LEVEL=meb_top openroad -exit -no_init scripts/clock_report.tcl
+
+flat-timing: gds-meb_top
+	openroad -exit -no_init scripts/flat_timing.tcl

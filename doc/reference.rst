@@ -178,6 +178,8 @@ The failing run
 
 The L1 for event 213 is sent at 87,615.6 ns without being sure of a slot, and its L2 accept is sent late, at 94,165.6 ns. The slot is still closed and waiting, since the L2 timeout of 256 units is about 9.1 ms, so the L2 accept is valid and the event is read out. Its first segment header reaches the uplink at 94,483.1 ns, 317.5 ns after the L2. The random test's ``drain`` ended in between, at 94,415.6 ns, and ``resolve_records`` then marked the event as never arrived. ``drain`` waits for the uplink to be quiet for 2 us, for the last L1 to be old and for every sure event, but not for an event released by an L2 accept that was sent just before, so the arrival finds no open record. The run stays in the list as a failure of the testbench, and the IHP RTL passes it only because its stimulus parts from this one at 73,476.9 ns.
 
+The testbench's drain has since been made to wait after the last L2 accept too, and ``ul_ready`` now draws from a generator of its own. A later ``make ref-gatesim`` on reference netlists synthesized again from the committed RTL (13,443 cells for ``meb_part`` and 4,954 for ``meb_top``) passed all ten runs, in 58 s after a 200 s build. The table above is from the earlier run and is kept as it was measured.
+
 A netlist fault
 ~~~~~~~~~~~~~~~
 
