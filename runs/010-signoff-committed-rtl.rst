@@ -54,7 +54,11 @@ The random run with seed 1, which had failed on the top's netlists (run 009), pa
            fail pending/*/test=random,seed=1: nothing fails under the pending row meb_top:gatesim:*/test=random,seed=1: remove the row
    PASS  levels       1 of 1 items passed, 0 s
 
-The row was removed from ``signoff/pending`` after the run, and ``signoff run --only gatesim,levels`` on the same files then passed both (run ``top_gatesim1``, 20 of 20 and 1 of 1). Every other check of the top passed in ``top_full3``, ``levels`` with the partition's passing run on the same GDS and RTL. A whole run of the top without the row has not been made.
+The row was removed from ``signoff/pending`` after the run, and ``signoff run --only gatesim,levels`` on the same files then passed both (run ``top_gatesim1``, 20 of 20 and 1 of 1). Every other check of the top passed in ``top_full3``, ``levels`` with the partition's passing run on the same GDS and RTL. A whole run of the top without the row followed (``top_full4``, 14 minutes) and gave SIGNOFF PASS, 31 checks passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS meb_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 The project's own scripts that were run on these two layouts:
 

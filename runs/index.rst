@@ -254,6 +254,10 @@ Sign-off runs
      - ``top_e`` on ``part_d``
      - all, 14 minutes, ``--record``
      - FAIL: 29 passed, ``gatesim`` failed only on its own pending row, which covered a failure that no longer occurs and was then removed (010)
+   * - ``top_full4``
+     - ``top_e`` on ``part_d``
+     - all, 14 minutes
+     - SIGNOFF PASS, 31 checks (010)
    * - ``top_tl1``
      - ``top_a`` on ``part_a``
      - timing, layout
