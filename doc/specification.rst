@@ -356,8 +356,9 @@ Clock structure
 - the writer, open while a closed cluster waits
 - the reader, open while a slot is read
 - the configuration registers, open for a write
+- each event bank's write port and read port, open in the cycle of an access, so that the macros' clock pins are off the ungated tree
 
-In the top the merger and the FIFO write side are gated by a queued slot or a readback, the FIFO read side and framer by a non-empty FIFO, and the configuration block by a command. Only logic that can start work stays on the ungated trees: the downlink receiver, both FIFOs' pointer synchronizers and flags, the command decode, and each partition's trigger, readout and configuration input registers. No function depends on a gate being closed.
+In the top the merger and the FIFO write side are gated by a queued slot or a readback, the FIFO read side and framer by a non-empty FIFO, and the configuration block by a command. Only logic that can start work stays on the ungated trees: the downlink receiver, both FIFOs' pointer synchronizers and flags, the command decode, and each partition's trigger, readout and configuration input registers. No function depends on a gate being closed. Every register and clock gate that stays on a partition's ungated tree is placed beside the root with the root gates, because the ungated tree otherwise runs to wherever such a register is placed.
 
 Power
 -----

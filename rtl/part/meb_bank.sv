@@ -1,6 +1,7 @@
 module meb_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        capture_clk,
   input  logic        wr_en,
   input  logic [8:0]  wr_addr,
@@ -10,29 +11,47 @@ module meb_bank (
   output logic [46:0] rd_data
 );
 
+  logic        write_clk;
+  logic        read_clk;
   logic [31:0] lo_data;
   // bit 15 of the upper macro is the spare bit 47, written as zero and never read
   /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0] hi_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // macro port gates, open only in the cycle of an access, so that an idle bank
+  // keeps the macro clock pins off the ungated tree
+  meb_clock_gate u_write_gate (
+    .clk(clk),
+    .en(wr_en),
+    .test_en(test_mode),
+    .gclk(write_clk)
+  );
+
+  meb_clock_gate u_read_gate (
+    .clk(clk),
+    .en(rd_en),
+    .test_en(test_mode),
+    .gclk(read_clk)
+  );
+
   meb_sram_512x32 u_lo (
-    .wr_clk(clk),
+    .wr_clk(write_clk),
     .wr_en(wr_en),
     .wr_addr(wr_addr),
     .wr_data(wr_data[31:0]),
-    .rd_clk(clk),
+    .rd_clk(read_clk),
     .rd_en(rd_en),
     .rd_addr(rd_addr),
     .rd_data(lo_data)
   );
 
   meb_sram_512x16 u_hi (
-    .wr_clk(clk),
+    .wr_clk(write_clk),
     .wr_en(wr_en),
     .wr_addr(wr_addr),
     .wr_data({1'b0, wr_data[46:32]}),
-    .rd_clk(clk),
+    .rd_clk(read_clk),
     .rd_en(rd_en),
     .rd_addr(rd_addr),
     .rd_data(hi_data)

@@ -121,6 +121,7 @@ module meb_event_store (
   meb_bank u_bank0 (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .capture_clk(reader_clk),
     .wr_en(bank_wr_en[0]),
     .wr_addr(bank_wr_addr),
@@ -133,6 +134,7 @@ module meb_event_store (
   meb_bank u_bank1 (
     .clk(clk),
     .rst_n(rst_n),
+    .test_mode(test_mode),
     .capture_clk(reader_clk),
     .wr_en(bank_wr_en[1]),
     .wr_addr(bank_wr_addr),

@@ -127,9 +127,12 @@ module meb_part #(
       read_slot <= rd_slot;
       read_ready <= rd_ready;
       config_valid <= cfg_valid;
-      config_write <= cfg_write;
-      config_addr <= cfg_addr;
-      config_data <= cfg_wdata;
+      // the command's fields load only with it, so that their 22 flops sit behind one gate
+      if (cfg_valid) begin
+        config_write <= cfg_write;
+        config_addr <= cfg_addr;
+        config_data <= cfg_wdata;
+      end
     end
   end
 
