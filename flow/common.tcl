@@ -89,6 +89,7 @@ proc place_root_gates {pattern inset} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {[[$inst getMaster] getName] ne $platform(clock_gate) || ![string match $pattern [$inst getName]]} continue
+            if {[[$iterm getMTerm] getName] eq $platform(clock_gate_test_pin)} continue
             $inst setLocation [expr {int($x)}] [expr {int($y)}]
             $inst setPlacementStatus PLACED
             lappend gates $inst
@@ -99,6 +100,47 @@ proc place_root_gates {pattern inset} {
         $inst setPlacementStatus FIRM
     }
     puts "root clock gates: [llength $gates] placed beside their clock ports"
+}
+
+# every other register and clock gate on a clock port's own net goes beside that port too,
+# since each of them keeps the ungated tree running to wherever it is placed; they are
+# held in place for the rest of placement, so that the scan order sees them there
+proc place_ungated_sinks {pattern inset} {
+    global platform
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set sinks {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getIoType] ne "INPUT"} continue
+        set clock_port 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] getName] eq $platform(clock_gate) && [string match $pattern [$inst getName]]
+                    && [[$iterm getMTerm] getName] ne $platform(clock_gate_test_pin)} {
+                set clock_port 1
+            }
+        }
+        if {!$clock_port} continue
+        set box [$bterm getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $inset * $dbu), [$core yMax] - $inset * $dbu)}]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {![$master isSequential] && [$master getName] ne $platform(clock_gate)} continue
+            if {[$inst isFixed] || [string match $pattern [$inst getName]]} continue
+            $inst setLocation [expr {int($x)}] [expr {int($y)}]
+            $inst setPlacementStatus PLACED
+            lappend sinks $inst
+        }
+    }
+    detailed_placement
+    foreach inst $sinks {
+        $inst setPlacementStatus FIRM
+    }
+    puts "ungated sinks: [llength $sinks] placed beside their clock ports"
 }
 
 proc report_stage {name} {

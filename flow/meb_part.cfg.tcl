@@ -53,6 +53,7 @@ set signal_layers Metal1-TopMetal1
 set placement_density 0.60
 set root_gate_pattern *.u_cell
 set root_gate_inset 40.0
+set ungated_sink_inset 60.0
 
 # clock tree: the kit's fanout limit of 8 binds the leaves too
 set cts_cluster_size 8
