@@ -256,7 +256,7 @@ ref-gatesim: $(BUILD)/ref/meb_part/synth/meb_part.v $(BUILD)/ref/meb_top/synth/m
 # run it with -k so that one miss does not hide the others
 TARGET_SCRIPTS := check-utilization check-channels check-tm2 check-ir reader-turnaround power-ratio \
 	scan-shift-meb_part scan-shift-meb_top xprop-meb_part xprop-meb_top clock-report-meb_part clock-report-meb_top \
-	flat-timing ref-gatesim
+	flat-timing check-antenna-strict ref-gatesim
 .PHONY: signoff signoff-meb_part signoff-meb_top $(TARGET_SCRIPTS)
 
 signoff: signoff-meb_part signoff-meb_top $(TARGET_SCRIPTS)
@@ -308,3 +308,6 @@ clock-report-meb_top: gds-meb_top
 
 flat-timing: gds-meb_top
 	openroad -exit -no_init scripts/flat_timing.tcl
+
+check-antenna-strict: gds-meb_top
+	$(PYTHON) scripts/check_antenna_strict.py $(BUILD)/meb_top/final/meb_top.gds --top meb_top --out $(BUILD)/targets/antenna

@@ -43,6 +43,9 @@ Scripts and limits
    * - ``flat_timing.tcl``
      - setup and hold of the top with the netlists and parasitics of all four partition copies
      - no negative slack at the slow and fast corners, in ``func`` and ``shift``
+   * - ``check_antenna_strict.py``
+     - the kit's antenna rules on the top's GDS, with every protection diode left out
+     - no violation of the kit's antenna ratios
 
 The Specification states utilization as a single figure. The project reads it as a band of 49% to 53%, which allows one point above the planned 52% and three below it, because a layout that grows past the plan loses routing room, while one that ends a little lower has only spent area.
 
@@ -65,6 +68,7 @@ The Python scripts run with ``python3`` from the project's root, and ``check_tm2
    scripts/xprop_reset.sh meb_top build/meb_top/final/meb_top.v build/meb_part/final/meb_part.v
    CLOCK_LEVEL=meb_part openroad -exit -no_init scripts/clock_report.tcl
    openroad -exit -no_init scripts/flat_timing.tcl
+   python3 scripts/check_antenna_strict.py build/meb_top/final/meb_top.gds --top meb_top --out build/targets/antenna
 
 Work folders are kept under ``build/targets``. The simulations build with four threads (``THREADS`` changes it).
 
@@ -96,9 +100,9 @@ Reader turnaround
 Idle power
 ----------
 
-``power_ratio.py`` simulates the testbench with the level's newest netlist in place of its RTL: the final layout's netlist, else the placed one, else the synthesized netlist, and it prints which. The cells come from the typical Liberty through Yosys's ``read_liberty``. The clock gate comes from ``tb/models/sg13g2_slgcp_1.v``, because ``read_liberty`` leaves out cells whose function is a latch without a data pin. The SRAMs use the kit's models. Each run is first made without a trace, for its verdict and its window. The idle run must print ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``, and only that window is traced. The workload run is traced over ``FIGURE workload_start_ns`` to ``workload_end_ns`` where it prints them, and over the whole run otherwise, which then includes the power-up and the drain at its end.
+``power_ratio.py`` simulates the testbench with the level's newest netlist in place of its RTL: the final layout's netlist, else the placed one, else the synthesized netlist, and it prints which. The cells come from the typical Liberty through Yosys's ``read_liberty``. The clock gate comes from ``tb/models/sg13g2_slgcp_1.v``, because ``read_liberty`` leaves out cells whose function is a latch without a data pin. The SRAMs use the kit's models. Each run is first made without a trace, for its verdict and its window. The idle run must print ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``, and only that window is traced. The workload run is traced over ``FIGURE workload_start_ns`` to ``workload_end_ns`` where it prints them, else over the span of its throughput figure, from the first to the last uplink word of the sustained phase (the line ``workload: ... from T1 ns to T2 ns``), and over the whole run where it prints neither. The whole run would include the power-up, the 14 frames before the first window and the drain at its end, none of which is sustained work.
 
-``power_ratio.tcl`` then reads the layout, its parasitics and the constraints in ``func`` at the typical corner, reads each trace under the level's scope (``meb_tb/dut/u_part0`` for the partition, ``meb_tb/dut`` for the top) and runs ``report_power``. Standard-cell power is the design's total less every instance whose LEF class is not a core class, which leaves out the SRAMs and, in the top, the partitions. A trace that gives the activity of fewer than 95% of the pins fails. Without a layout the netlist is read alone and wires add only their pins' load, so such a figure is an early estimate. Glitches are not counted, since the simulation has no delays.
+``power_ratio.tcl`` then reads the layout, its parasitics and the constraints in ``func`` at the typical corner, reads each trace under the level's scope (``meb_tb/dut/u_part0`` for the partition, ``meb_tb/dut`` for the top) and runs ``report_power``. Standard-cell power is the design's total less every instance whose LEF class is not a core class, which leaves out the SRAMs and, in the top, the partitions. A trace that gives the activity of fewer than 95% of the pins fails. The simulator names signals with identifiers of up to four printable characters, and OpenSTA's trace reader takes an identifier that starts with ``#`` after a vector or real value for a time and stops, so ``power_ratio.py`` puts tildes in front of each such identifier in the traces it writes. Without a layout the netlist is read alone and wires add only their pins' load, so such a figure is an early estimate. Glitches are not counted, since the simulation has no delays.
 
 Scan shift
 ----------
@@ -119,6 +123,11 @@ Flat timing
 -----------
 
 ``flat_timing.tcl`` reads the final netlists of both levels, links the top with its hierarchy kept, reads the top's SPEF and then the partition's SPEF once for each of ``u_part0`` to ``u_part3`` with ``read_spef -path``. It reads the top's SDC in each mode, on the built tree, with the clocks propagated, at the slow and the fast corner in sessions of their own. It prints the setup and hold WNS and TNS of each, and up to three failing endpoints of each path group. Crosstalk is not analysed. ``FLAT_NO_PARASITICS=1`` runs it before there are parasitics, and says so. ``FLAT_PART_NETLIST``, ``FLAT_TOP_NETLIST``, the two ``_SPEF`` variables and ``FLAT_SDC`` replace the default inputs.
+
+Antennas through the partitions' edges
+--------------------------------------
+
+The abstract of a hardened partition carries no antenna values, so the layout tool's own antenna check cannot see a top net that ends on a partition's input, and the kit's deck passes most such nets because it takes a gate as protected wherever a diode shares its net, even one that only a higher metal joins. ``check_antenna_strict.py`` writes a copy of the kit's ``antenna.drc`` under the work folder in which no diode protects any gate, runs it on the merged GDS in KLayout and fails on any marker. The copy is made by three substitutions in the kit's text, and the script fails if any of them does not apply exactly once, so a changed deck is never run half-edited. It takes about ten minutes on the top with 15 threads.
 
 Seen to fail
 ------------
@@ -162,6 +171,9 @@ Each script was run once on an input that breaks its limit. The inputs are in ``
    * - ``flat_timing.tcl``
      - ``targets_flat_timing_top.v``, ``_part.v``, ``_top.spef``, ``_part.spef`` and ``.sdc``: a 0.3 ns clock through four partition copies
      - ``FAIL flat timing slow func: setup WNS -7.222 ns TNS -29.019 ns, hold WNS 0.047 ns TNS 0.000 ns``
+   * - ``check_antenna_strict.py``
+     - ``targets_antenna_strict.py`` draws one gate whose poly joins a 20 by 20 um Metal1 plate
+     - ``FAIL strict antenna: 7 violations in build/targets/antenna_bad.gds (38 rules run)``
 
 The commands for the cases:
 
@@ -185,3 +197,5 @@ The commands for the cases:
    FLAT_PART_NETLIST=tests/cases/targets_flat_timing_part.v FLAT_TOP_NETLIST=tests/cases/targets_flat_timing_top.v \
        FLAT_PART_SPEF=tests/cases/targets_flat_timing_part.spef FLAT_TOP_SPEF=tests/cases/targets_flat_timing_top.spef \
        FLAT_SDC=tests/cases/targets_flat_timing.sdc openroad -exit -no_init scripts/flat_timing.tcl
+   $PYTHON_EXE tests/cases/targets_antenna_strict.py build/targets/antenna_bad.gds
+   python3 scripts/check_antenna_strict.py build/targets/antenna_bad.gds --top antenna_plate --out build/targets/antenna_bad

@@ -25,6 +25,9 @@ PARTITION_VIEWS = [BUILD / "meb_part/abstract/meb_part.lef", BUILD / "meb_part/a
 # windows printed by the testbench; the workload's is optional, and without it the whole run counts
 WINDOWS = {"idle": ("idle_start_ns", "idle_end_ns", True), "workload": ("workload_start_ns", "workload_end_ns", False)}
 
+# the sustained workload's span, from its first to its last uplink word, as the testbench prints it with its throughput
+SPAN = {"workload": re.compile(r"^workload: .* from ([0-9.]+) ns to ([0-9.]+) ns\s*$", re.M)}
+
 
 def stages(level):
     """The newest database of a level: DEF, netlist and parasitics, by the flow's names."""
@@ -60,6 +63,32 @@ def figures(log):
 def passed(log):
     lines = pathlib.Path(log).read_text(errors="replace").splitlines()
     return any(line.strip() == "BENCH PASS" for line in lines) and not any("BENCH FAIL" in line for line in lines)
+
+
+def renumber(trace):
+    """Put tildes in front of every identifier that starts with '#'.
+
+    OpenSTA's VCD reader takes such an identifier, after a vector or real value, for a time
+    stamp and stops; the simulator hands them out in order, so whether one occurs depends on
+    the number of signals.
+    """
+    text = trace.read_text(errors="replace")
+    header, marker, body = text.partition("$enddefinitions")
+    if not marker:
+        raise gatesim.CannotRun(f"{trace} has no $enddefinitions")
+    codes = set(re.findall(r"^\s*\$var\s+\S+\s+\d+\s+(\S+)\s", header, re.M))
+    renamed = {}
+    for code in sorted(code for code in codes if code.startswith("#")):
+        fresh = "~" + code
+        while fresh in codes or fresh in renamed.values():
+            fresh = "~" + fresh
+        renamed[code] = fresh
+    if not renamed:
+        return 0
+    header = re.sub(r"^(\s*\$var\s+\S+\s+\d+\s+)(#\S*)(?=\s)", lambda m: m.group(1) + renamed[m.group(2)], header, flags=re.M)
+    body = re.sub(r"^([bBrR]\S+\s+|[01xXzZ])(#\S*)$", lambda m: m.group(1) + renamed.get(m.group(2), m.group(2)), body, flags=re.M)
+    trace.write_text(header + marker + body)
+    return len(renamed)
 
 
 def simulate(level, netlist, out):
@@ -116,6 +145,10 @@ def simulate(level, netlist, out):
         if not passed(out / f"{run}_window.log"):
             raise gatesim.CannotRun(f"the {run} run did not pass; see {out / f'{run}_window.log'}")
         window = figures(out / f"{run}_window.log")
+        if run in SPAN and not (first in window and last in window):
+            span = SPAN[run].search((out / f"{run}_window.log").read_text(errors="replace"))
+            if span:
+                window[first], window[last] = float(span.group(1)), float(span.group(2))
         trace = out / f"{run}.vcd"
         arguments = [f"+trace_file={trace}"]
         if first in window and last in window and window[last] > window[first]:
@@ -126,6 +159,9 @@ def simulate(level, netlist, out):
         else:
             print(f"{run} window: the whole run, since it prints no {first} and {last}")
         gatesim.run([binary, *start, f"+test={run}", *arguments], out / f"{run}.log", cwd=ROOT, timeout=7200)
+        renamed = renumber(trace)
+        if renamed:
+            print(f"{run} trace: {renamed} identifiers renamed that start with '#'")
         traces.append(trace)
     return traces
 
