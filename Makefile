@@ -256,7 +256,7 @@ ref-gatesim: $(BUILD)/ref/meb_part/synth/meb_part.v $(BUILD)/ref/meb_top/synth/m
 # run it with -k so that one miss does not hide the others
 TARGET_SCRIPTS := check-utilization check-channels check-tm2 check-ir reader-turnaround power-ratio \
 	scan-shift-meb_part scan-shift-meb_top xprop-meb_part xprop-meb_top clock-report-meb_part clock-report-meb_top \
-	flat-timing check-antenna-strict ref-gatesim
+	flat-timing check-antenna-strict check-ir-sources ref-gatesim
 .PHONY: signoff signoff-meb_part signoff-meb_top $(TARGET_SCRIPTS)
 
 signoff: signoff-meb_part signoff-meb_top $(TARGET_SCRIPTS)
@@ -308,6 +308,11 @@ clock-report-meb_top: gds-meb_top
 
 flat-timing: gds-meb_top
 	openroad -exit -no_init scripts/flat_timing.tcl
+
+# the partition's supply feed points in its sign-off, against the top's layout
+check-ir-sources: gds-meb_top
+	$(PYTHON) scripts/ir_sources.py $(BUILD)/meb_top/final/meb_top.def $(BUILD)/meb_part/final/meb_part.def \
+		--out signoff/meb_part.sources.toml --check
 
 check-antenna-strict: gds-meb_top
 	$(PYTHON) scripts/check_antenna_strict.py $(BUILD)/meb_top/final/meb_top.gds --top meb_top --out $(BUILD)/targets/antenna

@@ -46,6 +46,9 @@ Scripts and limits
    * - ``check_antenna_strict.py``
      - the kit's antenna rules on the top's GDS, with every protection diode left out
      - no violation of the kit's antenna ratios
+   * - ``ir_sources.py --check``
+     - the partition's supply feed points in ``signoff/meb_part.sources.toml`` against the top's final DEF
+     - the file holds exactly the points where the top's TopMetal2 straps join the partition's TopMetal1 pins
 
 The Specification states utilization as a single figure. The project reads it as a band of 49% to 53%, which allows one point above the planned 52% and three below it, because a layout that grows past the plan loses routing room, while one that ends a little lower has only spent area.
 
@@ -69,6 +72,8 @@ The Python scripts run with ``python3`` from the project's root, and ``check_tm2
    CLOCK_LEVEL=meb_part openroad -exit -no_init scripts/clock_report.tcl
    openroad -exit -no_init scripts/flat_timing.tcl
    python3 scripts/check_antenna_strict.py build/meb_top/final/meb_top.gds --top meb_top --out build/targets/antenna
+   python3 scripts/ir_sources.py build/meb_top/final/meb_top.def build/meb_part/final/meb_part.def \
+       --out signoff/meb_part.sources.toml --check
 
 Work folders are kept under ``build/targets``. The simulations build with four threads (``THREADS`` changes it).
 
@@ -124,6 +129,11 @@ Flat timing
 
 ``flat_timing.tcl`` reads the final netlists of both levels, links the top with its hierarchy kept, reads the top's SPEF and then the partition's SPEF once for each of ``u_part0`` to ``u_part3`` with ``read_spef -path``. It reads the top's SDC in each mode, on the built tree, with the clocks propagated, at the slow and the fast corner in sessions of their own. It prints the setup and hold WNS and TNS of each, and up to three failing endpoints of each path group. Crosstalk is not analysed. ``FLAT_NO_PARASITICS=1`` runs it before there are parasitics, and says so. ``FLAT_PART_NETLIST``, ``FLAT_TOP_NETLIST``, the two ``_SPEF`` variables and ``FLAT_SDC`` replace the default inputs.
 
+Supply feed points of the partition
+-----------------------------------
+
+Sign-off feeds a block's supply nets over all of their pins unless it is given feed points, which for the partition would treat every TopMetal1 strap as ideal over its whole length. In the top, the partition's straps are fed only where a TopMetal2 strap crosses them, through the vias that the top's grid places there. ``ir_sources.py`` reads those vias from the top's final DEF, checks that all four copies are fed at the same points of the partition, and writes them as the ``[power]`` feed points of ``signoff/meb_part.sources.toml``, which ``signoff/meb_part.toml`` includes. With ``--check`` it only compares the committed file with the layout and fails where they differ, so a change of the top's grid that moves the vias stops ``make signoff`` until the file is written again.
+
 Antennas through the partitions' edges
 --------------------------------------
 
@@ -174,6 +184,9 @@ Each script was run once on an input that breaks its limit. The inputs are in ``
    * - ``check_antenna_strict.py``
      - ``targets_antenna_strict.py`` draws one gate whose poly joins a 20 by 20 um Metal1 plate
      - ``FAIL strict antenna: 7 violations in build/targets/antenna_bad.gds (38 rules run)``
+   * - ``ir_sources.py --check``
+     - ``targets_ir_sources.toml``: one feed point on each net, against the final layouts of ``part_e`` and ``top_f``
+     - ``FAIL ir sources: tests/cases/targets_ir_sources.toml differs from the feed points of build/meb_top/final/meb_top.def (VDD 320, VSS 320)``
 
 The commands for the cases:
 
@@ -199,3 +212,5 @@ The commands for the cases:
        FLAT_SDC=tests/cases/targets_flat_timing.sdc openroad -exit -no_init scripts/flat_timing.tcl
    $PYTHON_EXE tests/cases/targets_antenna_strict.py build/targets/antenna_bad.gds
    python3 scripts/check_antenna_strict.py build/targets/antenna_bad.gds --top antenna_plate --out build/targets/antenna_bad
+   python3 scripts/ir_sources.py build/meb_top/final/meb_top.def build/meb_part/final/meb_part.def \
+       --out tests/cases/targets_ir_sources.toml --check

@@ -1,4 +1,4 @@
-include = "signoff/meb_part.limits.toml"
+include = ["signoff/meb_part.limits.toml", "signoff/meb_part.sources.toml"]
 design = "designs/meb_part.json"
 
 # where the flow leaves the partition
