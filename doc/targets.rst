@@ -137,7 +137,7 @@ Sign-off feeds a block's supply nets over all of their pins unless it is given f
 Antennas through the partitions' edges
 --------------------------------------
 
-The abstract of a hardened partition carries no antenna values, so the layout tool's own antenna check cannot see a top net that ends on a partition's input, and the kit's deck passes most such nets because it takes a gate as protected wherever a diode shares its net, even one that only a higher metal joins. ``check_antenna_strict.py`` writes a copy of the kit's ``antenna.drc`` under the work folder in which no diode protects any gate, runs it on the merged GDS in KLayout and fails on any marker. The copy is made by three substitutions in the kit's text, and the script fails if any of them does not apply exactly once, so a changed deck is never run half-edited. It takes about ten minutes on the top with 15 threads.
+The abstract of a hardened partition carries no antenna values, so the layout tool's own antenna check cannot see a top net that ends on a partition's input, and the kit's deck passes most such nets because it takes a gate as protected wherever a diode shares its net, even one that only a higher metal joins. ``check_antenna_strict.py`` writes a copy of the kit's ``antenna.drc`` under the work folder in which no diode protects any gate, runs it on the merged GDS in KLayout and fails on any marker. The copy is made by three substitutions in the kit's text, and the script fails if any of them does not apply exactly once, so a changed deck is never run half-edited. It took ten minutes on the GDS of ``top_e`` with 15 threads.
 
 Seen to fail
 ------------

@@ -36,6 +36,7 @@ def main():
     parser.add_argument("--top", required=True, help="top cell")
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--timeout", type=int, default=7200, help="seconds")
+    parser.add_argument("--threads", type=int, default=int(os.environ.get("THREADS", "4")))
     args = parser.parse_args()
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -53,7 +54,7 @@ def main():
     report.unlink(missing_ok=True)
 
     command = ["klayout", "-b", "-r", str(deck), "-rd", f"input={os.path.abspath(args.gds)}",
-               "-rd", f"topcell={args.top}", "-rd", f"report={report.resolve()}"]
+               "-rd", f"topcell={args.top}", "-rd", f"report={report.resolve()}", "-rd", f"threads={args.threads}"]
     try:
         with open(log, "w") as stream:
             status = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, timeout=args.timeout).returncode
