@@ -36,17 +36,17 @@ The counts and areas are those of ``results.txt`` and ``cells.txt`` of the synth
      - macros
      - area (um²)
    * - ``meb_part``
-     - 13,455
-     - 5,777
+     - 13,412
+     - 5,785
      - 4 × ``sky130_sram_2kbyte_1rw1r_32x512_8``, 1,138,154
-     - 1,315,187
+     - 1,315,461
    * - ``meb_top`` without partitions
      - 4,954
      - 1,628
      - 2 × ``sky130_sram_1kbyte_1rw1r_32x256_8``, 381,425
      - 440,568
 
-The cell count of the top includes the four partition instances, which count no area there. The whole chip therefore holds 440,568 + 4 × 1,315,187 = 5.70 mm² of cells and macros, of which 4.93 mm² are the 18 macros and 0.77 mm² standard cells (177,034 um² in each partition and 59,143 um² in the top). The partition holds 545 clock gates and the top 3.
+The cell count of the top includes the four partition instances, which count no area there. The whole chip therefore holds 440,568 + 4 × 1,315,461 = 5.70 mm² of cells and macros, of which 4.93 mm² are the 18 macros and 0.77 mm² standard cells (177,307 um² in each partition and 59,143 um² in the top). The partition holds 551 clock gates and the top 3. These figures are those of the RTL of commit ``03f3043``.
 
 Testbench on the netlists
 -------------------------
@@ -86,7 +86,7 @@ The SRAM models are the kit's behavioural models from ``sky130_sram_macros/veril
 Results
 -------
 
-The netlists were synthesized from the RTL of commit 5321878, and the testbench was the one of that day, with ``protocol_a`` and ``protocol_b`` in its run list. The wall times are for Verilator 5.046 with 4 threads, on a machine shared with other jobs. A build took 150 s to 310 s for the netlists and 170 s to 200 s for the RTL, depending on the load.
+The netlists were synthesized from the RTL of commit 5321878, and the testbench was the one of that day, with ``protocol_a`` and ``protocol_b`` in its run list. The wall times are for Verilator 5.046 with 4 threads, on a machine shared with other jobs. The netlists of the RTL of commit ``03f3043`` passed all ten runs again with 3 threads (57 s of runs in all). The uplink columns below were not compared for them. A build took 150 s to 310 s for the netlists and 170 s to 200 s for the RTL, depending on the load.
 
 .. list-table::
    :header-rows: 1

@@ -256,7 +256,7 @@ Each fault below was put into a copy of one RTL file under ``build/``, and the b
 Mutants
 -------
 
-The sign-off's mutant check was run on both configurations with the runs above (``signoff run signoff/meb_top.toml --only mutants -j 4`` and the same for ``meb_part``), and both pass.
+The sign-off's mutant check ran in the whole sign-off runs ``part_full6`` and ``top_full5`` on the RTL of commit ``03f3043``, and passes in both.
 
 .. list-table::
    :header-rows: 1
@@ -272,10 +272,10 @@ The sign-off's mutant check was run on both configurations with the runs above (
      - 2, 22, 92, 93, 100, 108
    * - partition
      - 27 of 30 (90 %), 2 more proved equivalent
-     - 17 of 20 (85 %), 2 more proved equivalent
-     - 7, 9, 22, 92, 95, 111
+     - 18 of 20 (90 %), 3 more proved equivalent
+     - 7, 9, 22, 92, 111
 
-The top's previous run, with the first eight runs only, caught 27 of 30 and 13 of 20, below the control bar. The table below lists each survivor of that run and of the two runs above, the test that now answers it and the result. A survivor that changes nothing the Interface constrains at the ports stays one, with the reason given.
+The top's first run, with the first eight runs only, caught 27 of 30 and 13 of 20, below the control bar. The table below lists each survivor of that run, of the runs before ``03f3043`` (partition survivor 95 among them) and of the two runs above, the test that now answers it and the result. A survivor that changes nothing the Interface constrains at the ports stays one, with the reason given.
 
 .. list-table::
    :header-rows: 1
@@ -329,7 +329,7 @@ The reasons for the survivors come from reading the RTL of each mutant's module.
 Coverage
 --------
 
-The sign-off's coverage check was run on both configurations (``--only coverage``), and both pass the bars of 90 % of lines and of branches.
+The sign-off's coverage check ran in ``part_full6`` and ``top_full5``, and both pass the bars of 90 % of lines and of branches.
 
 .. list-table::
    :header-rows: 1
@@ -339,11 +339,11 @@ The sign-off's coverage check was run on both configurations (``--only coverage`
      - lines
      - branches
    * - top
-     - 99.5 %, 1,286 of 1,292
-     - 98.8 %, 584 of 591
+     - 99.5 %, 1,287 of 1,293
+     - 98.8 %, 586 of 593
    * - partition
-     - 99.7 %, 722 of 724
-     - 99.2 %, 353 of 356
+     - 99.7 %, 723 of 725
+     - 99.2 %, 355 of 358
 
 The branch of the slot manager in which an accepted slot closes in the cycle in which an L2 accept queues a closed slot, so that it queues one cycle later, is reached by the last stimulus of ``protocol_b``. Its sweep hit that cycle once in 45 points, counted with a print in a copy of the slot manager under ``build/``, so a change of timing in the RTL can lose it again. The items below cannot be reached from the ports in functional use.
 

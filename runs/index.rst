@@ -102,6 +102,16 @@ Partition ``meb_part``
      - 0
      - 548,286
      - 51.88%
+   * - 011
+     - ``part_e``, macro port gates, ungated registers beside the root
+     - final
+     - -0.312 / -14.797
+     - +0.006
+     - +0.902 / +0.110
+     - 2
+     - 0
+     - 548,825
+     - 51.91%
 
 Top ``meb_top``
 ---------------
@@ -200,6 +210,16 @@ Top ``meb_top``
      - 0
      - 197,610
      - 88.05%
+   * - 011
+     - ``top_f`` on ``part_e``
+     - final
+     - -0.650 / -56.550
+     - +0.033
+     - +0.899 / +0.159
+     - 14
+     - 0
+     - 199,560
+     - 88.07%
 
 The top's utilization counts the four partitions as macros, so it is only reported.
 
@@ -258,6 +278,14 @@ Sign-off runs
      - ``top_e`` on ``part_d``
      - all, 14 minutes
      - SIGNOFF PASS, 31 checks (010)
+   * - ``part_full6``
+     - ``part_e``
+     - all, 23 minutes, ``--record``, partition fed at the top's vias
+     - SIGNOFF PASS, 28 checks (011)
+   * - ``top_full5``
+     - ``top_f`` on ``part_e``
+     - all, 16 minutes, ``--record``
+     - SIGNOFF PASS, 30 checks, ``levels`` included (011)
    * - ``top_tl1``
      - ``top_a`` on ``part_a``
      - timing, layout
@@ -271,4 +299,4 @@ Sign-off runs
      - timing, layout
      - every check passed
 
-The sign-off folders are ``build/signoff_runs/RUN``. ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of ``part_full5`` and ``top_full3``. A run of the timing and layout groups took 5 to 10 minutes on the shared machine. The flow itself took about 90 s for the partition and 90 s for the top, from the floorplan to the GDS and views, with four to eight threads.
+The sign-off folders are ``build/signoff_runs/RUN``. ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of ``part_full6`` and ``top_full5``. A run of the timing and layout groups took 5 to 10 minutes on the shared machine. The flow itself took about 90 s for the partition and 90 s for the top, from the floorplan to the GDS and views, with four to eight threads.
