@@ -1,7 +1,7 @@
 Verification
 ============
 
-Cunner-MEB is verified by one self-checking testbench, ``meb_tb`` in ``tb/meb_tb.sv`` with its package ``tb/meb_tb_pkg.sv``. It instantiates ``meb_top`` as ``dut`` with all four partitions and the SRAM models of the kit, drives and observes the top ports only, and predicts every uplink word from the Interface chapter. The same bench serves the partition and the top. ``tb/files.f`` lists its sources, and ``tb/run.sh`` builds it in Verilator and runs every test. The bench also runs unchanged in the project's four-state simulator (see ``tools/``).
+Cunner-MEB is verified by one self-checking testbench, ``meb_tb`` in ``tb/meb_tb.sv`` with its package ``tb/meb_tb_pkg.sv``. It instantiates ``meb_top`` as ``dut`` with all four partitions and the SRAM models of the kit, drives and observes the top ports only, and predicts every uplink word from the Interface chapter. The same bench serves the partition and the top. ``tb/files.f`` lists its sources, and ``tb/run.sh`` builds it in Verilator with the RTL's assertions enabled and runs every test. An assertion that fails ends its run with ``%Error``, which fails the run (seen once with the bank's port assertion forced to fire on every write). The bench also runs unchanged in the project's four-state simulator (see ``tools/``).
 
 Testbench
 ---------

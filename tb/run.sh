@@ -21,7 +21,7 @@ sources=$(grep -v '^-' tb/files.f | sed "s#\$PDK_ROOT#$PDK_ROOT#")
 stale=1
 if [ -x "$build/obj/meb_tb" ]; then
   stale=0
-  for file in $sources tb/files.f; do
+  for file in $sources tb/files.f tb/run.sh; do
     if [ "$file" -nt "$build/obj/meb_tb" ]; then
       stale=1
     fi
@@ -29,7 +29,7 @@ if [ -x "$build/obj/meb_tb" ]; then
 fi
 
 if [ "$stale" -eq 1 ]; then
-  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
     -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module meb_tb \
     --Mdir "$build/obj" -o meb_tb -j 4 -f tb/files.f > "$build/build.log" 2>&1 || {
     tail -n 40 "$build/build.log"
