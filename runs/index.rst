@@ -286,6 +286,14 @@ Sign-off runs
      - ``top_f`` on ``part_e``
      - all, 16 minutes, ``--record``
      - SIGNOFF PASS, 30 checks, ``levels`` included (011)
+   * - clean ``meb_part``
+     - rebuilt by ``make -k signoff``, equal to ``part_e``
+     - all, with ``record`` compared
+     - SIGNOFF PASS, 28 checks (012)
+   * - clean ``meb_top``
+     - rebuilt, equal to ``top_f``
+     - all, with ``record`` compared
+     - SIGNOFF PASS, 30 checks (012)
    * - ``top_tl1``
      - ``top_a`` on ``part_a``
      - timing, layout
