@@ -282,8 +282,11 @@ check-ir: signoff-meb_part signoff-meb_top
 reader-turnaround:
 	$(PYTHON) scripts/reader_turnaround.py
 
-power-ratio: gds-meb_part
+# the partition's share is judged, the top's is reported, and the whole design is judged with four partitions
+power-ratio: gds-meb_part gds-meb_top
 	$(PYTHON) scripts/power_ratio.py meb_part
+	$(PYTHON) scripts/power_ratio.py meb_top --report
+	$(PYTHON) scripts/power_design.py $(BUILD)/targets/power/meb_part/power.log $(BUILD)/targets/power/meb_top/power.log
 
 scan-shift-meb_part xprop-meb_part: gds-meb_part
 scan-shift-meb_top xprop-meb_top: gds-meb_top

@@ -51,7 +51,7 @@ Before design work the plan was reviewed against the requirements alone. Each fi
      - medium
      - The planned gating left the top's merger, configuration and framer ungated (about 1.8 mW) and a 700 um ungated trunk to the capture registers, about 17.5% idle against sustained. It also gated the command FIFO's read side and the partitions' trigger inputs, so an L1 could never wake the chip.
      - Root gates for the capture registers, frame counter and ring (open in the ``adc_valid`` cycle), for each partition unit and for each top unit. The command path stays ungated. First estimate 12%.
-     - ``+test=idle`` and ``+test=workload``, with power from their activity on the final netlist by the project's power script. The final partition of ``part_d`` gave 17.6%, because its ungated tree still ran to the SRAMs' clock pins and to input registers placed across the partition. With gates on the macro ports and the ungated registers beside the root, ``part_e`` gives 14.1% (``runs/011-idle-power.rst``).
+     - ``+test=idle`` and ``+test=workload``, with power from their activity on the final netlist by the project's power script. The final partition of ``part_d`` gave 17.6%, because its ungated tree still ran to the SRAMs' clock pins and to input registers placed across the partition. With gates on the macro ports and the ungated registers beside the root, ``part_e`` gives 14.1% (``runs/011-idle-power.rst``). The whole design, with the top's own cells, is at 21.0% and misses the target (``runs/013-design-idle-power.rst``).
    * - R9
      - medium
      - With clusters of any length a slot holds a full-occupancy window of at most 120 frames, and a longer window reaches word 255 with no cluster closed, so truncation empties the event.

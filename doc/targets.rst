@@ -29,7 +29,10 @@ Scripts and limits
      - cycles from one trailer read of a reader to the next, in the sustained workload
      - at most 5 core cycles, the SRAM read included (Interface, section Timing rules at the ports)
    * - ``power_ratio.py`` with ``power_ratio.tcl``
-     - idle standard-cell power as a share of the sustained workload's
+     - idle standard-cell power of a level as a share of the sustained workload's
+     - at most 15% in the partition (Specification, section Power); the top's share is only reported
+   * - ``power_design.py``
+     - the same share for the whole design, four partitions and the top
      - at most 15% (Specification, section Power)
    * - ``scan_shift.py``
      - a shift through every scan chain of a netlist
@@ -65,6 +68,8 @@ The Python scripts run with ``python3`` from the project's root, and ``check_tm2
    python3 scripts/check_ir_sum.py build/signoff/meb_part/report.json build/signoff/meb_top/report.json
    python3 scripts/reader_turnaround.py
    python3 scripts/power_ratio.py meb_part
+   python3 scripts/power_ratio.py meb_top --report
+   python3 scripts/power_design.py build/targets/power/meb_part/power.log build/targets/power/meb_top/power.log
    python3 scripts/scan_shift.py meb_part build/meb_part/final/meb_part.v
    python3 scripts/scan_shift.py meb_top build/meb_top/final/meb_top.v build/meb_part/final/meb_part.v
    scripts/xprop_reset.sh meb_part build/meb_part/final/meb_part.v
@@ -106,6 +111,8 @@ Idle power
 ----------
 
 ``power_ratio.py`` simulates the testbench with the level's newest netlist in place of its RTL: the final layout's netlist, else the placed one, else the synthesized netlist, and it prints which. The cells come from the typical Liberty through Yosys's ``read_liberty``. The clock gate comes from ``tb/models/sg13g2_slgcp_1.v``, because ``read_liberty`` leaves out cells whose function is a latch without a data pin. The SRAMs use the kit's models. Each run is first made without a trace, for its verdict and its window. The idle run must print ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``, and only that window is traced. The workload run is traced over ``FIGURE workload_start_ns`` to ``workload_end_ns`` where it prints them, else over the span of its throughput figure, from the first to the last uplink word of the sustained phase (the line ``workload: ... from T1 ns to T2 ns``), and over the whole run where it prints neither. The whole run would include the power-up, the 14 frames before the first window and the drain at its end, none of which is sustained work.
+
+``power_ratio.py meb_top --report`` measures the top's own cells, with the partitions left out, and prints its share with ``REPORT`` in place of a verdict. ``power_design.py`` reads the two ``power.log`` files and adds four times the partition's figures to the top's, for idle and for the workload, since the traces follow ``u_part0`` and the four partitions see the same kind of traffic in both runs. That sum is the design's figure, and it is judged against 15%.
 
 ``power_ratio.tcl`` then reads the layout, its parasitics and the constraints in ``func`` at the typical corner, reads each trace under the level's scope (``meb_tb/dut/u_part0`` for the partition, ``meb_tb/dut`` for the top) and runs ``report_power``. Standard-cell power is the design's total less every instance whose LEF class is not a core class, which leaves out the SRAMs and, in the top, the partitions. A trace that gives the activity of fewer than 95% of the pins fails. The simulator names signals with identifiers of up to four printable characters, and OpenSTA's trace reader takes an identifier that starts with ``#`` after a vector or real value for a time and stops, so ``power_ratio.py`` puts tildes in front of each such identifier in the traces it writes. Without a layout the netlist is read alone and wires add only their pins' load, so such a figure is an early estimate. Glitches are not counted, since the simulation has no delays.
 
@@ -184,6 +191,9 @@ Each script was run once on an input that breaks its limit. The inputs are in ``
    * - ``check_antenna_strict.py``
      - ``targets_antenna_strict.py`` draws one gate whose poly joins a 20 by 20 um Metal1 plate
      - ``FAIL strict antenna: 7 violations in build/targets/antenna_bad.gds (38 rules run)``
+   * - ``power_design.py``
+     - the ``power.log`` files of ``part_e`` and ``top_f`` themselves (the case ``targets_power_design_top.log``, a top at 0.5 of 10 mW, passes at 12.2%)
+     - ``FAIL idle power of the design 10.196 mW is 21.0% of the workload's 48.612 mW (at most 15%)``
    * - ``ir_sources.py --check``
      - ``targets_ir_sources.toml``: one feed point on each net, against the final layouts of ``part_e`` and ``top_f``
      - ``FAIL ir sources: tests/cases/targets_ir_sources.toml differs from the feed points of build/meb_top/final/meb_top.def (VDD 320, VSS 320)``
@@ -214,3 +224,4 @@ The commands for the cases:
    python3 scripts/check_antenna_strict.py build/targets/antenna_bad.gds --top antenna_plate --out build/targets/antenna_bad
    python3 scripts/ir_sources.py build/meb_top/final/meb_top.def build/meb_part/final/meb_part.def \
        --out tests/cases/targets_ir_sources.toml --check
+   python3 scripts/power_design.py build/targets/power/meb_part/power.log tests/cases/targets_power_design_top.log

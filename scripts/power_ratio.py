@@ -180,6 +180,8 @@ def main():
     parser.add_argument("--workload-vcd", help="workload trace, in place of a simulation")
     parser.add_argument("--scope", help="the level's scope in the traces (default: the testbench's)")
     parser.add_argument("--out", help="work folder (default build/targets/power/LEVEL)")
+    parser.add_argument("--report", action="store_true",
+                        help="print the level's share without judging it, for a level judged in the whole design")
     args = parser.parse_args()
     out = pathlib.Path(args.out or BUILD / "targets/power" / args.level)
     out.mkdir(parents=True, exist_ok=True)
@@ -226,7 +228,7 @@ def main():
     environment = dict(os.environ, POWER_LEFS=" ".join(map(str, lefs)), POWER_LIBS=" ".join(map(str, libs)),
                        POWER_NETLIST=str(netlist), POWER_TOP=args.top or args.level,
                        POWER_SDC=str(args.sdc or ROOT / f"flow/constraints/{args.level}.sdc"), POWER_SCOPE=scope,
-                       POWER_IDLE_VCD=str(idle), POWER_WORKLOAD_VCD=str(workload), POWER_LIMIT_PCT=str(LIMIT_PCT))
+                       POWER_IDLE_VCD=str(idle), POWER_WORKLOAD_VCD=str(workload), POWER_LIMIT_PCT="none" if args.report else str(LIMIT_PCT))
     if def_file:
         environment["POWER_DEF"] = str(def_file)
     if spef:
@@ -239,7 +241,7 @@ def main():
     except gatesim.CannotRun:
         status = 1
     lines = [line for line in log.read_text(errors="replace").splitlines()
-             if re.match(r"(PASS|FAIL|design|parasitics|left out|idle|workload)\b", line)]
+             if re.match(r"(PASS|FAIL|REPORT|design|parasitics|left out|idle|workload)\b", line)]
     print("\n".join(lines))
     if status and not any(line.startswith("FAIL") for line in lines):
         print(f"FAIL idle power {args.level}: the power run stopped; see {log}")

@@ -97,6 +97,12 @@ if {$workload <= 0.0} {
     fail "the workload's standard-cell power is [format %.4g $workload] mW"
 }
 set ratio [expr {100.0 * $idle / $workload}]
+# a level whose share is judged only in the whole design's figure is reported
+if {$::env(POWER_LIMIT_PCT) eq "none"} {
+    puts [format "REPORT idle power %.3f mW is %.1f%% of the workload's %.3f mW (no limit of its own)" \
+        $idle $ratio $workload]
+    exit 0
+}
 set verdict [expr {$ratio <= $::env(POWER_LIMIT_PCT) ? "PASS" : "FAIL"}]
 puts [format "%s idle power %.3f mW is %.1f%% of the workload's %.3f mW (at most %g%%)" \
     $verdict $idle $ratio $workload $::env(POWER_LIMIT_PCT)]
