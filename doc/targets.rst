@@ -53,7 +53,7 @@ Scripts and limits
      - the partition's supply feed points in ``signoff/meb_part.sources.toml`` against the top's final DEF
      - the file holds exactly the points where the top's TopMetal2 straps join the partition's TopMetal1 pins
 
-The Specification states utilization as a single figure. The project reads it as a band of 49% to 53%, which allows one point above the planned 52% and three below it, because a layout that grows past the plan loses routing room, while one that ends a little lower has only spent area.
+The partition's outline is frozen at the RTL freeze as numbers in ``flow/meb_part.cfg.tcl`` (1230.72 x 1625.40 um), and the limits hold it as a goal on the die area. The floorplan only reports the utilization that the synthesized area plans for, and ``check_utilization.py`` judges the final layout. The Specification states utilization as a single figure. The project reads it as a band of 49% to 53%, which allows one point above the planned 52% and three below it, because a layout that grows past the plan loses routing room, while one that ends a little lower has only spent area.
 
 Running the scripts
 -------------------

@@ -1,8 +1,8 @@
-# floorplan
-set utilization 0.52
+# floorplan, outline frozen at the RTL freeze for 52% utilization
 # the port buffers, the clock tree and hold repair add about 15% to the synthesized cells
 set placement_growth 0.15
 set die_width 1230.72
+set die_height 1625.40
 set core_margin 3.84
 set macro_halo 20.0
 set spine_width 100.32

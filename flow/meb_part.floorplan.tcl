@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
 
-# outline from the synthesized area
+# outline frozen at the RTL freeze; the synthesized area only gives the planned utilization
 set cell_area 0.0
 set macro_area 0.0
 set scan_area 0.0
@@ -29,14 +29,12 @@ foreach inst [$block getInsts] {
     }
 }
 set planned_cells [expr {($cell_area + $scan_area) * (1.0 + $placement_growth)}]
-set core_width [expr {$die_width - 2 * $core_margin}]
-set core_height [expr {($planned_cells + $macro_area) / $utilization / $core_width}]
 set row_height $platform(row_height)
-set rows [expr {int(ceil($core_height / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $row_height}]
-puts [format "outline: cells %.0f um2, scan swap %.0f um2, planned %.0f um2, macros %.0f um2, die %.2f x %.2f um" \
-    $cell_area $scan_area $planned_cells $macro_area $die_width $die_height]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $row_height}]
+set planned_utilization [expr {($planned_cells + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: cells %.0f um2, scan swap %.0f um2, planned %.0f um2, macros %.0f um2, die %.2f x %.2f um, planned utilization %.1f%%" \
+    $cell_area $scan_area $planned_cells $macro_area $die_width $die_height [expr {100.0 * $planned_utilization}]]
 
 initialize_floorplan -site $platform(site) \
     -die_area [list 0 0 $die_width $die_height] \

@@ -1,5 +1,4 @@
 # floorplan
-set utilization 0.52
 set placement_growth 0.06
 set die_width 1230.72
 set core_margin 3.84
