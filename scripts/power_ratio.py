@@ -182,6 +182,8 @@ def main():
     parser.add_argument("--out", help="work folder (default build/targets/power/LEVEL)")
     parser.add_argument("--report", action="store_true",
                         help="print the level's share without judging it, for a level judged in the whole design")
+    parser.add_argument("--branches", action="store_true",
+                        help="also give the power of each clock tree branch, clock gate and the registers below it")
     args = parser.parse_args()
     out = pathlib.Path(args.out or BUILD / "targets/power" / args.level)
     out.mkdir(parents=True, exist_ok=True)
@@ -229,6 +231,8 @@ def main():
                        POWER_NETLIST=str(netlist), POWER_TOP=args.top or args.level,
                        POWER_SDC=str(args.sdc or ROOT / f"flow/constraints/{args.level}.sdc"), POWER_SCOPE=scope,
                        POWER_IDLE_VCD=str(idle), POWER_WORKLOAD_VCD=str(workload), POWER_LIMIT_PCT="none" if args.report else str(LIMIT_PCT))
+    if args.branches:
+        environment["POWER_BREAKDOWN"] = "1"
     if def_file:
         environment["POWER_DEF"] = str(def_file)
     if spef:
@@ -241,7 +245,7 @@ def main():
     except gatesim.CannotRun:
         status = 1
     lines = [line for line in log.read_text(errors="replace").splitlines()
-             if re.match(r"(PASS|FAIL|REPORT|design|parasitics|left out|idle|workload)\b", line)]
+             if re.match(r"(PASS|FAIL|REPORT|BRANCH|BLOCKS|design|parasitics|left out|idle|workload)\b", line)]
     print("\n".join(lines))
     if status and not any(line.startswith("FAIL") for line in lines):
         print(f"FAIL idle power {args.level}: the power run stopped; see {log}")

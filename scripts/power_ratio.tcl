@@ -86,12 +86,93 @@ proc activity {run vcd scope} {
     }
 }
 
+# clock tree cells and the registers that they clock, by branch
+proc instances_mw {cells} {
+    set corner [sta::cmd_scene]
+    set sum 0.0
+    foreach cell $cells {
+        set sum [expr {$sum + [lindex [sta::instance_power $cell $corner] 3]}]
+    }
+    return [expr {1e3 * $sum}]
+}
+
+# each clock port's tree is walked through buffers, inverters, delay cells and clock gates;
+# a tree cell is on the trunk when a block's clock pin lies below it, and a gate's branch is
+# named after the gate
+proc clock_branches {} {
+    set ::branch_cells [dict create]
+    set parent [dict create]
+    set trunk [dict create]
+    set tree [dict create]
+    foreach port [get_ports -quiet clk_*] {
+        set clock [get_name $port]
+        set queue [list [list [get_nets $clock] "$clock free" {}]]
+        while {[llength $queue]} {
+            set queue [lassign $queue item]
+            lassign $item net branch driver
+            foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set cell [get_cells -of_objects $pin]
+                set master [get_property $cell ref_name]
+                if {[string match *lgcp* $master]} {
+                    set gate "$clock gate [get_name $cell]"
+                    dict lappend ::branch_cells "$gate (gate)" $cell
+                    dict set parent [get_name $cell] $driver
+                    foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+                        lappend queue [list [get_nets -of_objects $out] $gate $cell]
+                    }
+                } elseif {[regexp {_(buf|inv|dly)} $master]} {
+                    dict set tree [get_name $cell] [list $branch $cell]
+                    dict set parent [get_name $cell] $driver
+                    foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+                        lappend queue [list [get_nets -of_objects $out] $branch $cell]
+                    }
+                } elseif {[lsearch -exact $::others $master] >= 0} {
+                    dict lappend ::branch_blocks $branch [get_name $cell]
+                    while {$driver ne {} && ![dict exists $trunk [get_name $driver]]} {
+                        dict set trunk [get_name $driver] 1
+                        set driver [dict get $parent [get_name $driver]]
+                    }
+                } elseif {![string match *antenna* $master]} {
+                    dict lappend ::branch_cells "$branch (registers)" $cell
+                }
+            }
+        }
+    }
+    dict for {name entry} $tree {
+        lassign $entry branch cell
+        set kind [expr {[dict exists $trunk $name] ? "trunk to blocks" : "tree"}]
+        dict lappend ::branch_cells "$branch ($kind)" $cell
+    }
+}
+
+proc report_branches {run} {
+    foreach key [lsort [dict keys $::branch_cells]] {
+        set cells [lsort -unique [dict get $::branch_cells $key]]
+        puts [format "BRANCH %-8s %-48s %5d cells %8.3f mW" $run $key [llength $cells] [instances_mw $cells]]
+    }
+}
+
 # idle window, then the sustained workload
 set annotated_pct 95.0
+set breakdown [info exists ::env(POWER_BREAKDOWN)]
+if {$breakdown} {
+    set ::others $others
+    set ::branch_blocks [dict create]
+    clock_branches
+    foreach {branch blocks} $::branch_blocks {
+        puts "BLOCKS $branch: [join [lsort -unique $blocks] {, }]"
+    }
+}
 activity idle $::env(POWER_IDLE_VCD) $::env(POWER_SCOPE)
 set idle [standard_cell_mw $others]
+if {$breakdown} {
+    report_branches idle
+}
 activity workload $::env(POWER_WORKLOAD_VCD) $::env(POWER_SCOPE)
 set workload [standard_cell_mw $others]
+if {$breakdown} {
+    report_branches workload
+}
 
 if {$workload <= 0.0} {
     fail "the workload's standard-cell power is [format %.4g $workload] mW"
