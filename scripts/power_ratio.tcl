@@ -114,7 +114,8 @@ proc clock_branches {} {
                 set cell [get_cells -of_objects $pin]
                 set master [get_property $cell ref_name]
                 if {[string match *lgcp* $master]} {
-                    set gate "$clock gate [get_name $cell]"
+                    # gates of one array or of the synthesized enables share a branch
+                    set gate "$clock gate [regsub -all {\[\d+\]|\$_\d+} [get_name $cell] {*}]"
                     dict lappend ::branch_cells "$gate (gate)" $cell
                     dict set parent [get_name $cell] $driver
                     foreach out [get_pins -of_objects $cell -filter "direction == output"] {
