@@ -11,7 +11,12 @@ read_db $::env(FLOW_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $platform(rc)
-read_spef $::env(FLOW_SPEF)
+# the slow and fast views read the extraction at sign-off's capacitance scale of their corner
+set spef $::env(FLOW_SPEF)
+if {$corner ne "typical"} {
+    set spef [file rootname $spef]_$corner.spef
+}
+read_spef $spef
 run_hook abstract
 
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib

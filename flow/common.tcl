@@ -43,11 +43,73 @@ proc read_physical {} {
     }
 }
 
-proc read_constraints {} {
+# Sign-off extracts the layout once and reads its capacitance 12% higher at the
+# slow corner and 12% lower at the fast one, with the same resistance at both
+set wire_scales {slow 1.12 fast 0.88}
+
+# resistance of each cut layer in the technology LEF, in ohms
+proc cut_resistances {} {
     global platform
+    set file [open $platform(tech_lef)]
+    set lines [split [read $file] \n]
+    close $file
+    set cuts {}
+    set layer ""
+    set cut 0
+    foreach line $lines {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            dict set cuts $layer $ohms
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+            set layer ""
+            set cut 0
+        }
+    }
+    if {![dict size $cuts]} {
+        error "no cut layer with a resistance in $platform(tech_lef)"
+    }
+    return $cuts
+}
+
+# The platform's wire values go to each corner at sign-off's capacitance scale.
+# Its via values are a tenth of the LEF's, and they also overwrite the cut layers
+# that extraction reads, so every cut layer is set back to the LEF's resistance.
+proc wire_rc {} {
+    global platform wire_scales
+    set file [open $platform(rc)]
+    set lines [split [read $file] \n]
+    close $file
+    foreach {corner scale} $wire_scales {
+        foreach line $lines {
+            set command [string trim $line]
+            if {![regexp {^set_(layer|wire)_rc\s} $command] || "-via" in $command} continue
+            set at [lsearch -exact $command -capacitance]
+            if {$at >= 0} {
+                lset command $at+1 [expr {[lindex $command $at+1] * $scale}]
+            }
+            {*}$command -corner $corner
+        }
+    }
+    dict for {layer ohms} [cut_resistances] {
+        set_layer_rc -via $layer -resistance [sta::resistance_sta_ui $ohms]
+    }
+}
+
+proc read_constraints {} {
+    global platform scan_test_port
     read_sdc $::env(FLOW_SDC)
-    source $platform(rc)
+    wire_rc
     set_dont_use $platform(dont_use)
+
+    # Both sign-off modes hold test_mode by case analysis, so no path starts at
+    # the port there. Layout leaves the pin free, so that the reset bypass of shift
+    # is still timed, and only stops the paths that start at the port itself.
+    set_disable_timing [get_ports $scan_test_port]
+
     if {[llength [[ord::get_db_block] getTrackGrids]]} {
         routing_layers
     }

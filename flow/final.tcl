@@ -11,5 +11,16 @@ write_verilog -remove_cells $fill_cells $out/$design.v
 
 extract_parasitics -ext_model_file $platform(rcx_rules)
 write_spef $out/$design.spef
-read_spef $out/$design.spef
+
+# each corner reads the extraction at sign-off's capacitance scale
+set file [open $out/$design.spef]
+set nominal [read $file]
+close $file
+regexp {\*C_UNIT\s+(\S+)\s+(\S+)} $nominal -> unit_value unit
+foreach {corner scale} $wire_scales {
+    set file [open $out/${design}_$corner.spef w]
+    puts -nonewline $file [regsub {\*C_UNIT[^\n]*} $nominal "*C_UNIT [expr {$unit_value * $scale}] $unit"]
+    close $file
+    read_spef -corner $corner $out/${design}_$corner.spef
+}
 report_stage $design

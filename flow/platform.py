@@ -89,9 +89,12 @@ def ihp(pdk_root, flow_home, out):
         "typical": ("typ_1p20V_25C", "typ_1p20V_25C"),
         "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C"),
     }
+    # the cells' Liberty is the revision that sign-off reads, the flow platform's, which
+    # differs from the kit's own in about 1,800 table rows
+    orfs = flow_home / "platforms" / "ihp-sg13g2"
     libs = {}
     for corner, (cell_corner, macro_corner) in corners.items():
-        libs[corner] = [copy(cells / "lib" / f"sg13g2_stdcell_{cell_corner}.lib", out / "lib")]
+        libs[corner] = [copy(orfs / "lib" / f"sg13g2_stdcell_{cell_corner}.lib", out / "lib")]
         for macro in IHP_MACROS:
             libs[corner].append(copy(srams / "lib" / f"{macro}_{macro_corner}.lib", out / "lib"))
 
@@ -104,7 +107,6 @@ def ihp(pdk_root, flow_home, out):
     layers.write_text("".join(
         f"set_global_routing_layer_adjustment {layer} {share}\n" for layer, share in IHP_ADJUSTMENT))
 
-    orfs = flow_home / "platforms" / "ihp-sg13g2"
     rc = copy(orfs / "setRC.tcl", out)
     rcx = copy(orfs / "rcx_patterns.rules", out)
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each layout below was built by ``make`` from the RTL and settings of its day and kept apart under ``build/held`` (``part_a``, ``top_a`` and so on) for sign-off, so that a later build could not change it during a run. Timing is given twice where both exist. The flow's figures are those of its own stage report, under the layout tool's sign-off aim (``tools/README.rst``), which reads the SRAM read paths about 1 ns worse than sign-off does. Sign-off's figures come from ``signoff run`` on the same files, with extracted parasitics at the slow corner for setup and the fast corner for hold.
+Each layout below was built by ``make`` from the RTL and settings of its day and kept apart under ``build/held`` (``part_a``, ``top_a`` and so on) for sign-off, so that a later build could not change it during a run. Timing is given twice where both exist. The flow's figures are those of its own stage report. Up to ``part_e`` and ``top_f`` the layout tool's sign-off aim (``tools/README.rst``) read the SRAM read paths about 1.2 ns worse than sign-off did, which ``014`` found and mended. Sign-off's figures come from ``signoff run`` on the same files, with extracted parasitics at the slow corner for setup and the fast corner for hold.
 
 Overflow is the global router's count of tracks over the adjusted capacity. No run had an edge short of real tracks. Router violations are those left by detailed routing. Cell area counts standard cells without fill, and utilization counts them with the macros over the core.
 
