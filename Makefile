@@ -5,6 +5,7 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
+include handoff.mk
 
 .PHONY: all help tool-versions platform synth synth-ref floorplan place route gds views pictures ci-flow check-floorplan check-floorplan-top clean FORCE
 .DELETE_ON_ERROR:
@@ -25,6 +26,7 @@ help:
 	@echo "ci-flow          meb_part through placement, its layout checks and the equivalence proof"
 	@echo "check-floorplan  the placed meb_part held to its floorplan and scan targets"
 	@echo "check-floorplan-top  the same for the placed meb_top"
+	@echo "handoff          the hand-off views of both signed-off levels under $(BUILD)/handoff, with a manifest"
 	@echo "tool-versions    the versions of the installed tools"
 
 tool-versions:
