@@ -314,6 +314,13 @@ clock-report-meb_top: gds-meb_top
 flat-timing: gds-meb_top
 	openroad -exit -no_init scripts/flat_timing.tcl
 
+# generated tables of the integration notes
+.PHONY: integration-tables
+integration-tables: gds-meb_top
+	$(PYTHON) scripts/pin_table.py $(BUILD)/meb_part/final/meb_part.def --out doc/integration_pins_meb_part.rst
+	$(PYTHON) scripts/pin_table.py $(BUILD)/meb_top/final/meb_top.def --block meb_part --out doc/integration_pins_meb_top.rst
+	openroad -exit -no_init scripts/clock_insertion.tcl
+
 # the partition's supply feed points in its sign-off, against the top's layout
 check-ir-sources: gds-meb_top
 	$(PYTHON) scripts/ir_sources.py $(BUILD)/meb_top/final/meb_top.def $(BUILD)/meb_part/final/meb_part.def \

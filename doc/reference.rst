@@ -1,12 +1,37 @@
 sky130 reference
 ================
 
-The RTL of Cunner-MEB is also synthesized on sky130 as a reference for the IHP build. Both levels are built, the partition and the top, with the sky130 wrappers in ``rtl/sky130`` in place of the IHP ones, so the event banks and the merge FIFO use the kit's 1RW+1R macros and the clock gates use ``sky130_fd_sc_hd__sdlclkp_1`` (Specification, section Memories and wrappers). The reference is synthesized only and has no layout. Its figures are estimates, because the kit's SRAM macros have typical views only.
+The RTL of Cunner-MEB is also synthesized on sky130 as a reference for the IHP build. Both levels are built, the partition and the top, with the wrappers in ``rtl/sky130`` in place of the IHP ones. The reference is synthesized only and has no layout. Every figure in this chapter is an estimate, because the kit's SRAM macros have typical views only, and every figure comes from the run recorded in Runs, *sky130 reference netlists of the frozen RTL*, on the RTL of commit ``03f3043``.
+
+Wrappers
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 46
+
+   * - wrapper
+     - sky130 macro or cell
+     - use
+   * - ``meb_sram_512x32``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - event bank, bits 31 to 0; port 0 writes with every byte enabled, port 1 reads
+   * - ``meb_sram_512x16``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - event bank, bits 47 to 32; the upper 16 bits are written as zero and never read
+   * - ``meb_sram_256x32``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - merge FIFO; port 0 writes in ``clk_core``, port 1 reads in ``clk_up``
+   * - ``meb_clock_gate``
+     - ``sky130_fd_sc_hd__sdlclkp_1``
+     - clock gate; ``en`` drives ``GATE`` and ``test_en`` drives ``SCE``
+
+Each partition holds four 2-kbyte macros, two per bank, and the top holds the two 1-kbyte macros of the merge FIFO. The macros' chip selects are active low and take the inverted enables, and port 0's write enable is tied low, so port 0 only writes. The 512x16 wrapper uses a whole 32-bit macro for 16 bits, so half of each such macro is unused.
 
 Build
 -----
 
-``make synth-ref`` synthesizes ``meb_part`` and then ``meb_top`` with the same synthesis script and constraints as the IHP build (see ``tools/``). It reads the kit's slow cell library (``ss_100C_1v60``) and the typical views of the two macros. The top is built with the partition as a black box, so the top netlist holds four instances of ``meb_part`` and the partition netlist fills them.
+``make synth-ref`` synthesizes ``meb_part`` and then ``meb_top`` with the same synthesis script and constraints as the IHP build (see ``tools/``). It reads the kit's slow cell library (``ss_100C_1v60``) and the typical views of the two macros (``TT_1p8V_25C``). The top is built with the partition as a black box, so the top netlist holds four instances of ``meb_part`` and the partition netlist fills them. The constraints' driving cell is an IHP cell, which the sky130 libraries lack, so the reference's inputs are timed with ideal transitions.
 
 .. list-table::
    :header-rows: 1
@@ -18,35 +43,64 @@ Build
      - partition netlist
    * - ``build/ref/meb_top/synth/meb_top.v``
      - top netlist, partitions as instances
-   * - ``build/ref/*/synth/results.txt``, ``cells.txt``
-     - cell counts and areas
+   * - ``build/ref/*/synth/results.txt``, ``cells.txt``, ``paths.txt``
+     - cell counts, areas and the slowest paths
+
+Synthesis of both levels takes about 5 s of processor time. Two builds from the same inputs gave netlists equal byte for byte.
 
 Size
 ----
 
-The counts and areas are those of ``results.txt`` and ``cells.txt`` of the synthesis run whose netlists are checked in `Results`_. Areas are cell and macro areas in um², before placement.
+Areas are cell and macro areas in um², before placement.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 13 13 26 26
+   :widths: 22 12 12 12 26 16
 
    * - level
      - cells
      - registers
+     - clock gates
      - macros
      - area (um²)
    * - ``meb_part``
      - 13,412
      - 5,785
+     - 551
      - 4 × ``sky130_sram_2kbyte_1rw1r_32x512_8``, 1,138,154
      - 1,315,461
    * - ``meb_top`` without partitions
      - 4,954
      - 1,628
+     - 3
      - 2 × ``sky130_sram_1kbyte_1rw1r_32x256_8``, 381,425
      - 440,568
 
-The cell count of the top includes the four partition instances, which count no area there. The whole chip therefore holds 440,568 + 4 × 1,315,461 = 5.70 mm² of cells and macros, of which 4.93 mm² are the 18 macros and 0.77 mm² standard cells (177,307 um² in each partition and 59,143 um² in the top). The partition holds 551 clock gates and the top 3. These figures are those of the RTL of commit ``03f3043``.
+The cell count of the top includes the four partition instances, which count no area there. The whole design therefore holds 440,568 + 4 × 1,315,461 = 5.70 mm² of cells and macros, of which 4.93 mm² are the 18 macros and 0.77 mm² standard cells (177,307 um² in each partition and 59,143 um² in the top).
+
+Timing estimate
+---------------
+
+Synthesis times each level against the same constraints as the IHP build, at 8.68 ns for ``clk_core``, on the slow cell library with the macros' typical views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 28 26
+
+   * - level
+     - slack by the estimate of the layout
+     - worst and total slack before buffering
+     - latest path of the layout estimate
+   * - ``meb_part``
+     - -0.21 ns (2.4% of the period)
+     - -6.033 ns, -1945.7 ns
+     - ``u_config.cfg_ack`` to the ``cfg_ack`` output
+   * - ``meb_top``
+     - +0.01 ns
+     - -6.083 ns, -458.7 ns
+     - ``u_dispatch.trig_event[5]`` to ``u_slot_mgr.queue_count[2]``
+
+The estimate of the layout adds wires, a clock tree and port buffers to the netlist. The other column takes ideal clocks and wire loads by fan-out alone, and leaves unbuffered the nets that drive many register pins (45 in the partition, such as those that drive 56 data pins each of a staging lane's registers, and 3 in the top), which layout would buffer. Neither figure is checked, since the reference has no layout.
 
 Testbench on the netlists
 -------------------------
@@ -81,109 +135,98 @@ The cell models are made from the kit's typical Liberty by Yosys (``read_liberty
 
 The kit's own Verilog models (``-DFUNCTIONAL -DUNIT_DELAY=``, with ``primitives.v``) build in Verilator 5.046 but cannot be used. Their flip-flops are user-defined primitives, which Verilator updates at once and in evaluation order, so a value can pass through two flip-flops at one clock edge. With them every run fails at 395.6 ns with "ul_valid rose before the reset release had passed the clk_up synchronizer", because both stages of the ``clk_up`` reset synchronizer rise at the first edge after the release. Two ``dfrtp_1`` in a chain show the same alone: after the first edge Icarus Verilog 13 gives the second flop 0 and Verilator gives 1, and ``-DUNIT_DELAY=#1`` changes nothing in Verilator.
 
-The SRAM models are the kit's behavioural models from ``sky130_sram_macros/verilog``, copied with ``VERBOSE = 0`` so that they do not print every access. They register their inputs on the rising edge, write and read on the falling edge and give read data 3 ns after it, and set the outputs unknown 1 ns after every rising edge. The partition captures the bank output and the top captures the FIFO output at the next rising edge, inside that window. Their warning for a write and a read of one address in one cycle did not appear in any run.
+The SRAM models are the kit's behavioural models from ``sky130_sram_macros/verilog``, copied with ``VERBOSE = 0`` so that they do not print every access. They register their inputs on the rising edge, write and read on the falling edge and give read data 3 ns after it, and set the outputs unknown 1 ns after every rising edge. The partition captures the bank output and the top captures the FIFO output at the next rising edge, inside that window.
 
 Results
--------
+~~~~~~~
 
-The netlists were synthesized from the RTL of commit 5321878, and the testbench was the one of that day, with ``protocol_a`` and ``protocol_b`` in its run list. The wall times are for Verilator 5.046 with 4 threads, on a machine shared with other jobs. The netlists of the RTL of commit ``03f3043`` passed all ten runs again with 3 threads (57 s of runs in all). The uplink columns below were not compared for them. A build took 150 s to 310 s for the netlists and 170 s to 200 s for the RTL, depending on the load.
+The netlists above and the RTL with the sky130 wrappers both ran the ten runs of the committed bench of commit ``630bf11``, with Verilator 5.046 and four threads.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 14 16 14 20
+   :widths: 22 18 14 20 14 12
 
    * - run
      - netlist
      - wall time
      - RTL, sky130 models
      - wall time
-     - uplink as on IHP RTL
+     - transcripts
    * - ``workload``
      - PASS
-     - 3.6 s
+     - 2.3 s
      - PASS
-     - 0.8 s
-     - identical
+     - 0.4 s
+     - equal
    * - ``idle``
      - PASS
      - 0.2 s
      - PASS
-     - 0.1 s
-     - identical
+     - 0.0 s
+     - equal
    * - ``random,seed=1``
-     - FAIL
-     - 1.7 s
-     - FAIL
-     - 0.4 s
-     - from 73,476.9 ns on
+     - PASS
+     - 2.1 s
+     - PASS
+     - 0.3 s
+     - equal
    * - ``random,seed=2``
      - PASS
-     - 2.3 s
+     - 1.7 s
      - PASS
-     - 0.7 s
-     - from 30,076.9 ns on
+     - 0.3 s
+     - equal
    * - ``resets``
      - PASS
-     - 3.4 s
+     - 2.1 s
      - PASS
-     - 0.8 s
-     - identical
+     - 0.5 s
+     - equal
    * - ``review_a``
      - PASS
-     - 7.2 s
+     - 3.9 s
      - PASS
-     - 1.6 s
-     - identical
+     - 0.8 s
+     - equal
    * - ``review_b``
      - PASS
-     - 8.7 s
+     - 7.4 s
      - PASS
-     - 2.5 s
-     - identical
+     - 1.6 s
+     - equal
    * - ``review_c``
      - PASS
-     - 1.3 s
+     - 0.6 s
      - PASS
      - 0.2 s
-     - from 8,376.9 ns on
+     - equal
    * - ``protocol_a``
      - PASS
-     - 23.4 s
+     - 13.1 s
      - PASS
-     - 3.9 s
-     - identical
+     - 3.6 s
+     - equal
    * - ``protocol_b``
      - PASS
-     - 30.8 s
+     - 18.9 s
      - PASS
-     - 6.6 s
-     - identical
+     - 3.9 s
+     - equal
    * - total
-     - 9 of 10
-     - 82.6 s
-     - 9 of 10
-     - 17.7 s
+     - 10 of 10
+     - 52.3 s
+     - 10 of 10
+     - 11.7 s
      -
 
-The netlist and the RTL with the sky130 models give the same uplink transcript in every run (``+verbose``, every word and command with its time), so the netlists behave as the RTL on these runs. The ``workload`` figures are those of the RTL: ``uplink_gbps`` 3.2000, ``sample_gbps`` 2.5388 and 16,519 cycles.
+The build took 157.7 s for the netlists and 110.4 s for the RTL. The transcripts were compared in a second pass with ``+verbose``, which prints every uplink word and downlink command with its time, and the netlist's transcript equals the RTL's in all ten runs, so the netlists behave as the RTL on these runs. The ``workload`` run gives ``uplink_gbps`` 3.2000, ``sample_gbps`` 2.5388 and 16,519 cycles on both. The netlists also passed all ten runs from three random start states (``+verilator+rand+reset+2`` with seeds 1 to 3).
 
-The last column compares the netlist's transcript with that of the IHP RTL. Seven runs match word for word and in every printed time. In the other three the testbench's own stimulus parts from the IHP run first at the time given, with the uplink identical until then. Each of these times is an edge of ``clk_core`` and of ``clk_up`` at once (they coincide every 2,712.5 ns), and the first difference is in ``adc_data``. The testbench draws every random value from one generator in several processes, and at a shared edge the simulator's order of those processes decides which process gets which value. That order differs between builds, so the two builds see different stimuli from there on.
-
-The failing run
-~~~~~~~~~~~~~~~
-
-``random,seed=1`` fails on the netlist and on the RTL with the sky130 models alike, and the cause is in the testbench::
-
-   94895.6 ns: segment of partition 0 of event 213 arrived, but no accepted L1 with that number can deliver it
-
-The L1 for event 213 is sent at 87,615.6 ns without being sure of a slot, and its L2 accept is sent late, at 94,165.6 ns. The slot is still closed and waiting, since the L2 timeout of 256 units is about 9.1 ms, so the L2 accept is valid and the event is read out. Its first segment header reaches the uplink at 94,483.1 ns, 317.5 ns after the L2. The random test's ``drain`` ended in between, at 94,415.6 ns, and ``resolve_records`` then marked the event as never arrived. ``drain`` waits for the uplink to be quiet for 2 us, for the last L1 to be old and for every sure event, but not for an event released by an L2 accept that was sent just before, so the arrival finds no open record. The run stays in the list as a failure of the testbench, and the IHP RTL passes it only because its stimulus parts from this one at 73,476.9 ns.
-
-The testbench's drain has since been made to wait after the last L2 accept too, and ``ul_ready`` now draws from a generator of its own. A later ``make ref-gatesim`` on reference netlists synthesized again from the committed RTL (13,443 cells for ``meb_part`` and 4,954 for ``meb_top``) passed all ten runs, in 58 s after a 200 s build. The table above is from the earlier run and is kept as it was measured.
+An earlier run, on netlists of commit ``5321878``, failed ``random,seed=1`` on the netlists and on the RTL alike, because the bench's drain did not wait for an event released by a late L2 accept. The drain now waits after the last L2 accept, and that run passes.
 
 A netlist fault
 ~~~~~~~~~~~~~~~
 
-To see the check fail on a wrong netlist, one gate of a copy of the top netlist under ``build/`` was changed: the ``nand3_1`` (``_05206_``) that drives the D pin of ``u_framer.ul_data[5]`` became a ``nor3_1``. The copy is not kept.
+To see the check fail on a wrong netlist, one gate of a copy of the top netlist was changed: the ``nand3_1`` (``_05206_``) that drives the D pin of ``u_framer.ul_data[5]`` became a ``nor3_1``. The copy is not kept.
 
 .. list-table::
    :header-rows: 1
@@ -197,17 +240,18 @@ To see the check fail on a wrong netlist, one gate of a copy of the top netlist 
      - FAIL: data word 3 of channel 6 bin 80 is f005105918, expected f2de2ee121
    * - ``review_b``
      - FAIL: data word 0 of channel 4 bin 11 is 2388d23883, expected 2388d238a3
-   * - the other seven
-     - FAIL on a cluster trailer or data word of partition 0
+   * - ``random,seed=2``
+     - FAIL: segment header 11cc000000 gives 0 words, and frame alignment cannot be kept
+   * - the other six
+     - FAIL on a cluster trailer of partition 0 that matches no cluster of the window
 
 The script printed ``FAIL, 9 of 10 runs failed`` and exited 1. With a partition netlist that does not exist it printed ``FAIL, cannot run`` and exited 2.
 
 What is not checked
 -------------------
 
-- Timing. The cell models have no delays and the runs use no SDF, so the check covers function only. Synthesis also estimates the slack of the reference, and that estimate is not checked.
-- The testbench failure in ``random,seed=1`` remains, as described above.
-- Start states other than all zeros are not part of the check. Three probe runs from random start states (``+verilator+rand+reset+2``, seeds 1 to 3) gave the same result as above, 9 of 10 with ``random,seed=1`` failing. One earlier probe, on an older testbench and RTL, failed ``protocol_a`` with "L2_IGNORED reads 4, expected BUSY_REJECTS (780) plus 4 other ignored L2s" from seed 1. It was not reproduced and not explained.
-- The four-state simulator was not run on the reference netlists, so unknown values are not propagated. Verilator turns them into fixed values.
+- Timing. The cell models have no delays and the runs use no SDF, so the check covers function only. The slack figures above are synthesis' estimates and are not checked against a layout.
+- Unknown values. The four-state simulator was not run on the reference netlists, and Verilator turns unknowns into fixed values.
+- The transcripts of the sky130 netlists were not compared with those of the IHP RTL in this run. An earlier comparison found seven runs equal and three whose stimulus parted from the IHP run's at an edge shared by ``clk_core`` and ``clk_up``, where the simulator's order of the bench's processes decides which process draws which random value.
 - No equivalence proof and no layout are made for the reference.
 - Scan is not exercised, as in every run of the testbench.

@@ -1,0 +1,412 @@
+Integration
+===========
+
+Cunner-MEB enters the chip as one hard block, ``meb_top``, which holds the top logic, the two merge FIFO macros and four placed copies of the hardened partition ``meb_part``. The chip reaches it through signal pins on its north and south edges and feeds it through TopMetal2 straps that cross the whole block from the west edge to the east edge. Nothing of the chip may be routed over it.
+
+The figures in this chapter come from the layouts ``part_e`` and ``top_f``, built from commit ``50ce560``, and from the sign-off runs ``part_full6`` and ``top_full5`` on them. Each table names the run or script behind it, and `Refreshing the figures`_ gives the commands that write them again after a rebuild.
+
+Deliverables
+------------
+
+``make handoff`` gathers the views of both levels from the signed-off layouts into ``build/handoff`` and lists each file with its checksum, the commit and the sign-off runs that passed on those layouts in ``MANIFEST``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - contents
+   * - ``meb_top.gds``, ``meb_part.gds``
+     - the block, with the partitions, the kit's cells and the SRAM macros merged in, and the partition alone
+   * - ``meb_top.lef``, ``meb_part.lef``
+     - abstracts: pins on their layers, obstructions by layer, the top's TopMetal2 supply pins and the partition's TopMetal1 supply pins
+   * - ``meb_top_{slow,typical,fast}.lib``, ``meb_part_{slow,typical,fast}.lib``
+     - timing views in ``func``, each written in a session of its own corner
+   * - ``meb_top.v``, ``meb_part.v``
+     - final netlists, one partition netlist for all four instances
+   * - ``meb_top_{slow,typical,fast}.spef``, ``meb_part_{slow,typical,fast}.spef``
+     - parasitics of each level at each extraction corner, as sign-off extracted them
+   * - ``meb_top_{func,shift}_{corner}.sdc``, ``meb_part_{func,shift}_{corner}.sdc``
+     - constraints by mode and corner that read no other file, every budget as a number
+
+The signed-off copies are kept under ``build/held/part_e`` and ``build/held/top_f``. The constraints take the mean clock arrival from sign-off's SDC helper (``/opt/signoff/sdc.tcl``), which a chip-level timing run must also read, or replace with the arrivals given under `Clocks`_. The DEF and the GDS share their origin at the lower-left corner of the die, and the GDS carries the die outline on the kit's boundary layer (189/4).
+
+Outline and pins
+----------------
+
+The block is 5023.68 by 1905.12 um. The four partitions stand in a row along the south edge with ``u_part0`` at the west, and the top logic fills a strip along the north edge with the two FIFO macros at its middle. The ADC pins lie on the south edge straight below each partition's own ADC pins, channel 0 of each partition at its west end. Every other pin is on the north edge: the uplink between the FIFO macros, and the clocks, resets, downlink and scan west of them. Signal pins are on Metal2 and Metal4, which both run vertically, and on the north edge a Metal2 pin and a Metal4 pin often share one x position.
+
+.. include:: integration_pins_meb_top.rst
+
+The partition's own pins and straps, which the top's wiring reaches inside the block, are listed for reference.
+
+.. include:: integration_pins_meb_part.rst
+
+Layers and routing over the block
+---------------------------------
+
+Both levels may route signals on Metal1 to TopMetal1 anywhere in their outlines, and TopMetal2 carries the supply straps across the whole die. The chip may therefore route nothing over the outline, on any layer, and takes it as a blockage from Metal1 to TopMetal2. Pins are reached from outside the outline on their own layer. No signal passes through the block.
+
+Supply
+------
+
+The supply pins of ``meb_top`` are its TopMetal2 straps. They are 10 um wide and horizontal, with VDD and VSS alternating every 50 um, so each net repeats at a pitch of 100 um (``flow/meb_top.grid.tcl`` with the widths and pitches of ``flow/meb_top.cfg.tcl``). In the strip they join the top's own TopMetal1 straps (6 um wide, 60 um pitch per net) and through them its rails. Over each partition they join the partition's vertical TopMetal1 supply pins, through 320 vias per net in each partition. The straps are listed in the last table of `Outline and pins`_. One further VDD strap, 5 um wide at y = 10 um, stops 0.48 um inside each edge. It is tied to the grid below by its own vias and needs no connection from the chip.
+
+The chip's grid must join each of the 19 full straps of both nets at the west edge, the east edge or both. Because VDD and VSS alternate on the same layer, one TopMetal2 line along an edge cannot take them all, and each strap needs its own extension to a supply of its net outside the outline. A chip TopMetal2 line wider than 5 um keeps 5 um from the straps wherever it runs beside one for more than 50 um (the kit's rule TM2.bR).
+
+The specification limits the static drop of each rail to 3%, shared as 1.5% in the partition and 1.5% in the top. Both levels measure their drop with the TopMetal2 straps held at the supply over their whole length, so the drop along the straps and in the chip's grid lies outside both shares, and the specification keeps no share for it. The chip's feed may take what the two levels leave of 3%.
+
+.. list-table:: Static IR drop, ``part_full6`` and ``top_full5`` (``scripts/check_ir_sum.py``)
+   :header-rows: 1
+   :widths: 12 20 20 16 32
+
+   * - rail
+     - partition
+     - top
+     - sum
+     - left of 3% for the chip's feed
+   * - VDD
+     - 0.020%
+     - 0.031%
+     - 0.051%
+     - 2.949% (35.4 mV)
+   * - VSS
+     - 0.036%
+     - 0.025%
+     - 0.061%
+     - 2.939% (35.3 mV)
+
+A later layout may use more of each level's 1.5%, so the chip's share is taken again from the sum of each rebuild. The drop along one strap can be estimated from the kit's sheet resistance of TopMetal2 (0.0145 ohm per square). A strap is 502 squares long, 7.3 ohm, and with the 49.8 mW of sign-off's workload at the typical corner spread over 19 straps of a net it carries 2.2 mA. Fed from both ends, its middle sits about 2.0 mV (0.17%) below the ends, and fed from one end, its far end sits about 8.0 mV (0.66%) below. This is an estimate from the figures named and was not measured.
+
+Clocks
+------
+
+The three clocks are asynchronous to one another. Every path between them ends on a two-stage synchronizer or on a command FIFO entry that is read only after its pointer has crossed, and each is bounded to 8.0 ns, so the chip needs no phase or frequency relation between them and need not balance their trees against each other.
+
+.. list-table:: Constraints of the clocks
+   :header-rows: 1
+   :widths: 16 16 20 20 28
+
+   * - clock
+     - period
+     - setup uncertainty
+     - hold uncertainty
+     - shift period
+   * - ``clk_core``
+     - 8.680 ns
+     - 0.26 ns
+     - 0.05 ns
+     - 40 ns
+   * - ``clk_up``
+     - 12.5 ns
+     - 0.38 ns
+     - 0.05 ns
+     - 40 ns
+   * - ``clk_dn``
+     - 25.0 ns
+     - 0.75 ns
+     - 0.05 ns
+     - 40 ns
+
+Cell and net delays are derated by 5% early and late. The block was signed off with these uncertainties, so the jitter of the chip's clocks at the block's pins must fit within them. The insertion delay below runs from the block's clock pin to the clock pins of its registers and macros, timed flat with the netlists and parasitics of the top and of all four partition copies.
+
+.. list-table:: Insertion delay in ns, ``part_e`` and ``top_f`` (``scripts/clock_insertion.tcl``)
+   :header-rows: 1
+   :widths: 14 12 26 22 26
+
+   * - clock
+     - corner
+     - top registers
+     - FIFO macros
+     - partition registers and SRAMs
+   * - ``clk_core``
+     - slow
+     - 3.051 to 3.115
+     - 3.097 to 3.100
+     - 2.608 to 3.028
+   * - ``clk_core``
+     - typical
+     - 1.936 to 1.995
+     - 1.984 to 1.992
+     - 1.685 to 1.943
+   * - ``clk_core``
+     - fast
+     - 1.319 to 1.374
+     - 1.360 to 1.371
+     - 1.156 to 1.315
+   * - ``clk_up``
+     - slow
+     - 1.315 to 1.345
+     - 1.367 to 1.379
+     -
+   * - ``clk_up``
+     - typical
+     - 0.854 to 0.867
+     - 0.876 to 0.882
+     -
+   * - ``clk_up``
+     - fast
+     - 0.589 to 0.602
+     - 0.594 to 0.598
+     -
+   * - ``clk_dn``
+     - slow
+     - 0.561 to 0.576
+     -
+     -
+   * - ``clk_dn``
+     - typical
+     - 0.355 to 0.365
+     -
+     -
+   * - ``clk_dn``
+     - fast
+     - 0.238 to 0.244
+     -
+     -
+
+The slow corner is 1.08 V and 125 C, typical 1.2 V and 25 C, and fast 1.32 V and -40 C. At the slow corner the top's tree reaches the partitions' clock pins at about 1.1 ns, and each partition's own tree adds 1.574 to 1.935 ns (``scripts/clock_report.tcl`` on ``part_e``, 0.690 to 0.811 ns at the fast corner). The top's tree balances its own registers against the partitions' latest sinks, so they sit at the late end of the range.
+
+Port budgets count from the clock edge at the block's own registers, at the mean of their arrivals, which sign-off reports for ``top_full5`` as follows.
+
+.. list-table:: Mean clock arrival at the top's registers in ns, ``top_full5``
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``clk_core``
+     - 3.047
+     - 1.936
+     - 1.324
+   * - ``clk_up``
+     - 1.325
+     - 0.846
+     - 0.578
+   * - ``clk_dn``
+     - 0.553
+     - 0.342
+     - 0.225
+
+Port budgets
+------------
+
+Each budget is the chip's share of the cycle at the block's pin. An input delay bounds when the pin may change after the clock edge at the block's registers, so the chip's launching register, wires and buffers deliver the data within the maximum at the slow corner and no sooner than the minimum at the fast corner. An output delay is the time that the chip may take from the pin to its own capturing register, setup included, and its minimum of 0 ns leaves the hold time of that register to the chip's own wiring from the pin. Every input is timed as driven by ``sg13g2_buf_4`` and every output with 20 fF of load, so the chip drives each input at least that strongly and loads each output with no more.
+
+.. list-table:: Budgets of the chip at the pins of ``meb_top`` (``flow/constraints/meb_top.sdc``)
+   :header-rows: 1
+   :widths: 16 30 12 14 14 14
+
+   * - interface
+     - ports
+     - clock
+     - input delay, max / min
+     - output delay, max / min
+     - block's share
+   * - ADC
+     - ``adc_data[319:0]``, ``adc_valid[3:0]``
+     - ``clk_core``
+     - 3.5 / 0 ns
+     -
+     - 4.92 ns
+   * - downlink
+     - ``dl_data[7:0]``
+     - ``clk_dn``
+     - 12.5 / 0 ns
+     -
+     - 11.75 ns
+   * - uplink
+     - ``ul_ready``
+     - ``clk_up``
+     - 5.6 / 0 ns
+     -
+     - 6.52 ns
+   * - uplink
+     - ``ul_data[39:0]``, ``ul_valid``
+     - ``clk_up``
+     -
+     - 5.6 / 0 ns
+     - 6.52 ns
+   * - scan, chains 0 to 17
+     - ``scan_in``, ``scan_out``
+     - ``clk_core``
+     - 4.0 / 0 ns
+     - 4.0 / 0 ns
+     -
+   * - scan, chain 18
+     - ``scan_in[18]``, ``scan_out[18]``
+     - ``clk_up``
+     - 4.0 / 0 ns
+     - 4.0 / 0 ns
+     -
+   * - scan, chain 19
+     - ``scan_in[19]``, ``scan_out[19]``
+     - ``clk_dn``
+     - 4.0 / 0 ns
+     - 4.0 / 0 ns
+     -
+   * - test control
+     - ``scan_en``, ``test_mode``
+     - ``clk_core``
+     - 2.0 / 0 ns
+     -
+     -
+   * - resets
+     - ``rst_core_n``, ``rst_up_n``, ``rst_dn_n``
+     - none
+     - asynchronous
+     -
+     -
+
+The block's share is the period less the budget and the setup uncertainty. The scan budgets hold in both modes, at 40 ns in shift and at the functional periods otherwise. ``scan_en`` and ``test_mode`` are held at fixed values in both sign-off modes, so their budget was used only by layout (see `Scan`_). A reset is asserted asynchronously and released through the block's synchronizers, and inside the block each reset pin reaches every synchronizer within 8.0 ns, so the chip may release it at any time.
+
+Resets
+------
+
+Each clock domain has its own reset input, active low. The Interface chapter (section Resets) gives what each reset clears and its full behaviour, and the table below gives what the chip must keep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - reset
+     - minimum length
+     - a reset of this domain alone
+   * - ``rst_core_n``
+     - 100 ns (4 ``clk_dn`` cycles)
+     - The partitions, slots, configuration and merger are cleared, open slots and their data are lost, and ADC samples are ignored until the release. Commands in the command FIFO are lost. A frame on the uplink is completed with filler words of reason 3. The downlink keeps its packet alignment.
+   * - ``rst_up_n``
+     - 50 ns (4 ``clk_up`` cycles)
+     - The merge FIFO is emptied, and after the release the framer sends 264 link idle words before it resumes at a frame header. Slots and events are kept, apart from the frame that was being sent and the entries dropped before the next header.
+   * - ``rst_dn_n``
+     - 100 ns (4 ``clk_dn`` cycles)
+     - Commands in the command FIFO are lost, and the receiver ignores ``dl_data`` until it has seen eight idle bytes in a row. The sender sends at least ten idle bytes after the release before its first command.
+
+The minimum is four cycles of the slowest clock that the reset reaches, and a reset reaches the far domain of every FIFO that its domain shares. During shift the tester holds every reset still, since ``test_mode`` bypasses the synchronizers.
+
+Scan
+----
+
+The block has 20 scan chains, each inside one clock domain, so shift needs no lockup latch. ``scan_in[n]`` and ``scan_out[n]`` are the ends of chain n.
+
+.. list-table:: Scan chains of ``top_f`` on ``part_e`` (``scripts/scan_shift.py``)
+   :header-rows: 1
+   :widths: 22 26 16 36
+
+   * - chains
+     - registers
+     - clock
+     - length in flops
+   * - 0 to 15
+     - chain i of ``u_partp`` is chain 4p + i
+     - ``clk_core``
+     - 1,446, 1,446, 1,446 and 1,447 in each partition
+   * - 16, 17
+     - the top's ``clk_core`` registers
+     - ``clk_core``
+     - 499 each
+   * - 18
+     - the top's ``clk_up`` registers
+     - ``clk_up``
+     - 331
+   * - 19
+     - the top's ``clk_dn`` registers
+     - ``clk_dn``
+     - 299
+
+The chains hold all 24,768 scan flops. In shift, ``scan_en`` and ``test_mode`` are high and every clock runs at 25 MHz from the tester. The longest chain therefore loads in 1,447 cycles, 57.9 us. ``test_mode`` opens every clock gate and bypasses the reset synchronizers, so the reset pins reach every register directly, and in functional use both pins are held low.
+
+Sign-off times the shift and the functional mode each with ``scan_en`` and ``test_mode`` held, so the switch of either pin is not timed at sign-off. Layout timed both pins as ordinary inputs of ``clk_core`` with 2.0 ns of input delay at the functional period, which gave each a buffer tree, but its own final report of ``top_f`` still showed a path from ``test_mode`` to a reset pin 0.65 ns short of that period. The tester therefore changes ``scan_en`` and ``test_mode`` at least one shift period (40 ns) before the next clock edge of any domain.
+
+Power
+-----
+
+The figures are standard-cell power at the typical corner, with the SRAMs and the FIFO macros left out, from the bench's ``idle`` run (ADCs running, no triggers) and its ``workload`` run over the sustained span of its throughput figure.
+
+.. list-table:: Standard-cell power, ``part_e`` and ``top_f`` (``scripts/power_ratio.py``, ``scripts/power_design.py``)
+   :header-rows: 1
+   :widths: 34 14 16 12 24
+
+   * - level
+     - idle
+     - sustained workload
+     - idle share
+     - run
+   * - ``meb_part``, one copy
+     - 1.349 mW
+     - 9.553 mW
+     - 14.1%
+     - Runs, *Idle power: macro port gates and a short ungated tree*
+   * - ``meb_top``, its own cells
+     - 4.800 mW
+     - 10.400 mW
+     - 46.2%
+     - Runs, *Idle power of the whole design*
+   * - whole design, four partitions and the top
+     - 10.196 mW
+     - 48.612 mW
+     - 21.0%
+     - Runs, *Idle power of the whole design*
+
+The design misses the specification's idle limit of 15%. The whole-design figure takes every partition at the activity of ``u_part0``, which the traces follow. Sign-off's own power check of the workload, over the whole run and with the macros included, gives 8.79 mW for a partition (``part_full6``) and 49.8 mW for the block (``top_full5``), the four partitions included.
+
+Physical verification
+---------------------
+
+.. list-table:: State of the delivered GDS, ``part_full6`` and ``top_full5``
+   :header-rows: 1
+   :widths: 24 22 22 32
+
+   * - check
+     - ``meb_part``
+     - ``meb_top``
+     - note
+   * - DRC, the kit's KLayout deck
+     - 0 markers
+     - 0 markers
+     - 862 rules; density rules not run; the SRAM and FIFO macros are taken as the kit's black boxes, and the top takes the partition as a black box checked on its own
+   * - LVS
+     - 0 faults
+     - 0 faults
+     - macro insides not compared
+   * - antennas, sign-off's check
+     - 0 nets
+     - 0 nets
+     - diodes inserted by layout after global routing, with a margin of 30% under the kit's ratios
+   * - antennas, every diode left out (``scripts/check_antenna_strict.py``)
+     -
+     - 0 violations
+     - the kit's antenna deck on the merged GDS, partitions included
+   * - router violations
+     - 0
+     - 0
+     -
+   * - fill
+     - filler cells only
+     - filler cells only
+     - the kit's decap cells break Metal1 spacing (M1.b) and are not used
+
+The following is left to chip assembly:
+
+- Density fill of every layer that the kit's density rules cover, and those rules, which no level ran.
+- Routing to the top's TopMetal2 supply pins, which lie under the abstract's TopMetal2 obstruction. The chip joins them by its own straps over the same tracks.
+- DRC and LVS of the chip with the block in place, with the joins to the TopMetal2 straps and the pins.
+- The seal ring, the pads and the chip's own supply grid.
+
+Refreshing the figures
+----------------------
+
+After a rebuild the pin tables and the measured figures are written again from the new layouts. The pin tables are generated from the held copies, so that their first line names the layout:
+
+.. code-block:: sh
+
+   python3 scripts/pin_table.py build/held/part_e/final/meb_part.def --out doc/integration_pins_meb_part.rst
+   python3 scripts/pin_table.py build/held/top_f/final/meb_top.def --block meb_part --out doc/integration_pins_meb_top.rst
+   INSERTION_PART_NETLIST=build/held/part_e/final/meb_part.v INSERTION_PART_SPEF=build/held/part_e/final/meb_part.spef \
+       INSERTION_TOP_NETLIST=build/held/top_f/final/meb_top.v INSERTION_TOP_SPEF=build/held/top_f/final/meb_top.spef \
+       openroad -exit -no_init scripts/clock_insertion.tcl
+   python3 scripts/scan_shift.py meb_top build/held/top_f/final/meb_top.v build/held/part_e/final/meb_part.v
+
+``clock_insertion.tcl`` runs one session a corner and prints one line for each clock and group of sinks, and without the variables it reads the final layouts under ``build``. It took under three minutes with four threads. The IR drops, the mean clock arrivals and the physical checks are read from the two sign-off reports (``report.json``, figures ``ir_drop_pct`` and ``clock_arrival_CLOCK_func_CORNER_ns``, and the checks ``ir``, ``drc``, ``lvs`` and ``antenna``), and the power from ``make power-ratio``.
