@@ -8,7 +8,7 @@ The figures in this chapter come from the layouts ``part_e`` and ``top_f``, buil
 Deliverables
 ------------
 
-``make handoff`` gathers the views of both levels from the signed-off layouts into ``build/handoff`` and lists each file with its checksum, the commit and the sign-off runs that passed on those layouts in ``MANIFEST``.
+``make handoff`` gathers the views of both levels from the signed-off layouts into ``build/handoff`` and lists each file with its checksum, the commit and the sign-off runs that passed on those layouts in ``MANIFEST.json``.
 
 .. list-table::
    :header-rows: 1
