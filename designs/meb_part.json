@@ -50,7 +50,7 @@
       "tb/meb_tb_pkg.sv",
       "tb/meb_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
@@ -62,7 +62,8 @@
       "+test=review_b",
       "+test=review_c",
       "+test=protocol_a",
-      "+test=protocol_b"
+      "+test=protocol_b",
+      "+test=gating"
     ]
   },
   "spec": "doc/specification.rst",

@@ -72,7 +72,7 @@
       "tb/meb_tb_pkg.sv",
       "tb/meb_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "plusargs": [
       "+test=workload",
       "+test=idle",
@@ -83,7 +83,8 @@
       "+test=review_b",
       "+test=review_c",
       "+test=protocol_a",
-      "+test=protocol_b"
+      "+test=protocol_b",
+      "+test=gating"
     ]
   },
   "spec": "doc/specification.rst",

@@ -351,14 +351,62 @@ Clock structure
 
 ``clk_core`` enters each partition in the spine at the north edge, and the partition's root gates sit beside its root, so that the ungated tree is short. The root gates of a partition serve:
 
-- the capture registers, the frame counter and the ring's entry gates, open in the ``adc_valid`` cycle
-- the cluster former and staging, open while a window is open, draining or discarding
-- the writer, open while a closed cluster waits
-- the reader, open while a slot is read
-- the configuration registers, open for a write
+- the capture registers, the frame counter and the ring's entry gates, open in the ``adc_valid`` cycle, in the cycle after an accepted frame, and in the cycle in which the trigger input register holds a time reset
+- the cluster former and staging, open from ``trg_open`` in the trigger input register while the window is pending, open, draining or discarding
+- the writer, open while a window is open, while a cluster or the event trailer waits to be written, and while an ``ECC_TEST`` flip or a truncation is pending
+- the reader, open from ``rd_start`` in the readout input register until the segment's last word has moved, and for each ECC event
+- the configuration registers, open for every access, read or write, until ``cfg_ack`` has fallen, and for each event that a counter counts
 - each event bank's write port and read port, open in the cycle of an access, so that the macros' clock pins are off the ungated tree
 
-In the top the merger and the FIFO write side are gated by a queued slot or a readback, the FIFO read side and framer by a non-empty FIFO, and the configuration block by a command. Only logic that can start work stays on the ungated trees: the downlink receiver, both FIFOs' pointer synchronizers and flags, the command decode, and each partition's trigger, readout and configuration input registers. No function depends on a gate being closed. Every register and clock gate that stays on a partition's ungated tree is placed beside the root with the root gates, because the ungated tree otherwise runs to wherever such a register is placed.
+The writer's ``slot_closed`` register and the ``ECC_TEST`` flip enables are on the ungated tree, so that ``trg_free`` and the store's clear act in the next cycle whatever the gates do.
+
+The top's gates are listed in the next section. Only logic that must see work arrive stays on the ungated trees: the downlink receiver and the command FIFO's write pointer, the FIFOs' pointer synchronizers and flags, the reset synchronizers, each gate's wake logic, and each partition's trigger, readout and configuration input registers. No function depends on a gate being closed. Every register and clock gate that stays on a partition's ungated tree is placed beside the root with the root gates, because the ungated tree otherwise runs to wherever such a register is placed.
+
+Clock gates of the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each gate of the top is a latch-based clock gate (``meb_clock_gate``) beside the root of its clock. Its enable is sampled in the cycle before the edge that it passes, so a register behind it loads at an edge only if the enable was high in the cycle before. Every enable is the OR of all conditions under which a register behind the gate would change at the next edge, taken from signals that are already stable in that cycle, so each gated block is cycle for cycle the block that it would be on the free clock. Waking costs no cycle, and no command, sample or trigger is lost while a gate is closed. Every gate is also held open while its domain is in reset and by ``test_mode``.
+
+.. list-table:: Clock gates of the top
+   :header-rows: 1
+   :widths: 14 10 38 38
+
+   * - gate
+     - clock
+     - registers behind it
+     - open while
+   * - command
+     - ``clk_core``
+     - the command FIFO's read pointer and output register, the command decode and the configuration queue
+     - the FIFO is not empty by its synchronized write pointer, a command is in the output register, a decoded trigger or counter pulse is high, or the configuration queue holds an entry
+   * - slot
+     - ``clk_core``
+     - the slot manager (slot states, event numbers, closing-time counters, readout queue, partition commands, status registers)
+     - a decoded trigger is high, a slot is not free, the readout queue holds a slot, a partition command or counter pulse is high, or a ``slot_closed`` bit is set at an input or in its register
+   * - configuration
+     - ``clk_core``
+     - the configuration block, its counters and the readback queue
+     - the configuration queue holds an entry, an access is in progress, a readback frame waits in the readback queue, or a counter pulse is high
+   * - merge
+     - ``clk_core``
+     - the merger and the merge FIFO's write side
+     - a slot is queued, the merger is busy, a readback frame waits, or the write side has a transfer in flight
+   * - frame
+     - ``clk_up``
+     - the merge FIFO's read side and the framer
+     - the FIFO is not empty by its synchronized write pointer, ``ul_valid`` is high, words of a frame or link idle words are still owed, or the core side is in reset
+   * - entry 0 to 7
+     - ``clk_dn``
+     - one entry of the command FIFO
+     - the receiver pushes a command into that entry
+
+The receiver pushes a byte that it does not know as a command entry of its own (operation 7), which the command decode turns into the ``DL_ERRORS`` count pulse in ``clk_core``, so no count crosses a clock domain.
+
+The configuration block's and the merger's input registers from the partitions load in every cycle in which their gate is open, and they are read only during an access or a segment, for which the gate is open. The slot manager's ``read_take`` and ``read_done`` come only with a queued or a reading slot, which hold its gate open.
+
+An L1 after a long idle passes the closed gates as follows. The receiver decodes it in ``clk_dn`` and writes an entry, whose own gate is open in that cycle. The write pointer crosses in two ``clk_core`` cycles. The synchronized pointer makes the FIFO not empty, which opens the command gate for the next edge, the edge at which an ungated read side would also have taken the command. The decoded trigger pulse opens the slot gate for the edge at which the slot manager acts on it, and the slot manager's ``trg_open`` and counter pulses keep it open for the edge that clears them. The partitions' rings and frame counters run on their own capture gates in every ``adc_valid`` cycle, whatever the top's gates do, so the window of that L1 still reaches back the whole pre-trigger depth.
+
+A held slot keeps the slot gate open, so its closing-time counter runs for the whole L2 timeout, and the timeout expires with the command gate closed. The count pulse that it raises opens the configuration gate for the edge that counts it. A reset of one domain clears the registers behind a closed gate asynchronously and opens the gate until the reset is released, so the first edge after the release finds the same state as on a free clock.
 
 Power
 -----

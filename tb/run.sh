@@ -21,7 +21,7 @@ sources=$(grep -v '^-' tb/files.f | sed "s#\$PDK_ROOT#$PDK_ROOT#")
 stale=1
 if [ -x "$build/obj/meb_tb" ]; then
   stale=0
-  for file in $sources tb/files.f tb/run.sh; do
+  for file in $sources tb/*.svh tb/files.f tb/run.sh; do
     if [ "$file" -nt "$build/obj/meb_tb" ]; then
       stale=1
     fi
@@ -48,6 +48,7 @@ runs=(
   "+test=review_c"
   "+test=protocol_a"
   "+test=protocol_b"
+  "+test=gating"
 )
 
 status=0

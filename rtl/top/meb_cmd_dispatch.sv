@@ -49,7 +49,9 @@ module meb_cmd_dispatch (
       trig_l2_accept <= cmd_valid && op == 3'd2;
       trig_l2_reject <= cmd_valid && op == 3'd3;
       trig_time_reset <= cmd_valid && op == 3'd4;
-      trig_event <= cmd_word[23:16];
+      if (cmd_valid) begin
+        trig_event <= cmd_word[23:16];
+      end
       count_cfg_drop <= cfg_cmd && queue_full;
       count_dl_error <= cmd_valid && op == 3'd7;
     end

@@ -1,15 +1,26 @@
 module meb_cmd_fifo (
+  // write side, clk_dn
   input  logic        wr_clk,
   input  logic        wr_rst_n,
   input  logic        push,
   input  logic [26:0] push_word,
+  // read side, clk_core
   input  logic        rd_clk,
+  input  logic        rd_flag_clk,
   input  logic        rd_rst_n,
   output logic        cmd_valid,
-  output logic [26:0] cmd_word
+  output logic [26:0] cmd_word,
+  output logic        has_data,
+  input  logic        test_mode
 );
 
+  // each entry is written on its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   logic [26:0] entry [8];
+  /* verilator lint_on MULTIDRIVEN */
+  logic [7:0]  entry_write;
+  logic [7:0]  entry_enable;
+  logic [7:0]  entry_clk;
   logic [3:0]  wr_bin;
   logic [3:0]  wr_gray;
   logic [3:0]  rd_gray_sync;
@@ -35,9 +46,22 @@ module meb_cmd_fifo (
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (push && !full) begin
-      entry[wr_bin[2:0]] <= push_word;
+  // entries
+  for (genvar i = 0; i < 8; i++) begin : g_entry
+    assign entry_write[i] = push && !full && wr_bin[2:0] == 3'(i);
+    assign entry_enable[i] = entry_write[i] || !wr_rst_n;
+
+    meb_clock_gate u_cg (
+      .clk    (wr_clk),
+      .en     (entry_enable[i]),
+      .test_en(test_mode),
+      .gclk   (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      if (entry_write[i]) begin
+        entry[i] <= push_word;
+      end
     end
   end
 
@@ -50,18 +74,22 @@ module meb_cmd_fifo (
     );
   end
 
-  // read side, one command per cycle
-  assign empty = rd_gray == wr_gray_sync;
-  assign rd_bin_next = rd_bin + 4'd1;
-
+  // read side flags, on the free clock
   for (genvar i = 0; i < 4; i++) begin : g_wr_sync
     meb_sync u_sync (
-      .clk  (rd_clk),
+      .clk  (rd_flag_clk),
       .rst_n(rd_rst_n),
       .d    (wr_gray[i]),
       .q    (wr_gray_sync[i])
     );
   end
+
+  // rd_gray holds while rd_clk is stopped, so the compare is valid at any time
+  assign empty = rd_gray == wr_gray_sync;
+  assign has_data = !empty;
+
+  // read side, one command per cycle
+  assign rd_bin_next = rd_bin + 4'd1;
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin

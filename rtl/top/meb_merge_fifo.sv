@@ -132,15 +132,15 @@ module meb_merge_fifo (
   always_ff @(posedge rd_flag_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       wr_ptr_sync <= 9'd0;
-      has_data <= 1'b0;
     end else begin
       wr_ptr_sync <= gray_to_bin(wr_gray_sync);
-      has_data <= wr_ptr_sync != rd_ptr;
     end
   end
 
+  assign has_data = wr_ptr_sync != rd_ptr;
+
   // read stage, an entry only after its pointer has crossed
-  assign rd_issue = wr_ptr_sync != rd_ptr && rd_room;
+  assign rd_issue = has_data && rd_room;
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin

@@ -29,7 +29,8 @@ module meb_slot_mgr (
   output logic        count_busy_reject,
   output logic        count_l2_ignored,
   output logic        count_timeout,
-  output logic        count_event_sent
+  output logic        count_event_sent,
+  output logic        busy
 );
 
   localparam logic [2:0] FREE = 3'd0;
@@ -304,6 +305,9 @@ module meb_slot_mgr (
   assign read_valid = queue_count != 3'd0;
   assign read_slot = queue[queue_rd];
   assign read_event = event_num[read_slot];
+
+  // a slot in use or a closed bit still registered keeps the clock running
+  assign busy = is_free != 4'hF || none_closed != 4'hF;
 
   /* verilator lint_off SYNCASYNCNET */
   a_one_window: assert property (@(posedge clk) disable iff (!rst_n) (is_busy & (is_busy - 4'd1)) == 4'h0);

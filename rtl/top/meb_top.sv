@@ -109,18 +109,10 @@ module meb_top (
     .cmd_word(dl_word)
   );
 
-  meb_cmd_fifo u_cmd_fifo (
-    .wr_clk   (clk_dn),
-    .wr_rst_n (cmd_wr_rst_n),
-    .push     (dl_push),
-    .push_word(dl_word),
-    .rd_clk   (clk_core),
-    .rd_rst_n (cmd_rd_rst_n),
-    .cmd_valid(cmd_valid),
-    .cmd_word (cmd_word)
-  );
-
-  // command dispatch
+  // command FIFO read side and command dispatch
+  logic        clk_cmd;
+  logic        cmd_enable;
+  logic        cmd_has_data;
   logic        trig_l1;
   logic        trig_l2_accept;
   logic        trig_l2_reject;
@@ -134,8 +126,34 @@ module meb_top (
   logic        count_cfg_drop;
   logic        count_dl_error;
 
+  // each gate stays open while its domain is held in reset, because a reset that is low
+  // from power-up has no falling edge in simulation and only the clocked path clears
+  assign cmd_enable = cmd_has_data | cmd_valid | trig_l1 | trig_l2_accept | trig_l2_reject | trig_time_reset
+                      | count_cfg_drop | count_dl_error | cfg_pending | !cmd_rd_rst_n;
+
+  meb_clock_gate u_cg_cmd (
+    .clk    (clk_core),
+    .en     (cmd_enable),
+    .test_en(test_mode),
+    .gclk   (clk_cmd)
+  );
+
+  meb_cmd_fifo u_cmd_fifo (
+    .wr_clk     (clk_dn),
+    .wr_rst_n   (cmd_wr_rst_n),
+    .push       (dl_push),
+    .push_word  (dl_word),
+    .rd_clk     (clk_cmd),
+    .rd_flag_clk(clk_core),
+    .rd_rst_n   (cmd_rd_rst_n),
+    .cmd_valid  (cmd_valid),
+    .cmd_word   (cmd_word),
+    .has_data   (cmd_has_data),
+    .test_mode  (test_mode)
+  );
+
   meb_cmd_dispatch u_dispatch (
-    .clk            (clk_core),
+    .clk            (clk_cmd),
     .rst_n          (rst_core_core_n),
     .cmd_valid      (cmd_valid),
     .cmd_word       (cmd_word),
@@ -154,6 +172,9 @@ module meb_top (
   );
 
   // slot manager
+  logic        clk_slot;
+  logic        slot_enable;
+  logic        slot_busy;
   logic [15:0] l2_timeout;
   logic [3:0]  slot_closed [4];
   logic        trg_open;
@@ -172,8 +193,21 @@ module meb_top (
   logic        count_timeout;
   logic        count_event_sent;
 
+  assign slot_enable = trig_l1 | trig_l2_accept | trig_l2_reject | trig_time_reset | slot_busy | read_valid
+                       | trg_open | trg_abort | trg_free | trg_time_reset
+                       | count_busy_reject | count_l2_ignored | count_timeout | count_event_sent
+                       | ((slot_closed[0] | slot_closed[1] | slot_closed[2] | slot_closed[3]) != 4'h0)
+                       | !rst_core_core_n;
+
+  meb_clock_gate u_cg_slot (
+    .clk    (clk_core),
+    .en     (slot_enable),
+    .test_en(test_mode),
+    .gclk   (clk_slot)
+  );
+
   meb_slot_mgr u_slot_mgr (
-    .clk              (clk_core),
+    .clk              (clk_slot),
     .rst_n            (rst_core_core_n),
     .trig_l1          (trig_l1),
     .trig_l2_accept   (trig_l2_accept),
@@ -199,13 +233,13 @@ module meb_top (
     .count_busy_reject(count_busy_reject),
     .count_l2_ignored (count_l2_ignored),
     .count_timeout    (count_timeout),
-    .count_event_sent (count_event_sent)
+    .count_event_sent (count_event_sent),
+    .busy             (slot_busy)
   );
 
   // configuration
-  // each gate stays open while its domain is held in reset, because a reset that is low
-  // from power-up has no falling edge in simulation and only the clocked path clears
   logic        clk_cfg;
+  logic        cfg_enable;
   logic        cfg_busy;
   logic [3:0]  part_cfg_valid;
   logic        part_cfg_write;
@@ -218,10 +252,12 @@ module meb_top (
   logic [15:0] readback_value;
   logic        readback_pop;
 
+  assign cfg_enable = cfg_pending | cfg_busy | count_busy_reject | count_l2_ignored | count_timeout
+                      | count_event_sent | count_cfg_drop | count_dl_error | !rst_core_core_n;
+
   meb_clock_gate u_cg_cfg (
     .clk    (clk_core),
-    .en     (cfg_pending | cfg_busy | count_busy_reject | count_l2_ignored | count_timeout
-             | count_event_sent | count_cfg_drop | count_dl_error | !rst_core_core_n),
+    .en     (cfg_enable),
     .test_en(test_mode),
     .gclk   (clk_cfg)
   );
@@ -259,6 +295,7 @@ module meb_top (
 
   // merger and merge FIFO write side
   logic        clk_merge;
+  logic        merge_enable;
   logic        merger_busy;
   logic        merge_wr_busy;
   logic [3:0]  part_rd_start;
@@ -271,9 +308,11 @@ module meb_top (
   logic [40:0] merge_push_data;
   logic        merge_space_ok;
 
+  assign merge_enable = read_valid | merger_busy | readback_valid | merge_wr_busy | !merge_wr_rst_n;
+
   meb_clock_gate u_cg_merge (
     .clk    (clk_core),
-    .en     (read_valid | merger_busy | readback_valid | merge_wr_busy | !merge_wr_rst_n),
+    .en     (merge_enable),
     .test_en(test_mode),
     .gclk   (clk_merge)
   );
@@ -307,6 +346,7 @@ module meb_top (
 
   // merge FIFO read side and uplink framer
   logic        clk_frame;
+  logic        frame_enable;
   logic        framer_busy;
   logic        merge_has_data;
   logic        merge_rd_room;
@@ -314,9 +354,11 @@ module meb_top (
   logic        merge_capture_valid;
   logic [40:0] merge_capture_data;
 
+  assign frame_enable = merge_has_data | framer_busy | !merge_rd_rst_n;
+
   meb_clock_gate u_cg_up (
     .clk    (clk_up),
-    .en     (merge_has_data | framer_busy | !merge_rd_rst_n),
+    .en     (frame_enable),
     .test_en(test_mode),
     .gclk   (clk_frame)
   );
@@ -489,5 +531,128 @@ module meb_top (
 
   // the top's own chains are stitched in the layout
   assign scan_out[19:16] = 4'h0;
+
+  // gate checks
+  // A closed gate must find every register behind it already at its next state. Each check takes
+  // the next state from inside the block, or the reset value while the block's reset is asserted.
+  /* verilator lint_off SYNCASYNCNET */
+
+  // command
+  a_cmd_gate_fifo: assert property (@(posedge clk_core) cmd_enable || (u_cmd_fifo.empty
+    && !u_cmd_fifo.cmd_valid
+    && (cmd_rd_rst_n || (u_cmd_fifo.rd_bin == 4'd0 && u_cmd_fifo.rd_gray == 4'd0))));
+
+  a_cmd_gate_decode: assert property (@(posedge clk_core) cmd_enable || (rst_core_core_n
+    ? u_dispatch.trig_l1 == (u_dispatch.cmd_valid && u_dispatch.op == 3'd1)
+      && u_dispatch.trig_l2_accept == (u_dispatch.cmd_valid && u_dispatch.op == 3'd2)
+      && u_dispatch.trig_l2_reject == (u_dispatch.cmd_valid && u_dispatch.op == 3'd3)
+      && u_dispatch.trig_time_reset == (u_dispatch.cmd_valid && u_dispatch.op == 3'd4)
+      && (!u_dispatch.cmd_valid || u_dispatch.trig_event == u_dispatch.cmd_word[23:16])
+      && u_dispatch.count_cfg_drop == (u_dispatch.cfg_cmd && u_dispatch.queue_full)
+      && u_dispatch.count_dl_error == (u_dispatch.cmd_valid && u_dispatch.op == 3'd7)
+    : !u_dispatch.trig_l1 && !u_dispatch.trig_l2_accept && !u_dispatch.trig_l2_reject
+      && !u_dispatch.trig_time_reset && u_dispatch.trig_event == 8'h00
+      && !u_dispatch.count_cfg_drop && !u_dispatch.count_dl_error));
+
+  a_cmd_gate_queue: assert property (@(posedge clk_core) cmd_enable || (!u_dispatch.queue_push
+    && (rst_core_core_n
+        ? !u_dispatch.cfg_pop
+        : u_dispatch.queue_wr == 2'd0 && u_dispatch.queue_rd == 2'd0 && u_dispatch.queue_count == 3'd0)));
+
+  // command FIFO entries
+  for (genvar i = 0; i < 8; i++) begin : g_entry_check
+    a_entry_gate: assert property (@(posedge clk_dn) u_cmd_fifo.entry_enable[i]
+      || !(u_cmd_fifo.push && !u_cmd_fifo.full && u_cmd_fifo.wr_bin[2:0] == 3'(i)));
+  end
+
+  // slot
+  a_slot_gate_status: assert property (@(posedge clk_core) slot_enable || (rst_core_core_n
+    ? u_slot_mgr.closed_q[0] == slot_closed[0] && u_slot_mgr.closed_q[1] == slot_closed[1]
+      && u_slot_mgr.closed_q[2] == slot_closed[2] && u_slot_mgr.closed_q[3] == slot_closed[3]
+    : (u_slot_mgr.closed_q[0] | u_slot_mgr.closed_q[1] | u_slot_mgr.closed_q[2] | u_slot_mgr.closed_q[3]) == 4'h0));
+
+  for (genvar s = 0; s < 4; s++) begin : g_slot_check
+    a_slot_gate_state: assert property (@(posedge clk_core) slot_enable || (!u_slot_mgr.opened[s] && (rst_core_core_n
+      ? u_slot_mgr.state_next[s] == u_slot_mgr.state[s]
+        && u_slot_mgr.accepted_next[s] == u_slot_mgr.accepted[s]
+        && u_slot_mgr.free_sent_next[s] == u_slot_mgr.free_sent[s]
+        && !(u_slot_mgr.enter_closed[s] && u_slot_mgr.closed_time[s] != 28'd0)
+        && !(u_slot_mgr.state[s] == u_slot_mgr.CLOSED && u_slot_mgr.closed_time[s] != {28{1'b1}})
+      : u_slot_mgr.state[s] == u_slot_mgr.FREE && u_slot_mgr.closed_time[s] == 28'd0
+        && !u_slot_mgr.accepted[s] && !u_slot_mgr.free_sent[s])));
+  end
+
+  a_slot_gate_pulses: assert property (@(posedge clk_core) slot_enable || (rst_core_core_n
+    ? !u_slot_mgr.open_ok && !trg_open && trg_abort == u_slot_mgr.abort
+      && u_slot_mgr.free_wait == 4'h0 && !trg_free && trg_time_reset == trig_time_reset
+      && count_busy_reject == (trig_l1 && !u_slot_mgr.open_ok)
+      && count_l2_ignored == (u_slot_mgr.l2_cmd && u_slot_mgr.l2_match == 4'h0)
+      && count_timeout == (u_slot_mgr.timeout_pick != 4'h0)
+      && count_event_sent == read_done
+    : !trg_open && trg_slot == 2'd0 && !trg_abort && !trg_free && trg_free_slot == 2'd0 && !trg_time_reset
+      && !count_busy_reject && !count_l2_ignored && !count_timeout && !count_event_sent));
+
+  a_slot_gate_queue: assert property (@(posedge clk_core) slot_enable || (!u_slot_mgr.push
+    && (rst_core_core_n
+        ? !read_take
+        : u_slot_mgr.queue_wr == 2'd0 && u_slot_mgr.queue_rd == 2'd0 && u_slot_mgr.queue_count == 3'd0)));
+
+  // configuration
+  a_cfg_gate_bus: assert property (@(posedge clk_core) cfg_enable || (rst_core_core_n
+    ? !u_cfg.issue && !u_cfg.ack_now && u_cfg.ack_q == part_cfg_ack && part_cfg_valid == 4'h0
+      && !u_cfg.readback_push && !readback_pop
+    : u_cfg.ack_q == 4'h0 && part_cfg_valid == 4'h0 && !part_cfg_write && part_cfg_addr == 5'd0
+      && part_cfg_wdata == 16'h0000 && !u_cfg.waiting && u_cfg.wait_part == 2'd0 && !u_cfg.wait_read
+      && u_cfg.wait_addr == 8'h00 && l2_timeout == u_cfg.L2_TIMEOUT_RESET
+      && !u_cfg.readback_wr && !u_cfg.readback_rd && u_cfg.readback_count == 2'd0));
+
+  // the read data registers have no reset and follow the partitions in every enabled cycle
+  a_cfg_gate_rdata: assert property (@(posedge clk_core) cfg_enable
+    || (u_cfg.rdata_q[0] == part_cfg_rdata[0] && u_cfg.rdata_q[1] == part_cfg_rdata[1]
+        && u_cfg.rdata_q[2] == part_cfg_rdata[2] && u_cfg.rdata_q[3] == part_cfg_rdata[3]));
+
+  a_cfg_gate_counters: assert property (@(posedge clk_core) cfg_enable || (!count_busy_reject && !count_l2_ignored
+    && !count_timeout && !count_event_sent && !count_cfg_drop && !count_dl_error
+    && (rst_core_core_n || (u_cfg.busy_rejects == 16'h0000 && u_cfg.l2_ignored == 16'h0000 && u_cfg.timeouts == 16'h0000
+                            && u_cfg.cfg_drops == 16'h0000 && u_cfg.dl_errors == 16'h0000 && u_cfg.events_sent == 16'h0000))));
+
+  // merge
+  a_merge_gate_inputs: assert property (@(posedge clk_core) merge_enable || (rst_core_core_n
+    ? u_merger.in_valid == part_rd_valid && u_merger.in_last == part_rd_last
+      && u_merger.ready_d1 == part_rd_ready && u_merger.ready_d2 == u_merger.ready_d1
+    : u_merger.in_valid == 4'h0 && u_merger.in_last == 4'h0 && u_merger.ready_d1 == 4'h0 && u_merger.ready_d2 == 4'h0));
+
+  a_merge_gate_data: assert property (@(posedge clk_core) merge_enable
+    || (u_merger.in_data[0] == part_rd_data[0] && u_merger.in_data[1] == part_rd_data[1]
+        && u_merger.in_data[2] == part_rd_data[2] && u_merger.in_data[3] == part_rd_data[3]));
+
+  a_merge_gate_sequence: assert property (@(posedge clk_core) merge_enable || (!merge_push && (rst_core_core_n
+    ? u_merger.state == u_merger.IDLE && !read_valid && !u_merger.send_readback
+      && !read_take && !read_done && part_rd_start == 4'h0 && part_rd_ready == 4'h0
+    : u_merger.state == u_merger.IDLE && u_merger.part == 2'd0 && u_merger.part_select == 4'b0001
+      && u_merger.event_num == 8'h00 && !u_merger.first && u_merger.remaining == 9'd0 && !u_merger.held_valid
+      && u_merger.drain_count == 2'd0 && !read_take && !read_done && part_rd_start == 4'h0 && part_rd_slot == 2'd0
+      && part_rd_ready == 4'h0)));
+
+  a_merge_gate_write: assert property (@(posedge clk_core) merge_enable || (!merge_push && !u_merge_fifo.wr_en_q
+    && (merge_wr_rst_n || (u_merge_fifo.wr_ptr == 9'd0 && u_merge_fifo.wr_gray == 9'd0))));
+
+  // frame
+  a_frame_gate_read: assert property (@(posedge clk_up) frame_enable || (merge_rd_rst_n
+    ? !merge_rd_issue && !u_merge_fifo.issue_q && !merge_capture_valid
+      && u_merge_fifo.rd_gray == (u_merge_fifo.rd_ptr ^ (u_merge_fifo.rd_ptr >> 1))
+      && merge_capture_data == {u_merge_fifo.macro_hi[8:0], u_merge_fifo.macro_lo}
+      && !u_framer.step_next.pop && ul_valid == u_framer.step_next.valid && ul_data == u_framer.step_next.data
+      && u_framer.out_kind == u_framer.step_next.kind
+    : u_merge_fifo.rd_ptr == 9'd0 && u_merge_fifo.rd_gray == 9'd0 && !u_merge_fifo.issue_q && !merge_capture_valid
+      && u_framer.skid_wr == 2'd0 && u_framer.skid_rd == 2'd0 && u_framer.skid_count == 3'd0 && u_framer.held == 3'd0
+      && !ul_valid && ul_data == 40'h0 && u_framer.out_kind == u_framer.KIND_IDLE));
+
+  a_frame_gate_link: assert property (@(posedge clk_up) frame_enable || (rst_up_up_n
+    ? u_framer.idle_left == u_framer.step_next.idle_left && u_framer.remaining == u_framer.step_next.remaining
+      && u_framer.pad == u_framer.step_next.pad
+    : u_framer.idle_left == u_framer.LINK_IDLE_WORDS && u_framer.remaining == 9'd0 && !u_framer.pad));
+
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
