@@ -230,8 +230,8 @@ FORCE:
 # landing checks, the README's test command; each sign-off run gets its own folder
 SIGNOFF_CI := $(BUILD)/signoff/ci
 
-.PHONY: test test-model test-bench test-early
-test: test-model test-bench ci-flow test-early
+.PHONY: test test-model test-bench test-assert test-early
+test: test-model test-bench test-assert ci-flow test-early
 
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -239,6 +239,10 @@ test-model:
 test-bench:
 	signoff run signoff/meb_part.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_CI)/meb_part
 	signoff run signoff/meb_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_CI)/meb_top
+
+# the bench with the RTL's assertions on, which sign-off's bench leaves out
+test-assert:
+	TB_BUILD=$(BUILD)/tb tb/run.sh
 
 test-early: $(PART_LAYOUT)/6_place.def $(BUILD)/meb_top/synth/meb_top.v
 	signoff run signoff/meb_part.toml --early $(PART_LAYOUT)/6_place.def --out $(SIGNOFF_CI)/meb_part_early
