@@ -104,3 +104,62 @@ A later review of the plan, made in the same way, found the following cases.
      - ``rst_dn_n`` in the middle of a configuration write: after the release the receiver takes the packet's remaining bytes as commands, so a data byte of 0x01 runs as an L1 accept.
      - After a downlink reset the receiver ignores every byte until eight idle bytes in a row, and the sender supplies them.
      - ``+test=resets`` and ``+test=review_c`` (downlink reset between the bytes of a packet)
+
+The top's clock gates (Specification, section Clock gates of the top) were then reviewed against the requirements, the Specification and the Interface alone, without the RTL. Each case was worked cycle by cycle through the text. Most findings were gaps in the text where the RTL already did the right thing; the Specification now states those conditions.
+
+.. list-table:: Review of the top's clock gates
+   :header-rows: 1
+   :widths: 5 8 37 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - A configuration read after a long idle. The readback queue belonged to no gate in the text. In the configuration block, the merger's pop would fall on a closed gate and the same readback frame would be sent again and again.
+     - The readback queue is part of the configuration block, whose gate is open while a readback frame waits (the RTL's ``busy`` already held it).
+     - ``+test=gating`` (``first_read``) and the configuration gate's assertion
+   * - G2
+     - high
+     - A time reset in any of the 11 cycles of a frame without ``adc_valid``. With the capture gate open only in the ``adc_valid`` cycle, the frame counter would miss the clear.
+     - The capture gate also opens in the cycle in which the ungated trigger input register holds the time reset.
+     - ``+test=gating`` (``first_time_reset``)
+   * - G3
+     - high
+     - An L1 in a quiet detector. With the writer's gate open only while a closed cluster waits, the event trailer is never written, ``slot_closed`` never rises and every later L1 is rejected.
+     - The writer's gate is open while a window is open and while a cluster or the event trailer waits, and ``slot_closed`` is on the ungated tree, so ``trg_free`` clears it at once.
+     - ``+test=gating`` (``first_l1``, ``timeout_closed``) and ``+test=review_a``
+   * - G4
+     - medium
+     - The partition's configuration gate, open for a write only, misses the ``ECC_TEST`` clear, the read acknowledge and the counters' increments.
+     - The gate is open for every access through ``cfg_ack`` and for every counted event, and the ``ECC_TEST`` flip enables are on the ungated tree.
+     - ``+test=review_b`` (``ECC_TEST``) and ``+test=gating`` (``first_read``)
+   * - G5
+     - medium
+     - The frame gate closes while ``ul_valid`` is high and ``ul_ready`` low, so the same word would be taken at every later edge.
+     - The frame gate is open while ``ul_valid`` is high, while words or link idle words are owed and while the core side is in reset. Its not-empty term is now taken from the synchronized pointer without a register, so the read side wakes in the cycle in which an ungated one would.
+     - ``+test=gating`` (``first_read`` with ``ul_ready`` low) and the frame gate's assertion
+   * - G6
+     - medium
+     - The former's gate is said to open "while a window is open", but the window opens up to 12 cycles after ``trg_open``, and the reader's gate must stay open until ``rd_valid`` has fallen.
+     - The text now names the pending window and the segment's last word as the conditions.
+     - ``+test=gating`` (``first_l1``) and ``+test=workload``
+   * - G7
+     - medium
+     - ``test_mode`` opens every gate also in scan capture, so a gate whose enable is stuck at 0 cannot be found by a scan test.
+     - Open. The project has no fault coverage target and runs no ATPG, and ``test_mode`` also bypasses the reset synchronizers in capture. Opening the gates from ``scan_en`` instead is listed for a later revision.
+     - not covered
+   * - G8
+     - low
+     - The far-side reset copies asserted asynchronously into domains whose other registers they do not clear, so a reader could capture a register in the middle of its clear.
+     - The far-side copies now assert and release in step with the far clock (Specification, section Resets).
+     - ``check_reset_crossings.py`` on the final netlist and ``+test=gating`` (``reset_*_wake``)
+   * - G9
+     - low
+     - The text did not say how an unknown downlink byte reaches ``DL_ERRORS`` across clocks.
+     - The receiver pushes it as a command entry of its own, which the decode counts in ``clk_core``.
+     - ``+test=review_c`` and ``+test=gating`` (``reset_core_closed``)
+
+The gating run was also seen to fail on copies of the RTL with one wake term dropped: ``trig_l1`` or ``trig_time_reset`` from the slot gate, and ``count_dl_error`` or ``cfg_pending`` from the command gate. Dropping ``count_timeout`` or the ``slot_closed`` input term from the slot gate was not caught by the bench, since the slot gate's ``busy`` term (a slot not free) already covers both cases. The free-clock assertions in ``meb_top`` fail on a dropped ``slot_busy``, ``trig_l1``, ``cmd_valid``, entry write, ``read_valid`` or registered ``has_data`` term. A dropped reset term of the command gate was not caught, since the asynchronous reset clears the registers behind it anyway.
