@@ -140,7 +140,7 @@ The top's clock gates (Specification, section Clock gates of the top) were then 
      - medium
      - The frame gate closes while ``ul_valid`` is high and ``ul_ready`` low, so the same word would be taken at every later edge.
      - The frame gate is open while ``ul_valid`` is high, while words or link idle words are owed and while the core side is in reset. Its not-empty term is now taken from the synchronized pointer without a register, so the read side wakes in the cycle in which an ungated one would.
-     - ``+test=gating`` (``first_read`` with ``ul_ready`` low) and the frame gate's assertion
+     - ``+test=gating`` (``first_read``) and the frame gate's assertion
    * - G6
      - medium
      - The former's gate is said to open "while a window is open", but the window opens up to 12 cycles after ``trg_open``, and the reader's gate must stay open until ``rd_valid`` has fallen.
