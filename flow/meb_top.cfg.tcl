@@ -46,6 +46,10 @@ set signal_layers Metal1-TopMetal1
 set placement_density 0.60
 set root_gate_pattern *.u_cell
 set root_gate_inset 15.0
+# every other register and clock gate on a free clock goes beside its clock port, so that
+# the free trees stay short; the partitions' reset synchronizers go there too, since left
+# beside their partitions they drew the clk_core tree out to them (0.597 against 0.401 mW)
+set ungated_sink_inset 15.0
 
 # clock tree: the kit's fanout limit of 8 binds the leaves too; the
 # partitions' clock pins are sinks with the latency that their views give
