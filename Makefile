@@ -262,7 +262,7 @@ ref-gatesim: $(BUILD)/ref/meb_part/synth/meb_part.v $(BUILD)/ref/meb_top/synth/m
 # run it with -k so that one miss does not hide the others
 TARGET_SCRIPTS := check-utilization check-channels check-tm2 check-ir reader-turnaround power-ratio \
 	scan-shift-meb_part scan-shift-meb_top xprop-meb_part xprop-meb_top clock-report-meb_part clock-report-meb_top \
-	flat-timing check-antenna-strict check-ir-sources ref-gatesim
+	flat-timing check-antenna-strict check-ir-sources check-reset-crossings ref-gatesim
 .PHONY: signoff signoff-meb_part signoff-meb_top $(TARGET_SCRIPTS)
 
 signoff: signoff-meb_part signoff-meb_top $(TARGET_SCRIPTS)
@@ -317,6 +317,11 @@ clock-report-meb_top: gds-meb_top
 
 flat-timing: gds-meb_top
 	openroad -exit -no_init scripts/flat_timing.tcl
+
+# reset crossings in the final netlists, which sign-off's crossing check does not judge
+check-reset-crossings: gds-meb_part gds-meb_top
+	$(PYTHON) scripts/check_reset_crossings.py meb_part $(BUILD)/meb_part/final/meb_part.v --lib $(IHP_LIBS_SLOW)
+	$(PYTHON) scripts/check_reset_crossings.py meb_top $(BUILD)/meb_top/final/meb_top.v $(BUILD)/meb_part/final/meb_part.v --lib $(IHP_LIBS_SLOW)
 
 # generated tables of the integration notes
 .PHONY: integration-tables

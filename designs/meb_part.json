@@ -37,6 +37,7 @@
     "files": [
       "rtl/ihp/meb_sram_256x32.sv",
       "rtl/top/meb_reset_sync.sv",
+      "rtl/top/meb_reset_copy.sv",
       "rtl/top/meb_dl_rx.sv",
       "rtl/top/meb_cmd_fifo.sv",
       "rtl/top/meb_cmd_dispatch.sv",

@@ -20,6 +20,7 @@
     "rtl/part/meb_part.sv",
     "rtl/ihp/meb_sram_256x32.sv",
     "rtl/top/meb_reset_sync.sv",
+    "rtl/top/meb_reset_copy.sv",
     "rtl/top/meb_dl_rx.sv",
     "rtl/top/meb_cmd_fifo.sv",
     "rtl/top/meb_cmd_dispatch.sv",

@@ -6,7 +6,7 @@ Cunner-MEB has three clocks, two levels and one data path. ADC samples enter eac
 Conventions
 -----------
 
-A cycle is a rising edge of the clock named for the port. A pulse is high for exactly one cycle. Bit 0 is the least significant. A value in a reserved field is written as zero and ignored on input. All resets are active low, asserted asynchronously and released through a two-stage synchronizer in each clock domain that they reach.
+A cycle is a rising edge of the clock named for the port. A pulse is high for exactly one cycle. Bit 0 is the least significant. A value in a reserved field is written as zero and ignored on input. All resets are active low. A reset is asserted asynchronously in its own clock domain and released there through a two-stage synchronizer. Another domain that it reaches sees it through a synchronized copy, which asserts and releases at that domain's clock edges.
 
 Top ports
 ---------
@@ -89,7 +89,7 @@ Chains 0 to 15 belong to the partitions, four each (chain 4p+i is chain i of ``u
 Uplink
 ~~~~~~
 
-A word moves when ``ul_valid`` and ``ul_ready`` are both high at a rising edge of ``clk_up``. Once ``ul_valid`` is high, it and ``ul_data`` hold until the word has moved. ``ul_valid`` is low while ``rst_up_n`` or ``rst_core_n`` is asserted or its synchronized release has not reached ``clk_up``.
+A word moves when ``ul_valid`` and ``ul_ready`` are both high at a rising edge of ``clk_up``. Once ``ul_valid`` is high, it and ``ul_data`` hold until the word has moved, unless a reset withdraws the word. ``ul_valid`` falls at once when ``rst_up_n`` is asserted. A core reset reaches the framer through its ``clk_up`` copy, so ``ul_valid`` falls just after the second rising edge of ``clk_up`` that follows the assertion of ``rst_core_n``, or just after the third where the assertion falls within the first edge's setup window. It is therefore low at the fourth edge at the latest, and a word can still move at the three edges before. ``ul_valid`` then stays low until the synchronized release of every asserted reset has reached ``clk_up``.
 
 Every uplink word belongs to a frame. A frame is a header word followed by the number of words that the header gives. A receiver parses the stream by header type and count. A word of type 0 in a header position is a link idle word, which the receiver skips. The framer sends link idle words as all zeros.
 
@@ -516,7 +516,7 @@ All partition ports are on ``clk_core``. Every input except ``adc_data`` and ``a
 Resets
 ------
 
-Each clock domain has its own reset input. A reset is asserted asynchronously and released through a two-stage synchronizer in each domain that it reaches. A reset of one domain also clears the far side of every FIFO that the domain shares, through a synchronized copy of that reset, so that both pointers restart together. No port accepts a transfer while the logic behind it is in reset.
+Each clock domain has its own reset input. A reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. A reset of one domain also clears the far side of every FIFO that the domain shares, through a synchronized copy of that reset in the far domain, so that both pointers restart together. The copy asserts and releases two edges of the far clock after the reset input changes, or three where the change falls within the first edge's setup window, so the far side keeps working for up to three of its edges after the reset is asserted. No port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -539,11 +539,11 @@ Each clock domain has its own reset input. A reset is asserted asynchronously an
      - ``clk_dn``, ``clk_core``
      - 100 ns (4 ``clk_dn`` cycles)
 
-The minimum length is four cycles of the slowest clock that the reset reaches: two for the synchronizer stages, one for the first edge at which the cleared logic acts, and one because that clock is asynchronous to the reset.
+The minimum length is four cycles of the slowest clock that the reset reaches. A copy needs up to three of its clock's cycles to assert, two for the synchronizer stages and one because that clock is asynchronous to the reset, and the reset must then still be low at one more edge, at which the cleared logic acts. A reset that is low over fewer than two edges of a copy's clock can be missed by that copy altogether.
 
 What each reset alone does at the ports:
 
-- ``rst_core_n`` alone: open slots and their data are lost and ADC samples are ignored until the release. Commands whose first byte arrives before the command FIFO's write side leaves reset, two ``clk_dn`` cycles after ``rst_core_n`` rises, are lost. The framer, if it is inside a frame, completes that frame with filler words of reason 3 up to the header's count, then drops merge FIFO entries until a marked header. Commands in the command FIFO are lost. The downlink receiver keeps its packet alignment.
+- ``rst_core_n`` alone: open slots and their data are lost and ADC samples are ignored until the release. Commands whose first byte arrives before the command FIFO's write side leaves reset, two ``clk_dn`` cycles after ``rst_core_n`` rises, are lost. The uplink can still move up to three words after ``rst_core_n`` falls, as section Uplink gives. The framer, if it is inside a frame, completes that frame with filler words of reason 3 up to the header's count, then drops merge FIFO entries until a marked header. Commands in the command FIFO are lost, and so are those that enter it before its write side's copy asserts. The downlink receiver keeps its packet alignment.
 - ``rst_up_n`` alone: the merge FIFO is emptied. After the release the framer sends 264 link idle words, more than the longest frame of 257 words, so that a receiver that was inside a frame finds a header position again. It then drops merge FIFO entries until a marked header. While the FIFO's write side is held in reset, the merger waits. Slots and events are not lost, apart from the frame that was being sent and the entries that were dropped.
 - ``rst_dn_n`` alone: commands in the command FIFO are lost, and the receiver ignores ``dl_data`` until eight idle bytes in a row have been received.
 

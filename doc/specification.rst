@@ -64,11 +64,82 @@ There are two modes. In ``func`` the clocks run at the rates above. In ``shift``
 Resets
 ------
 
-Each domain has its own reset input, asserted asynchronously and released through a two-stage synchronizer in each domain that it reaches. A partition receives the synchronized core reset on ``rst_n``. A reset also clears the far side of every FIFO that its domain shares, through a synchronized copy in the far domain, so that both pointers restart together.
+Each domain has its own reset input. In its own domain a reset is asserted asynchronously and released through a two-stage synchronizer (``meb_reset_sync``). A partition receives the synchronized core reset on ``rst_n``. A reset also clears the far side of every FIFO that its domain shares, through a copy in the far domain, so that both pointers restart together.
 
-The minimum length of a reset is set by the slowest clock that it reaches. That clock needs two edges to pass the reset through its synchronizer, one edge at which the cleared logic acts, and one more edge because the reset may be asserted anywhere within its cycle. ``rst_core_n`` reaches ``clk_dn`` through the copy that clears the write side of the command FIFO, so it needs four ``clk_dn`` cycles (100 ns, 11.5 core cycles). ``rst_up_n`` reaches ``clk_core`` through the copy for the write side of the merge FIFO, and ``clk_up`` is the slower of its two clocks, so it needs four ``clk_up`` cycles (50 ns). ``rst_dn_n`` reaches ``clk_core`` through the copy for the read side of the command FIFO, and ``clk_dn`` is the slower, so it needs 100 ns. The lengths are listed in the Interface chapter, section Resets, together with what each reset alone does at the ports.
+A copy (``meb_reset_copy``) is a two-stage synchronizer in the far clock that takes the reset input as its data. It asserts as well as releases just after an edge of the far clock, two edges after the reset input changes, or three where the change falls within the first edge's setup window. The far domain's own synchronized reset clears the copy at once, so that the copy is also asserted at power-up and during the far domain's own reset. ``test_mode`` bypasses the copies like the other synchronizers.
 
-Inside the design the reset rules come down to three mechanisms. Each FIFO's far side is held in reset by the synchronized copy, so that neither side accepts a transfer while the other is cleared. The header marker in every merge FIFO entry lets the framer find a frame boundary after either side was reset. The link idle words after ``rst_up_n`` and the eight idle bytes after ``rst_dn_n`` let the link partners find their own frame and packet boundaries again.
+.. list-table:: Far-side reset copies
+   :header-rows: 1
+   :widths: 20 14 14 52
+
+   * - copy
+     - clock
+     - input
+     - clears
+   * - ``u_rst_core_up``
+     - ``clk_up``
+     - ``rst_core_n``
+     - the read side of the merge FIFO and the framer's output and skid buffer, and through ``u_core_ok`` it lowers the framer's ``core_ok`` two edges later
+   * - ``u_rst_core_dn``
+     - ``clk_dn``
+     - ``rst_core_n``
+     - the write side of the command FIFO
+   * - ``u_rst_up_core``
+     - ``clk_core``
+     - ``rst_up_n``
+     - the write side of the merge FIFO
+   * - ``u_rst_dn_core``
+     - ``clk_core``
+     - ``rst_dn_n``
+     - the read side of the command FIFO
+
+The minimum length of a reset is four cycles of the slowest clock that it reaches. A copy asserts within three cycles of its clock after the reset input falls, because the first edge can be lost to the synchronizer's setup window and the second stage adds one edge. The reset must then still be low at one more edge, at which the cleared logic acts. A reset that is shorter than two cycles of a copy's clock can be missed by that copy altogether. ``rst_core_n`` reaches ``clk_dn`` through the copy that clears the write side of the command FIFO, so it needs four ``clk_dn`` cycles (100 ns, 11.5 core cycles). ``rst_up_n`` reaches ``clk_core`` through the copy for the write side of the merge FIFO, and ``clk_up`` is the slower of its two clocks, so it needs four ``clk_up`` cycles (50 ns). ``rst_dn_n`` reaches ``clk_core`` through the copy for the read side of the command FIFO, and ``clk_dn`` is the slower, so it needs 100 ns. The lengths are listed in the Interface chapter, section Resets, together with what each reset alone does at the ports.
+
+Inside the design the reset rules come down to three mechanisms. Each FIFO's far side is cleared by its copy before the near side leaves reset, because the near side is released two of its own edges after the reset input rises, which a reset of the minimum length puts after the copy's assertion. Neither side can then take the other's old pointer. The header marker in every merge FIFO entry lets the framer find a frame boundary after either side was reset. The link idle words after ``rst_up_n`` and the eight idle bytes after ``rst_dn_n`` let the link partners find their own frame and packet boundaries again.
+
+Reset crossings
+~~~~~~~~~~~~~~~
+
+A reset crossing is a path from a register that one domain's reset clears to a register or clock gate that another domain's clock loads, where the reader is not cleared by the same reset at the same time. A far domain sees a reset only through its copy, and a register that a copy clears changes just after an edge of its own clock, like every other register of that clock. Such a register is no crossing for the readers in its clock, whichever resets clear them. The paths that remain between clocks are the reset inputs into the copies, the Gray pointers and the FIFO entries. Each ends in the first stage of a two-stage synchronizer or is qualified by a pointer, which means that no value captured while the writer changes is ever used.
+
+.. list-table:: Paths between clocks and their protection
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - from
+     - to
+     - protection
+   * - ``rst_core_n``
+     - ``u_rst_core_up`` in ``clk_up`` and ``u_rst_core_dn`` in ``clk_dn``
+     - two-stage synchronizer
+   * - ``rst_up_n``
+     - ``u_rst_up_core`` in ``clk_core``
+     - two-stage synchronizer
+   * - ``rst_dn_n``
+     - ``u_rst_dn_core`` in ``clk_core``
+     - two-stage synchronizer
+   * - command FIFO write pointer (``wr_gray``) in ``clk_dn``
+     - ``g_wr_sync`` in ``clk_core``
+     - two-stage synchronizer
+   * - command FIFO read pointer (``rd_gray``) in ``clk_core``
+     - ``g_rd_sync`` in ``clk_dn``
+     - two-stage synchronizer
+   * - merge FIFO write pointer (``wr_gray``) in ``clk_core``
+     - ``g_wr_sync`` in ``clk_up``
+     - two-stage synchronizer
+   * - merge FIFO read pointer (``rd_gray``) in ``clk_up``
+     - ``g_rd_sync`` in ``clk_core``
+     - two-stage synchronizer
+   * - command FIFO entries in ``clk_dn``
+     - the output register ``cmd_word`` in ``clk_core``
+     - qualified, since an entry is read only after its write pointer has crossed
+   * - merge FIFO macro port A in ``clk_core``
+     - macro port B in ``clk_up``
+     - qualified, since an entry is read only after its write pointer has crossed
+
+When one side of a FIFO is reset, its pointer returns to zero at once, while the far side is cleared only when its copy asserts. The far side acts on a synchronized pointer at the edge after the synchronizer's second stage (the merge FIFO one edge later still). The copy samples the reset input at most one edge after the far synchronizer samples the pointer's return to zero, because the reset inputs reach the copies within 8.0 ns, less than the shortest period. At worst, therefore, the far side's own registers load from a pointer caught in the middle of its reset at the edge at which the copy asserts, and the copy clears them right after that edge, before any register outside the reset can take the value. Until the copy asserts, the far side keeps working on entries that were complete before the reset.
+
+The partition has one clock and one reset, so it has no reset crossing.
 
 Partition
 ---------

@@ -46,6 +46,9 @@ Scripts and limits
    * - ``flat_timing.tcl``
      - setup and hold of the top with the netlists and parasitics of all four partition copies
      - no negative slack at the slow and fast corners, in ``func`` and ``shift``
+   * - ``check_reset_crossings.py``
+     - paths from a register that one domain's reset clears into a register or clock gate of another clock that the reset does not clear, in the final netlists
+     - every such path ends in a synchronizer's first stage or a qualified entry of ``scripts/reset_crossings.toml``
    * - ``check_antenna_strict.py``
      - the kit's antenna rules on the top's GDS, with every protection diode left out
      - no violation of the kit's antenna ratios
@@ -146,6 +149,13 @@ Antennas through the partitions' edges
 
 The abstract of a hardened partition carries no antenna values, so the layout tool's own antenna check cannot see a top net that ends on a partition's input, and the kit's deck passes most such nets because it takes a gate as protected wherever a diode shares its net, even one that only a higher metal joins. ``check_antenna_strict.py`` writes a copy of the kit's ``antenna.drc`` under the work folder in which no diode protects any gate, runs it on the merged GDS in KLayout and fails on any marker. The copy is made by three substitutions in the kit's text, and the script fails if any of them does not apply exactly once, so a changed deck is never run half-edited. It took ten minutes on the GDS of ``top_e`` with 15 threads.
 
+Reset crossings
+---------------
+
+``check_reset_crossings.py`` reads a level's final netlist, with the partition's netlist below the top, and the slow Liberty of the cells and macros. It holds ``scan_en`` and ``test_mode`` low and propagates the constants, so the scan inputs of the flops and the test arm of each reset synchronizer drop out. Each register, latch, clock gate and macro port gets its clock by tracing forward from the clock ports through buffers, inverters, clock gates and any other logic, and each asynchronous reset is traced back through the logic to the registers that release it and on to the outside reset pins. A register released by a register of another clock fails, and so does one cleared straight from an outside reset pin unless it is a stage of a reset synchronizer (a chain fed by a constant). The script then follows every data input, and every clock gate's enable, back to the registers that drive it. A path is listed where the driver is cleared by a reset of another domain that the reader does not share, or where the driver has a reset and runs on another clock. It passes only into the first stage of a synchronizer, whose output feeds exactly one flip-flop of the same clock and nothing else, or where an entry of ``scripts/reset_crossings.toml`` names it as qualified. The first entry whose ``from`` and ``to`` names match a path judges it, and an entry name that matches nothing fails. A qualified entry is taken on its written reason and is not checked further. The script prints the domains, every register cleared by another domain's reset with the synchronizers that release it, and each listed path grouped by register names with its verdict. Shift mode is not analysed, because the tester holds the resets still while it shifts.
+
+On ``part_e`` the partition has one clock and one reset and no listed path. On ``top_f``, whose far-side reset copies asserted at once, 56 path groups were listed and 32 of them passed neither a synchronizer nor a qualification. The copies now assert and release in step with the far clock (Specification, section Resets), and on the rebuilt top no listed path is unprotected.
+
 Seen to fail
 ------------
 
@@ -170,6 +180,9 @@ Each script was run once on an input that breaks its limit. The inputs are in ``
    * - ``check_ir_sum.py``
      - ``targets_ir_sum_part.json`` and ``targets_ir_sum_top.json``: 1.45% and 1.62% on VDD
      - ``FAIL ir drop VDD 3.070% = partition 1.450% (share 1.5%) + top 1.620% (share 1.5%), at most 3%``
+   * - ``check_reset_crossings.py``
+     - ``targets_reset_crossings.v`` and ``.toml``: a register cleared by a far-side reset copy read by one that only its own reset clears, and a ``clk_b`` register released in ``clk_a``
+     - ``FAIL reset crossings reset_case: 1 of 2 path groups unprotected, 1 reset release groups failed``
    * - ``reader_turnaround.py --vcd``
      - ``targets_reader_turnaround.vcd``: one interval of 6 cycles
      - ``FAIL reader turnaround 6 core cycles worst over 3 intervals (at most 5)``

@@ -29,6 +29,7 @@ rtl/top/meb_cmd_fifo.sv
 rtl/top/meb_dl_rx.sv
 rtl/top/meb_merge_fifo.sv
 rtl/top/meb_merger.sv
+rtl/top/meb_reset_copy.sv
 rtl/top/meb_reset_sync.sv
 rtl/top/meb_slot_mgr.sv
 rtl/top/meb_top.sv

@@ -40,15 +40,17 @@ module meb_top (
     .rst_out_n(rst_core_core_n)
   );
 
-  meb_reset_sync u_rst_up_core (
+  meb_reset_copy u_rst_up_core (
     .clk      (clk_core),
+    .rst_n    (rst_core_core_n),
     .rst_in_n (rst_up_n),
     .test_mode(test_mode),
     .rst_out_n(rst_up_core_n)
   );
 
-  meb_reset_sync u_rst_dn_core (
+  meb_reset_copy u_rst_dn_core (
     .clk      (clk_core),
+    .rst_n    (rst_core_core_n),
     .rst_in_n (rst_dn_n),
     .test_mode(test_mode),
     .rst_out_n(rst_dn_core_n)
@@ -61,8 +63,9 @@ module meb_top (
     .rst_out_n(rst_up_up_n)
   );
 
-  meb_reset_sync u_rst_core_up (
+  meb_reset_copy u_rst_core_up (
     .clk      (clk_up),
+    .rst_n    (rst_up_up_n),
     .rst_in_n (rst_core_n),
     .test_mode(test_mode),
     .rst_out_n(rst_core_up_n)
@@ -75,8 +78,9 @@ module meb_top (
     .rst_out_n(rst_dn_dn_n)
   );
 
-  meb_reset_sync u_rst_core_dn (
+  meb_reset_copy u_rst_core_dn (
     .clk      (clk_dn),
+    .rst_n    (rst_dn_dn_n),
     .rst_in_n (rst_core_n),
     .test_mode(test_mode),
     .rst_out_n(rst_core_dn_n)
@@ -87,7 +91,7 @@ module meb_top (
   assign merge_wr_rst_n = rst_core_core_n & rst_up_core_n;
   assign merge_rd_rst_n = rst_up_up_n & rst_core_up_n;
 
-  // the framer sees a core-side reset as a clk_up level
+  // core_ok follows the clk_up copy of the core reset two edges late
   meb_sync u_core_ok (
     .clk  (clk_up),
     .rst_n(rst_up_up_n),
@@ -396,7 +400,7 @@ module meb_top (
     .busy     (framer_busy)
   );
 
-  // partition resets, a synchronizer beside each partition
+  // partition resets, one synchronizer for each partition
   logic [3:0] part_rst_n;
 
   for (genvar p = 0; p < 4; p++) begin : g_part_rst
