@@ -369,7 +369,9 @@ Pre-trigger depth
 Planned size
 ~~~~~~~~~~~~
 
-A partition is estimated at about 15,000 placed cells, of which about 3,700 are scan flops (ring 960, staging 1,840) and about 10,000 are other logic cells, with about 335,000 um2 of cell area. The top is estimated at about 11,000 cells. The design is therefore about 71,000 placed cells and 18 macros (four per partition and two in the top). These are planning estimates until the first synthesis.
+A partition was estimated at about 15,000 placed cells, of which about 3,700 are scan flops (ring 960, staging 1,840) and about 10,000 are other logic cells, with about 335,000 um2 of cell area. The top was estimated at about 11,000 cells, and the design at about 71,000 placed cells and 18 macros (four per partition and two in the top).
+
+The partition synthesizes to 15,329 cells with ``PRETRIG_DEPTH`` at 12, which meets its estimate. The top synthesizes to 6,462 cells with every function that the requirements give it: the downlink receiver with its configuration packets, the command FIFO, the configuration queue and top registers, the slot manager, the four-way merger, the uplink framer with its merge FIFO and the in-band readback. Its storage is in the two FIFO macros and its queues are a few entries deep, so the estimate of 11,000 was high, and the top's planned size is corrected to about 6,500 synthesized cells. The planned design is then about 68,000 synthesized cells. Layout adds buffers for the kit's fanout limit of 8 and for timing, the clock trees, port buffers, hold cells and antenna diodes, so the placed design holds about 96,000 cells. The README gives each level's placed cells by class against the planned sizes.
 
 Floorplan
 ---------
