@@ -59,7 +59,7 @@ set cts_max_sink_slew 0.22
 
 # repair after the tree; the FIFO macros ask up to 0.35 ns of hold at the fast corner
 set repair_setup_margin 0.0
-set repair_hold_margin 0.1
+set repair_hold_margin 0.15
 
 # global route: detailed routing takes seconds at this level, so the lower
 # layers keep more of their capacity than in the partition

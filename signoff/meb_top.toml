@@ -78,7 +78,7 @@ reason = "Gray pointers of the command FIFO and the merge FIFO, each through a t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_cmd_fifo.entry*"]
+from = ["u_cmd_fifo.g_entry*.word*"]
 reason = "a command FIFO entry is read only after its write pointer has crossed to clk_core"
 
 [[crossing]]

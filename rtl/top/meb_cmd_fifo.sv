@@ -14,10 +14,7 @@ module meb_cmd_fifo (
   input  logic        test_mode
 );
 
-  // each entry is written on its own gated clock
-  /* verilator lint_off MULTIDRIVEN */
   logic [26:0] entry [8];
-  /* verilator lint_on MULTIDRIVEN */
   logic [7:0]  entry_write;
   logic [7:0]  entry_enable;
   logic [7:0]  entry_clk;
@@ -58,11 +55,16 @@ module meb_cmd_fifo (
       .gclk   (entry_clk[i])
     );
 
+    // each entry is a register of its own on its own gated clock, which synthesis keeps as flops
+    logic [26:0] word;
+
     always_ff @(posedge entry_clk[i]) begin
       if (entry_write[i]) begin
-        entry[i] <= push_word;
+        word <= push_word;
       end
     end
+
+    assign entry[i] = word;
   end
 
   for (genvar i = 0; i < 4; i++) begin : g_rd_sync
