@@ -59,6 +59,7 @@ set ungated_sink_inset 60.0
 set cts_cluster_size 8
 set cts_max_skew 0.15
 set cts_max_sink_slew 0.22
+set clock_gate_buffer sg13g2_buf_8
 
 # repair after the tree; the SRAMs ask up to 0.35 ns of hold at the fast corner
 set repair_setup_margin 0.0

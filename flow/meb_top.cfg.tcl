@@ -56,10 +56,12 @@ set ungated_sink_inset 15.0
 set cts_cluster_size 8
 set cts_max_skew 0.15
 set cts_max_sink_slew 0.22
+set clock_gate_buffer sg13g2_buf_8
 
 # repair after the tree; the FIFO macros ask up to 0.35 ns of hold at the fast corner
 set repair_setup_margin 0.0
 set repair_hold_margin 0.15
+set scan_in_delay_cell sg13g2_dlygate4sd3_1
 
 # global route: detailed routing takes seconds at this level, so the lower
 # layers keep more of their capacity than in the partition

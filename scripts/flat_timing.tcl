@@ -57,6 +57,14 @@ set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set label "$corner $mode"
 
+# the extraction at sign-off's capacitance scale of this corner, where the flow wrote one
+foreach name {part_spef top_spef} {
+    set scaled [file rootname [set $name]]_$corner.spef
+    if {$corner ne "typical" && [file exists $scaled]} {
+        set $name $scaled
+    }
+}
+
 # views and netlists of both levels
 set files [list $platform_file $part_netlist $top_netlist $sdc_file]
 if {$parasitics} {
@@ -80,6 +88,7 @@ link_design -hier meb_top
 
 # parasitics of the top, then of each partition copy
 if {$parasitics} {
+    puts "note $label: parasitics $top_spef and $part_spef"
     read_spef $top_spef
     foreach partition $partitions {
         if {[get_cells -quiet $partition/*] eq {}} {
