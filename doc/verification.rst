@@ -17,7 +17,7 @@ Testbench
    * - power-up
      - Two pulses of all three resets, 100 ns from 1 ns and 200 ns from 161 ns. Every synchronized reset falls on the second pulse whatever the start state, which a register behind a closed clock gate needs in simulation to see its asynchronous reset.
    * - ADC driver
-     - One frame grid per partition, ``adc_valid`` one cycle in 12, with noise below threshold, full occupancy, random pulses or samples alternating about the threshold, and directed pulses on top. Random pulses can come at a higher rate in one partition, and a channel can be held at one value. Early, missing and late frames can be injected. ``adc_data`` carries random values outside frames.
+     - One frame grid per partition, ``adc_valid`` one cycle in 12, with noise below threshold, full occupancy, random pulses or samples alternating about the threshold, and directed pulses on top. Random pulses can come at a higher rate in one partition, and a channel can be held at one value. Early, missing and late frames can be injected. In ``workload`` and ``idle`` ``adc_data`` holds between frames; the other runs drive random values outside frames, which the partition must ignore.
    * - downlink driver
      - Commands from a queue, idle bytes otherwise. Random non-idle bytes while ``rst_dn_n`` is asserted, then ten idle bytes after its release (eight, and two for the synchronizer) before the next command.
    * - ``ul_ready``
@@ -256,33 +256,39 @@ Each fault below was put into a copy of one RTL file under ``build/``, and the b
 Mutants
 -------
 
-The sign-off's mutant check ran in the whole sign-off runs ``part_full6`` and ``top_full5`` on the RTL of commit ``03f3043``, and passes in both.
+The sign-off's mutant check ran in the whole sign-off runs ``part_full6`` and ``top_full5`` on the RTL of commit ``03f3043``, and passes in both. It was run again with the present bench, in which the downlink driver draws from a generator of its own and the ADC data hold between frames in ``workload`` and ``idle``, with only the design and bench checks before it. ``so_part_mut`` took the same partition RTL, and ``so_top_mut_head`` the RTL of commit ``e36587b``, whose gated command path re-drew the top's mutants. Both pass.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 22 26 26 26
 
-   * - configuration
+   * - run
      - all modules
      - control logic
      - survivors
-   * - top
+   * - top, ``top_full5``
      - 28 of 30 (93 %, bar 85 %)
      - 16 of 20 (80 %, bar 70 %)
      - 2, 22, 92, 93, 100, 108
-   * - partition
+   * - top, ``so_top_mut_head``
+     - 27 of 30 (90 %)
+     - 15 of 20 (75 %)
+     - 2, 4, 22, 92, 93, 100, 107, 109
+   * - partition, ``part_full6`` and ``so_part_mut``
      - 27 of 30 (90 %), 2 more proved equivalent
      - 18 of 20 (90 %), 3 more proved equivalent
      - 7, 9, 22, 92, 111
 
-The top's first run, with the first eight runs only, caught 27 of 30 and 13 of 20, below the control bar. The table below lists each survivor of that run, of the runs before ``03f3043`` (partition survivor 95 among them) and of the two runs above, the test that now answers it and the result. A survivor that changes nothing the Interface constrains at the ports stays one, with the reason given.
+In ``so_top_mut_head`` the survivor 108 of ``top_full5`` is drawn as 109, and 4 and 107 are new, both in the command FIFO's entry gates. The partition's survivors are the same in both runs.
+
+The top's first run, with the first eight runs only, caught 27 of 30 and 13 of 20, below the control bar. The table below lists each survivor of that run, of the runs before ``03f3043`` (partition survivor 95 among them) and of the runs above, with the test or proof that answers it and the result. No bench test can see a survivor that changes nothing the Interface constrains at the top ports. Such a survivor is answered by a proof of its block with and without the change (see `Survivor proofs`_) where the solver decides it, and otherwise stays listed with its reason.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 40 30
+   :widths: 30 44 26
 
    * - survivor
-     - test or reason
+     - test, proof or reason
      - result
    * - ``meb_ecc_decode.sv:40``, the correction of one data bit gives 0 instead of the inverted bit (``u_part1``, bank 0)
      - ``review_b`` now flips each of the 40 bits of a data word stored as all ones and as all zeros, in every partition and in both banks. The earlier single errors hit only check bits and bits stored as zero.
@@ -297,34 +303,70 @@ The top's first run, with the first eight runs only, caught 27 of 30 and 13 of 2
      - ``review_a`` sends a read during the first segment of an event, and its readback must come before the last segment.
      - caught by ``review_a``
    * - ``meb_ring.sv``, a ``filled`` bit stuck at 1 (top 2, ``u_part2``, and partition 7)
-     - It changes the ring's output only before the entry has been written after a core reset, which the Interface leaves undefined for the first 12 frames.
-     - survivor
-   * - ``meb_event_store.sv``, ``reset_done`` stuck at 1 (top 22, ``u_part1``) or inverted at the reader's gate (partition 9)
-     - It only changes when the writer's and reader's gates are open, in reset or while idle. Every flop behind them that matters has an asynchronous reset, and the others are loaded before use. Only a simulation whose reset never falls would differ, and the bench's power-up makes every synchronized reset fall.
-     - survivor
+     - It changes the ring's output only before the entry has been written after a core reset, which the Interface leaves undefined for the first 12 frames. ``ring_filled_q1`` and ``ring_filled_7`` prove that the ring and its mutant give the same output from the first copy after the twelfth write on.
+     - proved for every depth, stays a survivor
+   * - ``meb_event_store.sv:49``, ``reset_done`` stuck at 1 (top 22, ``u_part1``)
+     - The writer's and reader's gates stay shut through a reset, so the registers behind them that have no reset keep their power-up values, and these are loaded before use. ``store_reset_done`` finds no difference in the store's outputs or bank writes to 28 solver steps, 11 cycles after the release of the reset. That is long enough for the writer to close a slot with its event trailer, but a read lies beyond the bound.
+     - no difference to 28 steps, stays a survivor
+   * - ``meb_event_store.sv:67``, ``reset_done`` inverted at the reader's gate (partition 9)
+     - The reader's gate stays shut through a reset and open in every cycle after it. ``store_reader_gate`` finds no difference in the store's outputs or bank writes to 30 steps, 12 cycles after the release, again with no read inside the bound.
+     - no difference to 30 steps, stays a survivor
    * - ``meb_reader.sv:129``, the reads ahead below a cluster trailer at offset 0 or 1 are two more (top 92, ``u_part0``)
-     - The extra reads are discarded below the slot base, and the reader finishes two cycles later, long before its next ``rd_start``. No word, count or port timing changes.
-     - survivor
+     - The extra reads are discarded below the slot base. ``reader_ahead_offset`` finds no difference at the reader's outputs to 20 cycles, over slots of any contents whose segment has no filler words. That covers a segment's trailer, a cluster and its data word, which leave by cycle 15. Where a cluster trailer at offset 0 or 1 ends the walk early, by an uncorrectable error (which ``ECC_TEST`` can inject) or by a length below the slot base, the two extra reads hold back the filler words by up to two cycles (``reader_ahead_offset_filler``). The Interface gives no time for a segment's words, so the uplink can show at most a later word.
+     - no difference to 20 cycles without filler words, stays a survivor
    * - ``meb_reader.sv:106``, the reader keeps issuing reads ahead after the segment's last word (partition 22)
-     - The same, with at most four discarded reads.
-     - survivor
+     - At most four reads are discarded. ``reader_issue_finished`` finds no difference at the reader's outputs to 20 cycles, over slots of any contents.
+     - no difference to 20 cycles, stays a survivor
    * - ``meb_window.sv:133``, ``win_discarded`` high in every cycle (top 93 and 100, ``u_part2`` and ``u_part1``)
-     - The writer of that partition then raises ``slot_closed`` for an aborted window one cycle early. The Interface gives no closing time, and the window is idle again long before a new ``trg_open`` can reach it.
+     - The writer of that partition then raises ``slot_closed`` for an aborted window one cycle early, when the discard has already cleared the lanes. The Interface gives no closing time, and an L1 can see the slot free one cycle early only at the exact cycle of the close. The partition's port ``slot_closed`` differs, so no proof can show the change unseen.
      - survivor
-   * - ``meb_writer.sv:279``, ``event_truncated`` without its reset (top 108, ``u_part0``)
-     - The writer's gate is open throughout a reset and the register's input is zero there, so it is cleared within any reset of the specified length.
-     - survivor
+   * - ``meb_writer.sv:279``, ``event_truncated`` without its reset (top 108 and 109, ``u_part0``)
+     - The writer's gate is open throughout a reset and the register's input is zero there, so it is cleared within any reset of the specified length. ``store_truncated_reset`` proves that every register of the store and its mutant agrees at the release of the reset, except the bank read data of a read before the reset, which the reader loads again before use. The outputs agree to 20 steps, and from the release on both sides run the same logic from the same state.
+     - registers agree at the release, stays a survivor
    * - ``meb_window.sv:77``, ``win_time`` not loaded when an abort comes before the opening frame (partition 92)
-     - An aborted window writes no event trailer, so its trigger time is never used.
-     - survivor
+     - An aborted window writes no event trailer, so its trigger time is never used. ``window_abort_time`` finds no difference in the window's outputs to the former, the store's outputs or the bank writes to 36 steps, 15 cycles after the release. A cover check (``window_abort_reach``) shows that this bound holds an abort before the opening frame followed by the next window's event trailer.
+     - no difference to 36 steps, stays a survivor
    * - ``meb_reader.sv:375``, the reader's gate ignores its uncorrectable-error pulse (partition 95)
      - The pulse follows the word that raised it by one cycle, and the reader stays busy until that word has left, so the pulse is always cleared.
      - survivor
-   * - ``meb_former.sv:57``, channel 0's sample taken in the cycle before its turn (partition 111)
-     - The ring's output changes only at the frame's copy cycle, so the sample taken a cycle early is the same one.
+   * - ``meb_former.sv:57``, channel 0's sample and threshold taken in the cycle before its turn (partition 111)
+     - The ring's output changes only at the frame's copy cycle, so the sample taken a cycle early is the same one. ``former_turn_0`` finds no difference in the former's lane commands to 60 steps, 27 cycles after the release, while ``THRESHOLD[0]`` holds across the first cycle of a frame. A ``THRESHOLD[0]`` write that lands in the cycle before a frame's first gives that frame's channel 0 the old threshold (``former_turn_0_write``). The frame was captured 12 frames before the write, and the Interface applies a write only to frames captured after it.
+     - no difference to 60 steps, stays a survivor
+   * - ``meb_cmd_fifo.sv:52``, ``wr_rst_n`` stuck at 1 or 0 in the entry gates' enable (top 4 and 107)
+     - The enable opens each entry's gate through a reset of the write side. An entry loads only with its own write, so a gate that stays shut in reset, or one that never shuts, changes no entry. This was not shown with a proof.
      - survivor
 
-The reasons for the survivors come from reading the RTL of each mutant's module. None was shown with a proof, and the sign-off's own proof did not decide them.
+The reasons for the survivors 93, 95, 100, 4 and 107 come from reading the RTL of each mutant's module, and the sign-off's own proof did not decide any survivor.
+
+Survivor proofs
+~~~~~~~~~~~~~~~
+
+``tests/proofs/mutant_proofs.py`` proves a survivor on its block. It copies the block's RTL into a scratch folder, applies the survivor's change there as a textual patch, renames the copy's modules and places the block and its mutant side by side in a miter with the same inputs (``tests/proofs/*_miter.sv``). Both sides start from one arbitrary state with the reset released, as at power-up, and the memories of the two sides start with unrelated contents. The reset is then asserted for two clock edges and released in a low phase of the clock. The clock toggles at every solver step, so a cycle takes two steps, and the clock gates work as the bench's cell model. The reader's miter is the exception. It runs the reader on a free clock, a cycle a step, since the store's gate stops that clock only while the reader is idle. The memories are plain arrays in place of the kit's macros (``tests/proofs/sram_models.sv``). SymbiYosys runs a bounded check with Yices to the case's depth, or a k-induction where the miter carries its own invariants. A cover check first shows that a trace releases the reset under the miter's assumptions, so that no case passes for want of a trace. Every miter has a control, a change that it must report, and each control fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - miter
+     - inputs and assumptions
+     - cases and results
+   * - ``ring_miter``
+     - The ring behind the partition's ring gate, with free write, copy and data. Both sides must agree from the first copy after the twelfth write since reset, with invariants on pointer, fill and entries for the induction.
+     - ``ring_filled_q1`` and ``ring_filled_7`` pass the 8-step induction (47 s and 52 s). The control ``ring_control``, entry 3 read as zero after its write, fails at step 36 (27 min).
+   * - ``store_miter``
+     - The event store with every input free, comparing its outputs and bank writes. The merger reads only a slot whose window ended with an event trailer, and a partition sees no ``rd_start`` within 16 cycles of its last word, as the merger reads the three other partitions in between, each for at least nine cycles.
+     - ``store_truncated_reset`` passes to 20 steps with every register agreeing at the release (266 s), ``store_reset_done`` to 28 steps (713 s) and ``store_reader_gate`` to 30 steps (1,919 s). The control ``store_control_reset``, ``slot_closed`` reset to 0001, fails at step 5.
+   * - ``reader_miter``
+     - Two readers on a free-running clock, each with the banks' read path rebuilt around it, both reading one memory of arbitrary contents. ``rd_start`` comes only for a closed slot, and not within 16 cycles of the last word.
+     - ``reader_ahead_offset`` passes to 20 cycles with the segment held free of filler words (827 s), and fails at cycle 17 without that (``reader_ahead_offset_filler``). ``reader_issue_finished`` passes to 20 cycles (1,025 s). The control ``reader_control``, a cluster's last data word not sent, fails at cycle 15.
+   * - ``window_miter``
+     - The window and the event store behind it, with the partition's window gate, comparing the window's outputs to the former, the store's outputs and the bank writes. The readers stay idle, since every bank write is compared.
+     - ``window_abort_time`` passes to 36 steps (600 s). The control ``window_control``, ``win_time`` not loaded at the opening frame, fails at step 18.
+   * - ``former_miter``
+     - The former behind the partition's capture, ring and window, comparing the lane commands and the fields that a lane takes with its command bit. ``THRESHOLD[0]`` holds across the first cycle of each frame.
+     - ``former_turn_0`` passes to 60 steps (506 s). The control ``former_turn_0_write`` drops the threshold assumption and fails at step 10.
+
+The times are for runs of ``python3 tests/proofs/mutant_proofs.py --out FOLDER CASE`` on this machine, with up to six cases at once, and the cases were not run together in one call. Only the two ring cases are proved for every depth. ``store_truncated_reset`` extends to every depth only through the argument that both sides run the same logic once they agree at the release. Every other case shows no difference within its depth only. Runs of the store's gate cases to 32 steps and of the reader's cases to 40 cycles were stopped after 30 to 45 minutes without an answer. The store's bounds end before the first read of a slot, so for the two gate survivors of ``meb_event_store.sv`` the reader's registers rest on the reasons in the table. The reader's miter rebuilds the banks' read path around the reader, and that copy is not compared with ``meb_bank.sv``.
 
 Coverage
 --------
