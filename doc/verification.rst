@@ -279,7 +279,7 @@ The sign-off's mutant check ran in the whole sign-off runs ``part_full6`` and ``
      - 18 of 20 (90 %), 3 more proved equivalent
      - 7, 9, 22, 92, 111
 
-In ``so_top_mut_head`` the survivor 108 of ``top_full5`` is drawn as 109, and 4 and 107 are new, both in the command FIFO's entry gates. The partition's survivors are the same in both runs.
+In ``so_top_mut_head`` the survivor 108 of ``top_full5`` is drawn as 109, and 4 and 107 are new, both in the command FIFO's entry gates. The partition's survivors are the same in both runs. The release runs drew them once more on the final RTL, with the synchronous far-side reset copies: the partition's run on ``part_f`` caught 27 of 30 and 18 of 20 with the survivors 7, 9, 22 and 92, and the top's run on ``top_j`` caught 27 of 30 and 16 of 20 with the survivors 2 (the ring's ``filled``), 23 (``reset_done`` stuck at 1), 27 (new, below), 92 (reads ahead), 93 and 100 (the window's discard state) and 109 (``event_truncated`` never reset). Both pass.
 
 The top's first run, with the first eight runs only, caught 27 of 30 and 13 of 20, below the control bar. The table below lists each survivor of that run, of the runs before ``03f3043`` (partition survivor 95 among them) and of the runs above, with the test or proof that answers it and the result. No bench test can see a survivor that changes nothing the Interface constrains at the top ports. Such a survivor is answered by a proof of its block with and without the change (see `Survivor proofs`_) where the solver decides it, and otherwise stays listed with its reason.
 
@@ -332,6 +332,9 @@ The top's first run, with the first eight runs only, caught 27 of 30 and 13 of 2
    * - ``meb_former.sv:57``, channel 0's sample and threshold taken in the cycle before its turn (partition 111)
      - The ring's output changes only at the frame's copy cycle, so the sample taken a cycle early is the same one. ``former_turn_0`` finds no difference in the former's lane commands to 60 steps, 27 cycles after the release, while ``THRESHOLD[0]`` holds across the first cycle of a frame. A ``THRESHOLD[0]`` write that lands in the cycle before a frame's first gives that frame's channel 0 the old threshold (``former_turn_0_write``). The frame was captured 12 frames before the write, and the Interface applies a write only to frames captured after it.
      - no difference to 60 steps, stays a survivor
+   * - ``meb_reset_copy.sv:20``, ``test_mode`` stuck at 1 in the far-side copy of ``rst_dn_n`` in ``clk_core`` (top 27 of the release run)
+     - The copy then follows the raw ``rst_dn_n`` at once, as the copies did before ``6f4747a``. The command FIFO's read side is then cleared and released out of step with ``clk_core``, which changes nothing in a simulation without delays, where no flop samples a changing input, and the Interface leaves the fate of a command in flight during a downlink reset open. This was not shown with a proof, and ``check_reset_crossings.py`` is the check that sees the structure.
+     - survivor
    * - ``meb_cmd_fifo.sv:52``, ``wr_rst_n`` stuck at 1 or 0 in the entry gates' enable (top 4 and 107)
      - The enable opens each entry's gate through a reset of the write side. An entry loads only with its own write, so a gate that stays shut in reset, or one that never shuts, changes no entry. This was not shown with a proof.
      - survivor
@@ -371,7 +374,7 @@ The times are for runs of ``python3 tests/proofs/mutant_proofs.py --out FOLDER C
 Coverage
 --------
 
-The sign-off's coverage check ran in ``part_full6`` and ``top_full5``, and both pass the bars of 90 % of lines and of branches.
+The sign-off's coverage check ran in ``part_full6`` and ``top_full5``, and both pass the bars of 90 % of lines and of branches. On the release RTL it gave 99.7 % of lines and 99.2 % of branches in the partition (``part_f``) and 99.5 % (1,288 of 1,294) and 98.7 % (589 of 597) at the top (``top_j``).
 
 .. list-table::
    :header-rows: 1

@@ -115,11 +115,12 @@ done
 
 # bench build, redone when a source or an option changes
 sources=("${cells[@]}" "${memories[@]}" "${design_files[@]}" tb/meb_tb_pkg.sv tb/meb_tb.sv)
-options=(--binary --timing --timescale 1ns/1ps "${defines[@]}" -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT
+includes=(tb/*.svh)
+options=(--binary --timing --timescale 1ns/1ps -Itb "${defines[@]}" -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module meb_tb)
 {
   echo "${options[*]}"
-  sha256sum "${sources[@]}"
+  sha256sum "${sources[@]}" "${includes[@]}"
 } > "$build/sources.new"
 
 if [ ! -x "$build/obj/meb_tb" ] || ! cmp -s "$build/sources.new" "$build/sources.txt"; then
