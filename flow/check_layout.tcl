@@ -7,10 +7,23 @@ set failures {}
 # every endpoint constrained, every register clocked
 check_setup -verbose -unconstrained_endpoints -no_clock > $out/check_setup.rpt
 set file [open $out/check_setup.rpt]
-set findings [string trim [read $file]]
+set findings [split [string trim [read $file]] \n]
 close $file
-if {$findings ne ""} {
-    lappend failures "constraints: unconstrained endpoints or unclocked registers, see check_setup.rpt"
+
+# The flow does not time from the test_mode port, which both sign-off modes hold, so
+# the clock gates' test pins, which only that port drives, have no path to time.
+set left {}
+foreach line $findings {
+    set pin [string trim $line]
+    if {$pin eq "" || [string match "Warning: There are * unconstrained endpoints." $pin]} continue
+    if {[string match "*/$platform(clock_gate_test_pin)" $pin]} {
+        set cell [get_cells -quiet [string map {[ \\[ ] \\]} [file dirname $pin]]]
+        if {$cell ne "" && [get_property $cell ref_name] eq $platform(clock_gate)} continue
+    }
+    lappend left $line
+}
+if {[llength $left]} {
+    lappend failures "constraints: [llength $left] unconstrained endpoints or unclocked registers beside the clock gates' test pins, see check_setup.rpt"
 }
 
 # macros inside the core, on the grid, unrotated and apart
