@@ -3,7 +3,7 @@ Integration
 
 Cunner-MEB enters the chip as one hard block, ``meb_top``, which holds the top logic, the two merge FIFO macros and four placed copies of the hardened partition ``meb_part``. The chip reaches it through signal pins on its north and south edges and feeds it through TopMetal2 straps that cross the whole block from the west edge to the east edge. Nothing of the chip may be routed over it.
 
-The figures in this chapter come from the layouts ``part_e`` and ``top_f``, built from commit ``50ce560``, and from the sign-off runs ``part_full6`` and ``top_full5`` on them. Each table names the run or script behind it, and `Refreshing the figures`_ gives the commands that write them again after a rebuild.
+The figures in this chapter come from the release layouts ``part_f`` and ``top_j``, built from commits ``6a71929`` (partition) and ``83e60ca`` (top), and from the whole sign-off runs on them in ``build/signoff/meb_part`` and ``build/signoff/meb_top``. Each table names the run or script behind it, and `Refreshing the figures`_ gives the commands that write them again after a rebuild.
 
 Deliverables
 ------------
@@ -29,7 +29,7 @@ Deliverables
    * - ``meb_top_{func,shift}_{corner}.sdc``, ``meb_part_{func,shift}_{corner}.sdc``
      - constraints by mode and corner that read no other file, every budget as a number
 
-The signed-off copies are kept under ``build/held/part_e`` and ``build/held/top_f``. The constraints take the mean clock arrival from sign-off's SDC helper (``/opt/signoff/sdc.tcl``), which a chip-level timing run must also read, or replace with the arrivals given under `Clocks`_. The DEF and the GDS share their origin at the lower-left corner of the die, and the GDS carries the die outline on the kit's boundary layer (189/4).
+The timing views of both levels and the top's abstract are written by ``make handoff`` from the final databases with sign-off's parasitics. The partition's abstract is the one that the top was built and signed off with, and it must equal one written again from the partition's database. The signed-off layouts are kept under ``build/held/part_f`` and ``build/held/top_j``. The constraints take the mean clock arrival from sign-off's SDC helper (``/opt/signoff/sdc.tcl``), which a chip-level timing run must also read, or replace with the mean arrivals that sign-off reports (see `Clocks`_). The DEF and the GDS share their origin at the lower-left corner of the die, and the GDS carries the die outline on the kit's boundary layer (189/4).
 
 Outline and pins
 ----------------
@@ -56,7 +56,7 @@ The chip's grid must join each of the 19 full straps of both nets at the west ed
 
 The specification limits the static drop of each rail to 3%, shared as 1.5% in the partition and 1.5% in the top. Both levels measure their drop with the TopMetal2 straps held at the supply over their whole length, so the drop along the straps and in the chip's grid lies outside both shares, and the specification keeps no share for it. The chip's feed may take what the two levels leave of 3%.
 
-.. list-table:: Static IR drop, ``part_full6`` and ``top_full5`` (``scripts/check_ir_sum.py``)
+.. list-table:: Static IR drop, sign-off of ``part_f`` and ``top_j``
    :header-rows: 1
    :widths: 12 20 20 16 32
 
@@ -66,17 +66,17 @@ The specification limits the static drop of each rail to 3%, shared as 1.5% in t
      - sum
      - left of 3% for the chip's feed
    * - VDD
-     - 0.020%
-     - 0.031%
-     - 0.051%
-     - 2.949% (35.4 mV)
+     - 0.022%
+     - 0.024%
+     - 0.046%
+     - 2.954% (35.4 mV)
    * - VSS
-     - 0.036%
-     - 0.025%
-     - 0.061%
-     - 2.939% (35.3 mV)
+     - 0.035%
+     - 0.032%
+     - 0.067%
+     - 2.933% (35.2 mV)
 
-A later layout may use more of each level's 1.5%, so the chip's share is taken again from the sum of each rebuild. The drop along one strap can be estimated from the kit's sheet resistance of TopMetal2 (0.0145 ohm per square). A strap is 502 squares long, 7.3 ohm, and with the 49.8 mW of sign-off's workload at the typical corner spread over 19 straps of a net it carries 2.2 mA. Fed from both ends, its middle sits about 2.0 mV (0.17%) below the ends, and fed from one end, its far end sits about 8.0 mV (0.66%) below. This is an estimate from the figures named and was not measured.
+A later layout may use more of each level's 1.5%, so the chip's share is taken again from the sum of each rebuild. The drop along one strap can be estimated from the kit's sheet resistance of TopMetal2 (0.0145 ohm per square). A strap is 502 squares long, 7.3 ohm, and with the design's 45.3 mW of standard-cell power in the sustained workload at the typical corner (see `Power`_) spread over 19 straps of a net it carries 2.0 mA. Fed from both ends, its middle sits about 1.8 mV (0.15%) below the ends, and fed from one end, its far end sits about 7.2 mV (0.60%) below. The macros are left out of that power, and a strap carries their share as well. This is an estimate from the figures named and was not measured.
 
 Clocks
 ------
@@ -110,7 +110,7 @@ The three clocks are asynchronous to one another. Every path between them ends o
 
 Cell and net delays are derated by 5% early and late. The block was signed off with these uncertainties, so the jitter of the chip's clocks at the block's pins must fit within them. The insertion delay below runs from the block's clock pin to the clock pins of its registers and macros, timed flat with the netlists and parasitics of the top and of all four partition copies.
 
-.. list-table:: Insertion delay in ns, ``part_e`` and ``top_f`` (``scripts/clock_insertion.tcl``)
+.. list-table:: Insertion delay in ns, ``part_f`` and ``top_j`` (``scripts/clock_insertion.tcl``)
    :header-rows: 1
    :widths: 14 12 26 22 26
 
@@ -121,74 +121,53 @@ Cell and net delays are derated by 5% early and late. The block was signed off w
      - partition registers and SRAMs
    * - ``clk_core``
      - slow
-     - 3.051 to 3.115
-     - 3.097 to 3.100
-     - 2.608 to 3.028
+     - 2.692 to 2.800
+     - 2.704 to 2.718
+     - 2.288 to 2.693
    * - ``clk_core``
      - typical
-     - 1.936 to 1.995
-     - 1.984 to 1.992
-     - 1.685 to 1.943
+     - 1.760 to 1.847
+     - 1.780 to 1.800
+     - 1.525 to 1.760
    * - ``clk_core``
      - fast
-     - 1.319 to 1.374
-     - 1.360 to 1.371
-     - 1.156 to 1.315
+     - 1.213 to 1.312
+     - 1.258 to 1.280
+     - 1.040 to 1.242
    * - ``clk_up``
      - slow
-     - 1.315 to 1.345
-     - 1.367 to 1.379
+     - 1.198 to 1.279
+     - 1.235 to 1.238
      -
    * - ``clk_up``
      - typical
-     - 0.854 to 0.867
-     - 0.876 to 0.882
+     - 0.806 to 0.823
+     - 0.814 to 0.816
      -
    * - ``clk_up``
      - fast
-     - 0.589 to 0.602
-     - 0.594 to 0.598
+     - 0.543 to 0.590
+     - 0.570 to 0.571
      -
    * - ``clk_dn``
      - slow
-     - 0.561 to 0.576
+     - 0.581 to 0.758
      -
      -
    * - ``clk_dn``
      - typical
-     - 0.355 to 0.365
+     - 0.373 to 0.488
      -
      -
    * - ``clk_dn``
      - fast
-     - 0.238 to 0.244
+     - 0.244 to 0.331
      -
      -
 
-The slow corner is 1.08 V and 125 C, typical 1.2 V and 25 C, and fast 1.32 V and -40 C. At the slow corner the top's tree reaches the partitions' clock pins at about 1.1 ns, and each partition's own tree adds 1.574 to 1.935 ns (``scripts/clock_report.tcl`` on ``part_e``, 0.690 to 0.811 ns at the fast corner). The top's tree balances its own registers against the partitions' latest sinks, so they sit at the late end of the range.
+The slow corner is 1.08 V and 125 C, typical 1.2 V and 25 C, and fast 1.32 V and -40 C. At the slow corner the top's tree reaches the root buffer of each partition at 0.76 to 0.82 ns in the same flat timing, and each partition's own tree adds 1.607 to 1.954 ns (``scripts/clock_report.tcl`` on ``part_f``, 0.657 to 0.805 ns at the fast corner). The top's tree balances its own registers against the partitions' latest sinks, so they sit at the late end of the range.
 
-Port budgets count from the clock edge at the block's own registers, at the mean of their arrivals, which sign-off reports for ``top_full5`` as follows.
-
-.. list-table:: Mean clock arrival at the top's registers in ns, ``top_full5``
-   :header-rows: 1
-   :widths: 25 25 25 25
-
-   * - clock
-     - slow
-     - typical
-     - fast
-   * - ``clk_core``
-     - 3.047
-     - 1.936
-     - 1.324
-   * - ``clk_up``
-     - 1.325
-     - 0.846
-     - 0.578
-   * - ``clk_dn``
-     - 0.553
-     - 0.342
-     - 0.225
+Port budgets count from the clock edge at the block's own registers, at the mean of their arrivals, which sign-off reports for each clock and corner (``clock_arrival_CLOCK_func_CORNER_ns``). The sign-off run of ``top_j`` had not finished when this chapter was written, so its mean arrivals are not given here. A chip-level timing run that reads sign-off's SDC helper takes them from the layout itself.
 
 Port budgets
 ------------
@@ -260,7 +239,7 @@ Each budget is the chip's share of the cycle at the block's pin. An input delay 
      -
      -
 
-The block's share is the period less the budget and the setup uncertainty. The scan budgets hold in both modes, at 40 ns in shift and at the functional periods otherwise. ``scan_en`` and ``test_mode`` are held at fixed values in both sign-off modes, so their budget was used only by layout (see `Scan`_). A reset is asserted asynchronously and released through the block's synchronizers, and inside the block each reset pin reaches every synchronizer within 8.0 ns, so the chip may release it at any time.
+The block's share is the period less the budget and the setup uncertainty. The scan budgets hold in both modes, at 40 ns in shift and at the functional periods otherwise. ``scan_en`` and ``test_mode`` are held at fixed values in both sign-off modes, so their budget is used only by layout, and there only for ``scan_en`` (see `Scan`_). A reset pin may be asserted and released at any time. Inside the block each reset pin reaches its own domain's synchronizer and the far-side copies within 8.0 ns, and every register that it clears in another domain is cleared through such a copy, in step with that domain's clock.
 
 Resets
 ------
@@ -276,22 +255,22 @@ Each clock domain has its own reset input, active low. The Interface chapter (se
      - a reset of this domain alone
    * - ``rst_core_n``
      - 100 ns (4 ``clk_dn`` cycles)
-     - The partitions, slots, configuration and merger are cleared, open slots and their data are lost, and ADC samples are ignored until the release. Commands in the command FIFO are lost. A frame on the uplink is completed with filler words of reason 3. The downlink keeps its packet alignment.
+     - The partitions, slots, configuration and merger are cleared, open slots and their data are lost, and ADC samples are ignored until the release. Commands in the command FIFO are lost, and so are commands whose first byte arrives before the FIFO's write side leaves reset, two ``clk_dn`` cycles after the release. ``ul_valid`` falls within three ``clk_up`` edges of the assertion, so up to three more words can move, and it stays low until the release has reached ``clk_up``. A frame on the uplink is then completed with filler words of reason 3. The downlink keeps its packet alignment.
    * - ``rst_up_n``
      - 50 ns (4 ``clk_up`` cycles)
-     - The merge FIFO is emptied, and after the release the framer sends 264 link idle words before it resumes at a frame header. Slots and events are kept, apart from the frame that was being sent and the entries dropped before the next header.
+     - ``ul_valid`` falls at once and the merge FIFO is emptied. After the release the framer sends 264 link idle words before it resumes at a frame header. Slots and events are kept, apart from the frame that was being sent and the entries dropped before the next header.
    * - ``rst_dn_n``
      - 100 ns (4 ``clk_dn`` cycles)
      - Commands in the command FIFO are lost, and the receiver ignores ``dl_data`` until it has seen eight idle bytes in a row. The sender sends at least ten idle bytes after the release before its first command.
 
-The minimum is four cycles of the slowest clock that the reset reaches, and a reset reaches the far domain of every FIFO that its domain shares. During shift the tester holds every reset still, since ``test_mode`` bypasses the synchronizers.
+The minimum is four cycles of the slowest clock that the reset reaches. A reset reaches the far domain of every FIFO that its domain shares through a copy that asserts and releases two or three edges of the far clock after the pin changes. During shift the tester holds every reset still, since ``test_mode`` bypasses the synchronizers and the copies.
 
 Scan
 ----
 
 The block has 20 scan chains, each inside one clock domain, so shift needs no lockup latch. ``scan_in[n]`` and ``scan_out[n]`` are the ends of chain n.
 
-.. list-table:: Scan chains of ``top_f`` on ``part_e`` (``scripts/scan_shift.py``)
+.. list-table:: Scan chains of ``top_j`` on ``part_f`` (``scripts/scan_shift.py``)
    :header-rows: 1
    :widths: 22 26 16 36
 
@@ -310,22 +289,22 @@ The block has 20 scan chains, each inside one clock domain, so shift needs no lo
    * - 18
      - the top's ``clk_up`` registers
      - ``clk_up``
-     - 331
+     - 330
    * - 19
      - the top's ``clk_dn`` registers
      - ``clk_dn``
      - 299
 
-The chains hold all 24,768 scan flops. In shift, ``scan_en`` and ``test_mode`` are high and every clock runs at 25 MHz from the tester. The longest chain therefore loads in 1,447 cycles, 57.9 us. ``test_mode`` opens every clock gate and bypasses the reset synchronizers, so the reset pins reach every register directly, and in functional use both pins are held low.
+The chains hold all 24,767 scan flops. In shift, ``scan_en`` and ``test_mode`` are high and every clock runs at 25 MHz from the tester. The longest chain therefore loads in 1,447 cycles, 57.9 us. ``test_mode`` opens every clock gate and bypasses the reset synchronizers and copies, so the reset pins reach every register directly, and in functional use both pins are held low. Chains 16, 17 and 19 have a delay cell between the pin and their first flop, added for hold at the fast corner, so those inputs need nothing from the chip beyond the budget's minimum of 0 ns.
 
-Sign-off times the shift and the functional mode each with ``scan_en`` and ``test_mode`` held, so the switch of either pin is not timed at sign-off. Layout timed both pins as ordinary inputs of ``clk_core`` with 2.0 ns of input delay at the functional period, which gave each a buffer tree, but its own final report of ``top_f`` still showed a path from ``test_mode`` to a reset pin 0.65 ns short of that period. The tester therefore changes ``scan_en`` and ``test_mode`` at least one shift period (40 ns) before the next clock edge of any domain.
+Sign-off times the shift and the functional mode each with ``scan_en`` and ``test_mode`` held, so the switch of either pin is not timed at sign-off. Layout times ``scan_en`` as an ordinary input of ``clk_core`` with 2.0 ns of input delay at the functional period, which gives it a buffer tree, and its worst path in the final report of ``top_j``, into a ``clk_dn`` register under the 8.0 ns crossing bound, meets with 1.30 ns to spare. Layout disables timing from ``test_mode``, since sign-off times no path from it, so the switch of ``test_mode`` is timed nowhere. The tester therefore changes ``scan_en`` and ``test_mode`` at least one shift period (40 ns) before the next clock edge of any domain.
 
 Power
 -----
 
 The figures are standard-cell power at the typical corner, with the SRAMs and the FIFO macros left out, from the bench's ``idle`` run (ADCs running, no triggers) and its ``workload`` run over the sustained span of its throughput figure.
 
-.. list-table:: Standard-cell power, ``part_e`` and ``top_f`` (``scripts/power_ratio.py``, ``scripts/power_design.py``)
+.. list-table:: Standard-cell power, ``part_f`` and ``top_j`` (``scripts/power_ratio.py``, ``scripts/power_design.py``)
    :header-rows: 1
    :widths: 34 14 16 12 24
 
@@ -335,27 +314,29 @@ The figures are standard-cell power at the typical corner, with the SRAMs and th
      - idle share
      - run
    * - ``meb_part``, one copy
-     - 1.349 mW
-     - 9.553 mW
-     - 14.1%
-     - Runs, *Idle power: macro port gates and a short ungated tree*
+     - 1.069 mW
+     - 9.493 mW
+     - 11.3%
+     - Runs, *Idle power by cause*
    * - ``meb_top``, its own cells
-     - 4.800 mW
-     - 10.400 mW
-     - 46.2%
-     - Runs, *Idle power of the whole design*
+     - 1.140 mW
+     - 7.300 mW
+     - 15.6%
+     - Runs, *Release layouts and the clean run*
    * - whole design, four partitions and the top
-     - 10.196 mW
-     - 48.612 mW
-     - 21.0%
-     - Runs, *Idle power of the whole design*
+     - 5.416 mW
+     - 45.272 mW
+     - 12.0%
+     - Runs, *Release layouts and the clean run*
 
-The design misses the specification's idle limit of 15%. The whole-design figure takes every partition at the activity of ``u_part0``, which the traces follow. Sign-off's own power check of the workload, over the whole run and with the macros included, gives 8.79 mW for a partition (``part_full6``) and 49.8 mW for the block (``top_full5``), the four partitions included.
+The whole design meets the specification's idle limit of 15%. The top's own cells are only reported, at 15.6%, because the limit is applied to the design as a whole. The whole-design figure takes every partition at the activity of ``u_part0``, which the traces follow. Sign-off's own power check of the workload, over the whole run and with the macros included, gives 8.85 mW for a partition. The block's figure, the four partitions included, comes from the sign-off run of ``top_j``, which had not finished when this chapter was written.
 
 Physical verification
 ---------------------
 
-.. list-table:: State of the delivered GDS, ``part_full6`` and ``top_full5``
+The sign-off run of ``top_j`` was still running the kit's DRC deck when this chapter was written, so its checks are marked as not finished below.
+
+.. list-table:: State of the delivered GDS, sign-off of ``part_f`` and ``top_j``
    :header-rows: 1
    :widths: 24 22 22 32
 
@@ -365,23 +346,23 @@ Physical verification
      - note
    * - DRC, the kit's KLayout deck
      - 0 markers
-     - 0 markers
+     - not finished
      - 862 rules; density rules not run; the SRAM and FIFO macros are taken as the kit's black boxes, and the top takes the partition as a black box checked on its own
    * - LVS
      - 0 faults
-     - 0 faults
+     - not finished
      - macro insides not compared
    * - antennas, sign-off's check
      - 0 nets
-     - 0 nets
+     - not finished
      - diodes inserted by layout after global routing, with a margin of 30% under the kit's ratios
    * - antennas, every diode left out (``scripts/check_antenna_strict.py``)
      -
      - 0 violations
-     - the kit's antenna deck on the merged GDS, partitions included
+     - the kit's antenna deck (31 rules) on the merged GDS, partitions included
    * - router violations
      - 0
-     - 0
+     - not finished
      -
    * - fill
      - filler cells only
@@ -402,11 +383,12 @@ After a rebuild the pin tables and the measured figures are written again from t
 
 .. code-block:: sh
 
-   python3 scripts/pin_table.py build/held/part_e/final/meb_part.def --out doc/integration_pins_meb_part.rst
-   python3 scripts/pin_table.py build/held/top_f/final/meb_top.def --block meb_part --out doc/integration_pins_meb_top.rst
-   INSERTION_PART_NETLIST=build/held/part_e/final/meb_part.v INSERTION_PART_SPEF=build/held/part_e/final/meb_part.spef \
-       INSERTION_TOP_NETLIST=build/held/top_f/final/meb_top.v INSERTION_TOP_SPEF=build/held/top_f/final/meb_top.spef \
+   python3 scripts/pin_table.py build/held/part_f/final/meb_part.def --out doc/integration_pins_meb_part.rst
+   python3 scripts/pin_table.py build/held/top_j/final/meb_top.def --block meb_part --out doc/integration_pins_meb_top.rst
+   INSERTION_PART_NETLIST=build/held/part_f/final/meb_part.v INSERTION_PART_SPEF=build/held/part_f/final/meb_part.spef \
+       INSERTION_TOP_NETLIST=build/held/top_j/final/meb_top.v INSERTION_TOP_SPEF=build/held/top_j/final/meb_top.spef \
        openroad -exit -no_init scripts/clock_insertion.tcl
-   python3 scripts/scan_shift.py meb_top build/held/top_f/final/meb_top.v build/held/part_e/final/meb_part.v
+   python3 scripts/scan_shift.py meb_top build/held/top_j/final/meb_top.v build/held/part_f/final/meb_part.v
+   python3 scripts/check_ir_sum.py build/signoff/meb_part/report.json build/signoff/meb_top/report.json
 
-``clock_insertion.tcl`` runs one session a corner and prints one line for each clock and group of sinks, and without the variables it reads the final layouts under ``build``. It took under three minutes with four threads. The IR drops, the mean clock arrivals and the physical checks are read from the two sign-off reports (``report.json``, figures ``ir_drop_pct`` and ``clock_arrival_CLOCK_func_CORNER_ns``, and the checks ``ir``, ``drc``, ``lvs`` and ``antenna``), and the power from ``make power-ratio``.
+``clock_insertion.tcl`` runs one session a corner and prints one line for each clock and group of sinks, and without the variables it reads the final layouts under ``build``. It took 169 s with four threads on ``part_f`` and ``top_j``. The pin tables of this chapter were written from ``build/meb_part`` and ``build/meb_top``, whose DEFs were the same files as those of ``part_f`` and ``top_j``. The IR drops, the mean clock arrivals and the physical checks are read from the two sign-off reports (``report.json``, figures ``ir_drop_pct`` and ``clock_arrival_CLOCK_func_CORNER_ns``, and the checks ``ir``, ``drc``, ``lvs`` and ``antenna``), and the power from ``make power-ratio``.

@@ -1,7 +1,7 @@
 sky130 reference
 ================
 
-The RTL of Cunner-MEB is also synthesized on sky130 as a reference for the IHP build. Both levels are built, the partition and the top, with the wrappers in ``rtl/sky130`` in place of the IHP ones. The reference is synthesized only and has no layout. Every figure in this chapter is an estimate, because the kit's SRAM macros have typical views only, and every figure comes from the run recorded in Runs, *sky130 reference netlists of the frozen RTL*, on the RTL of commit ``03f3043``.
+The RTL of Cunner-MEB is also synthesized on sky130 as a reference for the IHP build. Both levels are built, the partition and the top, with the wrappers in ``rtl/sky130`` in place of the IHP ones. The reference is synthesized only and has no layout. The timing figures in this chapter are estimates, because the kit's SRAM macros have typical views only. Every figure comes from the netlists of the RTL of commit ``2ef685f``, the RTL of the release layouts, unless a section names an earlier run.
 
 Wrappers
 --------
@@ -46,7 +46,7 @@ Build
    * - ``build/ref/*/synth/results.txt``, ``cells.txt``, ``paths.txt``
      - cell counts, areas and the slowest paths
 
-Synthesis of both levels takes about 5 s of processor time. Two builds from the same inputs gave netlists equal byte for byte.
+Synthesis of both levels takes about 5 s of processor time. Two builds from the same inputs, on the RTL of commit ``03f3043``, gave netlists equal byte for byte.
 
 Size
 ----
@@ -70,13 +70,13 @@ Areas are cell and macro areas in um², before placement.
      - 4 × ``sky130_sram_2kbyte_1rw1r_32x512_8``, 1,138,154
      - 1,315,461
    * - ``meb_top`` without partitions
-     - 4,954
-     - 1,628
-     - 3
+     - 4,738
+     - 1,627
+     - 13
      - 2 × ``sky130_sram_1kbyte_1rw1r_32x256_8``, 381,425
-     - 440,568
+     - 441,122
 
-The cell count of the top includes the four partition instances, which count no area there. The whole design therefore holds 440,568 + 4 × 1,315,461 = 5.70 mm² of cells and macros, of which 4.93 mm² are the 18 macros and 0.77 mm² standard cells (177,307 um² in each partition and 59,143 um² in the top).
+The cell count of the top includes the four partition instances, which count no area there. The whole design therefore holds 441,122 + 4 × 1,315,461 = 5.70 mm² of cells and macros, of which 4.93 mm² are the 18 macros and 0.77 mm² standard cells (177,307 um² in each partition and 59,697 um² in the top).
 
 Timing estimate
 ---------------
@@ -96,11 +96,11 @@ Synthesis times each level against the same constraints as the IHP build, at 8.6
      - -6.033 ns, -1945.7 ns
      - ``u_config.cfg_ack`` to the ``cfg_ack`` output
    * - ``meb_top``
-     - +0.01 ns
-     - -6.083 ns, -458.7 ns
-     - ``u_dispatch.trig_event[5]`` to ``u_slot_mgr.queue_count[2]``
+     - +0.03 ns
+     - -6.640 ns, -482.1 ns
+     - ``u_cfg.l2_timeout[1]`` to ``u_slot_mgr.state[2][2]``
 
-The estimate of the layout adds wires, a clock tree and port buffers to the netlist. The other column takes ideal clocks and wire loads by fan-out alone, and leaves unbuffered the nets that drive many register pins (45 in the partition, such as those that drive 56 data pins each of a staging lane's registers, and 3 in the top), which layout would buffer. Neither figure is checked, since the reference has no layout.
+The estimate of the layout adds wires, a clock tree and port buffers to the netlist. The other column takes ideal clocks and wire loads by fan-out alone, and leaves unbuffered the nets that drive many register pins (45 in the partition, such as those that drive 56 data pins each of a staging lane's registers, and 11 in the top), which layout would buffer. Neither figure is checked, since the reference has no layout.
 
 Testbench on the netlists
 -------------------------
@@ -133,14 +133,14 @@ Models
 
 The cell models are made from the kit's typical Liberty by Yosys (``read_liberty``). Its flip-flops become ``always`` blocks with nonblocking assignments, as in RTL. ``read_liberty`` leaves out ``sdlclkp_1``, so the script writes a model of it: a latch that is open while ``CLK`` is low and holds ``GATE | SCE``, and ``GCLK = CLK & latch``.
 
-The kit's own Verilog models (``-DFUNCTIONAL -DUNIT_DELAY=``, with ``primitives.v``) build in Verilator 5.046 but cannot be used. Their flip-flops are user-defined primitives, which Verilator updates at once and in evaluation order, so a value can pass through two flip-flops at one clock edge. With them every run fails at 395.6 ns with "ul_valid rose before the reset release had passed the clk_up synchronizer", because both stages of the ``clk_up`` reset synchronizer rise at the first edge after the release. Two ``dfrtp_1`` in a chain show the same alone: after the first edge Icarus Verilog 13 gives the second flop 0 and Verilator gives 1, and ``-DUNIT_DELAY=#1`` changes nothing in Verilator.
+The kit's own Verilog models (``-DFUNCTIONAL -DUNIT_DELAY=``, with ``primitives.v``) build in Verilator 5.046 but cannot be used. Their flip-flops are user-defined primitives, which Verilator updates at once and in evaluation order, so a value can pass through two flip-flops at one clock edge. On the netlists of commit ``03f3043`` every run failed with them at 395.6 ns with "ul_valid rose before the reset release had passed the clk_up synchronizer", because both stages of the ``clk_up`` reset synchronizer rise at the first edge after the release. Two ``dfrtp_1`` in a chain show the same alone: after the first edge Icarus Verilog 13 gives the second flop 0 and Verilator gives 1, and ``-DUNIT_DELAY=#1`` changes nothing in Verilator.
 
 The SRAM models are the kit's behavioural models from ``sky130_sram_macros/verilog``, copied with ``VERBOSE = 0`` so that they do not print every access. They register their inputs on the rising edge, write and read on the falling edge and give read data 3 ns after it, and set the outputs unknown 1 ns after every rising edge. The partition captures the bank output and the top captures the FIFO output at the next rising edge, inside that window.
 
 Results
 ~~~~~~~
 
-The netlists above and the RTL with the sky130 wrappers both ran the ten runs of the committed bench of commit ``630bf11``, with Verilator 5.046 and four threads.
+The netlists above and the RTL with the sky130 wrappers both ran the eleven runs of the bench of commit ``6f4747a``, with Verilator 5.046 and three threads. The netlists ran in ``make ref-gatesim``, the RTL in ``scripts/ref_gatesim.sh`` with ``REF_DESIGN=rtl``.
 
 .. list-table::
    :header-rows: 1
@@ -154,9 +154,9 @@ The netlists above and the RTL with the sky130 wrappers both ran the ten runs of
      - transcripts
    * - ``workload``
      - PASS
-     - 2.3 s
+     - 2.8 s
      - PASS
-     - 0.4 s
+     - 0.5 s
      - equal
    * - ``idle``
      - PASS
@@ -166,67 +166,73 @@ The netlists above and the RTL with the sky130 wrappers both ran the ten runs of
      - equal
    * - ``random,seed=1``
      - PASS
-     - 2.1 s
-     - PASS
-     - 0.3 s
-     - equal
-   * - ``random,seed=2``
-     - PASS
-     - 1.7 s
-     - PASS
-     - 0.3 s
-     - equal
-   * - ``resets``
-     - PASS
-     - 2.1 s
+     - 1.9 s
      - PASS
      - 0.5 s
      - equal
+   * - ``random,seed=2``
+     - PASS
+     - 2.0 s
+     - PASS
+     - 0.5 s
+     - equal
+   * - ``resets``
+     - PASS
+     - 3.1 s
+     - PASS
+     - 0.4 s
+     - equal
    * - ``review_a``
      - PASS
-     - 3.9 s
+     - 4.7 s
      - PASS
      - 0.8 s
      - equal
    * - ``review_b``
      - PASS
-     - 7.4 s
+     - 7.2 s
      - PASS
-     - 1.6 s
+     - 1.3 s
      - equal
    * - ``review_c``
      - PASS
-     - 0.6 s
+     - 0.9 s
      - PASS
-     - 0.2 s
+     - 0.1 s
      - equal
    * - ``protocol_a``
      - PASS
-     - 13.1 s
+     - 14.9 s
      - PASS
-     - 3.6 s
+     - 3.0 s
      - equal
    * - ``protocol_b``
      - PASS
-     - 18.9 s
+     - 20.3 s
      - PASS
-     - 3.9 s
+     - 3.8 s
+     - equal
+   * - ``gating``
+     - PASS
+     - 3.5 s
+     - PASS
+     - 0.7 s
      - equal
    * - total
-     - 10 of 10
-     - 52.3 s
-     - 10 of 10
-     - 11.7 s
+     - 11 of 11
+     - 61.5 s
+     - 11 of 11
+     - 11.6 s
      -
 
-The build took 157.7 s for the netlists and 110.4 s for the RTL. The transcripts were compared in a second pass with ``+verbose``, which prints every uplink word and downlink command with its time, and the netlist's transcript equals the RTL's in all ten runs, so the netlists behave as the RTL on these runs. The ``workload`` run gives ``uplink_gbps`` 3.2000, ``sample_gbps`` 2.5388 and 16,519 cycles on both. The netlists also passed all ten runs from three random start states (``+verilator+rand+reset+2`` with seeds 1 to 3).
+The build took 554.5 s for the netlists and 430.2 s for the RTL, on a machine that was running a sign-off at the same time. The transcripts were compared in a second pass with ``+verbose``, which prints every uplink word and downlink command with its time, and the netlist's transcript equals the RTL's in all eleven runs, so the netlists behave as the RTL on these runs. The ``workload`` run gives ``uplink_gbps`` 3.1997, ``sample_gbps`` 2.5386 and 16,506 cycles on both. The netlists also passed all eleven runs from three random start states (``+verilator+rand+reset+2`` with seeds 1 to 3).
 
 An earlier run, on netlists of commit ``5321878``, failed ``random,seed=1`` on the netlists and on the RTL alike, because the bench's drain did not wait for an event released by a late L2 accept. The drain now waits after the last L2 accept, and that run passes.
 
 A netlist fault
 ~~~~~~~~~~~~~~~
 
-To see the check fail on a wrong netlist, one gate of a copy of the top netlist was changed: the ``nand3_1`` (``_05206_``) that drives the D pin of ``u_framer.ul_data[5]`` became a ``nor3_1``. The copy is not kept.
+To see the check fail on a wrong netlist, one gate of a copy of the top netlist of commit ``03f3043`` was changed: the ``nand3_1`` (``_05206_``) that drives the D pin of ``u_framer.ul_data[5]`` became a ``nor3_1``. The copy is not kept.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +251,7 @@ To see the check fail on a wrong netlist, one gate of a copy of the top netlist 
    * - the other six
      - FAIL on a cluster trailer of partition 0 that matches no cluster of the window
 
-The script printed ``FAIL, 9 of 10 runs failed`` and exited 1. With a partition netlist that does not exist it printed ``FAIL, cannot run`` and exited 2.
+That bench had ten runs. The script printed ``FAIL, 9 of 10 runs failed`` and exited 1. With a partition netlist that does not exist it printed ``FAIL, cannot run`` and exited 2.
 
 What is not checked
 -------------------
