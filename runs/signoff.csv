@@ -29,7 +29,7 @@ meb_top,exceptions,14
 meb_top,hold_slack_ns,0.013196
 meb_top,max_delays_ns,8
 meb_top,period_ns,8.68
-meb_top,power_mw,11.5965
+meb_top,power_mw,47.0111
 meb_top,setup_slack_ns,1.35997
 meb_top,synth_cells,6456
 meb_top,timed_endpoints,9157
