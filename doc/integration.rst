@@ -167,7 +167,28 @@ Cell and net delays are derated by 5% early and late. The block was signed off w
 
 The slow corner is 1.08 V and 125 C, typical 1.2 V and 25 C, and fast 1.32 V and -40 C. At the slow corner the top's tree reaches the root buffer of each partition at 0.76 to 0.82 ns in the same flat timing, and each partition's own tree adds 1.607 to 1.954 ns (``scripts/clock_report.tcl`` on ``part_f``, 0.657 to 0.805 ns at the fast corner). The top's tree balances its own registers against the partitions' latest sinks, so they sit at the late end of the range.
 
-Port budgets count from the clock edge at the block's own registers, at the mean of their arrivals, which sign-off reports for each clock and corner (``clock_arrival_CLOCK_func_CORNER_ns``). The sign-off run of ``top_j`` had not finished when this chapter was written, so its mean arrivals are not given here. A chip-level timing run that reads sign-off's SDC helper takes them from the layout itself.
+Port budgets count from the clock edge at the block's own registers, at the mean of their arrivals, which sign-off reports for the release run of ``top_j`` as follows.
+
+.. list-table:: Mean clock arrival at the top's registers in ns, ``func``, release run of ``top_j``
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ``clk_core``
+     - 2.683
+     - 1.697
+     - 1.146
+   * - ``clk_up``
+     - 1.188
+     - 0.774
+     - 0.533
+   * - ``clk_dn``
+     - 0.675
+     - 0.420
+     - 0.275
 
 Port budgets
 ------------
@@ -329,12 +350,10 @@ The figures are standard-cell power at the typical corner, with the SRAMs and th
      - 12.0%
      - Runs, *Release layouts and the clean run*
 
-The whole design meets the specification's idle limit of 15%. The top's own cells are only reported, at 15.6%, because the limit is applied to the design as a whole. The whole-design figure takes every partition at the activity of ``u_part0``, which the traces follow. Sign-off's own power check of the workload, over the whole run and with the macros included, gives 8.85 mW for a partition. The block's figure, the four partitions included, comes from the sign-off run of ``top_j``, which had not finished when this chapter was written.
+The whole design meets the specification's idle limit of 15%. The top's own cells are only reported, at 15.6%, because the limit is applied to the design as a whole. The whole-design figure takes every partition at the activity of ``u_part0``, which the traces follow. Sign-off's own power check of the workload, over the whole run and with the macros included, gives 8.85 mW for a partition. For the block, the four partitions and all macros included, it gives 47.01 mW (release run of ``top_j``).
 
 Physical verification
 ---------------------
-
-The sign-off run of ``top_j`` was still running the kit's DRC deck when this chapter was written, so its checks are marked as not finished below.
 
 .. list-table:: State of the delivered GDS, sign-off of ``part_f`` and ``top_j``
    :header-rows: 1
@@ -346,15 +365,15 @@ The sign-off run of ``top_j`` was still running the kit's DRC deck when this cha
      - note
    * - DRC, the kit's KLayout deck
      - 0 markers
-     - not finished
+     - 0 markers
      - 862 rules; density rules not run; the SRAM and FIFO macros are taken as the kit's black boxes, and the top takes the partition as a black box checked on its own
    * - LVS
      - 0 faults
-     - not finished
+     - 0 faults
      - macro insides not compared
    * - antennas, sign-off's check
      - 0 nets
-     - not finished
+     - 0 nets
      - diodes inserted by layout after global routing, with a margin of 30% under the kit's ratios
    * - antennas, every diode left out (``scripts/check_antenna_strict.py``)
      -
@@ -362,7 +381,7 @@ The sign-off run of ``top_j`` was still running the kit's DRC deck when this cha
      - the kit's antenna deck (31 rules) on the merged GDS, partitions included
    * - router violations
      - 0
-     - not finished
+     - 0
      -
    * - fill
      - filler cells only
