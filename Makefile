@@ -5,7 +5,6 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
-include handoff.mk
 
 .PHONY: all help tool-versions platform synth synth-ref floorplan place route gds views pictures ci-flow check-floorplan check-floorplan-top clean FORCE
 .DELETE_ON_ERROR:
@@ -337,3 +336,6 @@ check-ir-sources: gds-meb_top
 
 check-antenna-strict: gds-meb_top
 	$(PYTHON) scripts/check_antenna_strict.py $(BUILD)/meb_top/final/meb_top.gds --top meb_top --out $(BUILD)/targets/antenna
+
+# hand-off views, read last since its rules use the variables above
+include handoff.mk
