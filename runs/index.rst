@@ -112,6 +112,16 @@ Partition ``meb_part``
      - 0
      - 548,825
      - 51.91%
+   * - 016
+     - ``part_f``, flow timed as sign-off, leaf slew aim
+     - final
+     - +1.059 / 0
+     - +0.010
+     - +1.101 / +0.004
+     - 2
+     - 0
+     - 530,641
+     - 50.99%
 
 Top ``meb_top``
 ---------------
@@ -220,6 +230,26 @@ Top ``meb_top``
      - 0
      - 199,560
      - 88.07%
+   * - 016
+     - ``top_h`` on ``part_f``, top clock gates, free sinks beside the root
+     - final
+     - +1.262 / 0
+     - +0.026
+     - +1.297 / +0.007
+     - 2
+     - 0
+     - 178,178
+     - 87.84%
+   * - 017
+     - ``top_j`` on ``part_f``, scan input delay cells, clk_dn root gates buffered
+     - final
+     - +1.304 / 0
+     - +0.029
+     - +1.360 / +0.013
+     - 2
+     - 0
+     - 177,691
+     - 87.84%
 
 The top's utilization counts the four partitions as macros, so it is only reported.
 
@@ -306,5 +336,41 @@ Sign-off runs
      - ``top_c`` on ``part_b``
      - timing, layout
      - every check passed
+   * - ``part_f_phys``, ``part_f_func``
+     - ``part_f``
+     - layout and timing, then the function checks
+     - every check passed (016)
+   * - ``top_g_phys``
+     - ``top_g`` on ``part_f``
+     - layout and timing, without DRC
+     - hold -0.011 ns at a FIFO macro's data pin, clk_dn port fanout 10, rtl stopped on a multi-clock memory (017)
+   * - ``top_h_func``
+     - ``top_h`` on ``part_f``
+     - function checks
+     - every check passed (016)
+   * - ``top_j_quick``
+     - ``top_j`` on ``part_f``
+     - timing, electrical, equivalence, clocks
+     - every check passed (017)
+   * - ``meb_part`` in ``build/signoff``
+     - ``part_f``
+     - all, ``--record``
+     - SIGNOFF PASS, 28 checks (017)
+   * - ``meb_top`` in ``build/signoff``
+     - ``top_j`` on ``part_f``
+     - all, ``--record``
+     - every check but DRC passed; stopped in the DRC deck when the clean run started, so its figures were recorded by ``top_j_rec`` (017)
+   * - ``top_j_rec``
+     - ``top_j`` on ``part_f``
+     - the groups that give the recorded figures, ``--record``
+     - every check passed; its power figure lacked the partitions, which the whole run counts (017)
+   * - clean ``meb_part`` and ``meb_top``, ``d9257a1``
+     - rebuilt by ``make -k signoff``, equal to ``part_f`` and ``top_j``
+     - all, with ``record`` compared
+     - ``meb_part`` SIGNOFF PASS (29 checks); ``meb_top`` failed ``record`` on the power figure only (017)
+   * - clean ``meb_part`` and ``meb_top``, ``7cc3d81``
+     - rebuilt by ``make -k signoff``, equal to ``part_f`` and ``top_j``
+     - all, with ``record`` compared
+     - SIGNOFF PASS at both levels (29 and 30 checks), every target script passed, ``make handoff`` passed at ``b6e0ab1`` (017)
 
-The sign-off folders are ``build/signoff_runs/RUN``. ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of ``part_full6`` and ``top_full5``. A run of the timing and layout groups took 5 to 10 minutes on the shared machine. The flow itself took about 90 s for the partition and 90 s for the top, from the floorplan to the GDS and views, with four to eight threads.
+The sign-off folders are ``build/signoff_runs/RUN``. ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the whole runs on ``part_f`` and ``top_j``. A run of the timing and layout groups took 5 to 10 minutes on the shared machine. The flow itself took about 90 s for the partition and 90 s for the top, from the floorplan to the GDS and views, with four to eight threads.
