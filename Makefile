@@ -337,5 +337,8 @@ check-ir-sources: gds-meb_top
 check-antenna-strict: gds-meb_top
 	$(PYTHON) scripts/check_antenna_strict.py $(BUILD)/meb_top/final/meb_top.gds --top meb_top --out $(BUILD)/targets/antenna
 
+# release 1.1, the ECO on release 1.0's layouts
+include eco.mk
+
 # hand-off views, read last since its rules use the variables above
 include handoff.mk
