@@ -48,7 +48,7 @@ while read -r file; do
 done < "$out/files.f"
 
 # simulation
-"$root/tools/poppy_xprop.sh" "$out/files.f" "$harness" "$out/run.log"
+"$root/tools/hooks/xprop.sh" "$out/files.f" "$harness" "$out/run.log"
 status=$?
 grep -E '^(PASS|FAIL|unknown) ' "$out/run.log"
 if [ $status -ne 0 ]; then
