@@ -198,5 +198,7 @@ $(ECO)-capture-test-release: gds-meb_part gds-meb_top
 	$(PYTHON) scripts/capture_test.py meb_top $(BUILD)/meb_top/final/meb_top.v $(BUILD)/meb_part/final/meb_part.v \
 		--out $(ECO_TARGETS_OUT)/capture/release --expect-none
 
-$(ECO)-scan-en-arrival: eco-meb_top
-	$(ECO_SCRIPT_ENV) openroad -exit -no_init scripts/scan_en_arrival.tcl
+# the latest arrival of scan_en at a scan flop's or clock gate's test pin, at the slow corner
+$(ECO)-scan-en-arrival: eco-meb_part eco-meb_top
+	$(ECO_SCRIPT_ENV) SCAN_EN_LEVEL=meb_part openroad -exit -no_init -threads $(THREADS) scripts/scan_en_arrival.tcl
+	$(ECO_SCRIPT_ENV) SCAN_EN_LEVEL=meb_top openroad -exit -no_init -threads $(THREADS) scripts/scan_en_arrival.tcl

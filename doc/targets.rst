@@ -32,7 +32,7 @@ Scripts and limits
      - idle standard-cell power of a level as a share of the sustained workload's
      - at most 15% in the partition (Specification, section Power); the top's share is only reported
    * - ``power_design.py``
-     - the same share for the whole design, four partitions and the top
+     - the same share for the whole design, the four partition instances each at its own activity, and the top
      - at most 15% (Specification, section Power)
    * - ``scan_shift.py``
      - a shift through every scan chain of a netlist
@@ -115,9 +115,9 @@ Idle power
 
 ``power_ratio.py`` simulates the testbench with the level's newest netlist in place of its RTL: the final layout's netlist, else the placed one, else the synthesized netlist, and it prints which. The cells come from the typical Liberty through Yosys's ``read_liberty``. The clock gate comes from ``tb/models/sg13g2_slgcp_1.v``, because ``read_liberty`` leaves out cells whose function is a latch without a data pin. The SRAMs use the kit's models. Each run is first made without a trace, for its verdict and its window. The idle run must print ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns``, and only that window is traced. The workload run is traced over ``FIGURE workload_start_ns`` to ``workload_end_ns`` where it prints them, else over the span of its throughput figure, from the first to the last uplink word of the sustained phase (the line ``workload: ... from T1 ns to T2 ns``), and over the whole run where it prints neither. The whole run would include the power-up, the 14 frames before the first window and the drain at its end, none of which is sustained work.
 
-``power_ratio.py meb_top --report`` measures the top's own cells, with the partitions left out, and prints its share with ``REPORT`` in place of a verdict. ``power_design.py`` reads the two ``power.log`` files and adds four times the partition's figures to the top's, for idle and for the workload, since the traces follow ``u_part0`` and the four partitions see the same kind of traffic in both runs. That sum is the design's figure, and it is judged against 15%.
+``power_ratio.py meb_top --report`` measures the top's own cells, with the partitions left out, and prints its share with ``REPORT`` in place of a verdict. The partition's run traces all four instances, ``u_part0`` to ``u_part3``, in one simulation, prices each on the partition's layout with its own activity, and judges each instance's share against 15%. ``power_design.py`` reads the two ``power.log`` files and adds the four instances' figures to the top's, for idle and for the workload. That sum is the design's figure, and it is judged against 15%. It fails on a log that lacks an instance or names one twice.
 
-``power_ratio.tcl`` then reads the layout, its parasitics and the constraints in ``func`` at the typical corner, reads each trace under the level's scope (``meb_tb/dut/u_part0`` for the partition, ``meb_tb/dut`` for the top) and runs ``report_power``. Standard-cell power is the design's total less every instance whose LEF class is not a core class, which leaves out the SRAMs and, in the top, the partitions. A trace that gives the activity of fewer than 95% of the pins fails. The simulator names signals with identifiers of up to four printable characters, and OpenSTA's trace reader takes an identifier that starts with ``#`` after a vector or real value for a time and stops, so ``power_ratio.py`` puts tildes in front of each such identifier in the traces it writes. Without a layout the netlist is read alone and wires add only their pins' load, so such a figure is an early estimate. Glitches are not counted, since the simulation has no delays.
+``power_ratio.tcl`` then reads the layout, its parasitics and the constraints in ``func`` at the typical corner, reads each trace under each of the level's scopes (``meb_tb/dut/u_part0`` to ``u_part3`` for the partition, ``meb_tb/dut`` for the top) and runs ``report_power``. Standard-cell power is the design's total less every instance whose LEF class is not a core class, which leaves out the SRAMs and, in the top, the partitions. A trace that gives the activity of fewer than 95% of the pins fails. The simulator names signals with identifiers of up to four printable characters, and OpenSTA's trace reader takes an identifier that starts with ``#`` after a vector or real value for a time and stops, so ``power_ratio.py`` puts tildes in front of each such identifier in the traces it writes. Without a layout the netlist is read alone and wires add only their pins' load, so such a figure is an early estimate. Glitches are not counted, since the simulation has no delays.
 
 Scan shift
 ----------

@@ -15,11 +15,13 @@ proc setting {name default} {
 }
 
 set build [file join $root build]
+set part_build [file normalize [setting PART_BUILD [file join $build meb_part]]]
+set top_build [file normalize [setting TOP_BUILD [file join $build meb_top]]]
 set platform_file [setting INSERTION_PLATFORM [file join $build platform ihp platform.tcl]]
-set part_netlist [setting INSERTION_PART_NETLIST [file join $build meb_part final meb_part.v]]
-set part_spef [setting INSERTION_PART_SPEF [file join $build meb_part final meb_part.spef]]
-set top_netlist [setting INSERTION_TOP_NETLIST [file join $build meb_top final meb_top.v]]
-set top_spef [setting INSERTION_TOP_SPEF [file join $build meb_top final meb_top.spef]]
+set part_netlist [setting INSERTION_PART_NETLIST [file join $part_build final meb_part.v]]
+set part_spef [setting INSERTION_PART_SPEF [file join $part_build final meb_part.spef]]
+set top_netlist [setting INSERTION_TOP_NETLIST [file join $top_build final meb_top.v]]
+set top_spef [setting INSERTION_TOP_SPEF [file join $top_build final meb_top.spef]]
 set sdc_file [setting INSERTION_SDC [file join $root flow constraints meb_top.sdc]]
 
 # one session a corner, as in the clock report

@@ -19,11 +19,14 @@ if {![info exists ::env(CLOCK_LEVEL)] || $::env(CLOCK_LEVEL) ni {meb_part meb_to
 }
 set level $::env(CLOCK_LEVEL)
 set build [file join $root build]
+set part_build [file normalize [setting PART_BUILD [file join $build meb_part]]]
+set top_build [file normalize [setting TOP_BUILD [file join $build meb_top]]]
+set level_build [expr {$level eq "meb_part" ? $part_build : $top_build}]
 set platform_file [setting CLOCK_PLATFORM [file join $build platform ihp platform.tcl]]
-set def_file [setting CLOCK_DEF [file join $build $level final $level.def]]
-set spef_file [setting CLOCK_SPEF [file join $build $level final $level.spef]]
+set def_file [setting CLOCK_DEF [file join $level_build final $level.def]]
+set spef_file [setting CLOCK_SPEF [file join $level_build final $level.spef]]
 set sdc_file [setting CLOCK_SDC [file join $root flow constraints $level.sdc]]
-set partition [file join $build meb_part abstract]
+set partition [file join $part_build abstract]
 
 # Each corner and mode gets a session of its own, since one session with several corners mixes their clock latencies.
 if {![info exists ::env(CLOCK_CORNER)]} {

@@ -14,6 +14,18 @@ SRAM_MODELS = sorted(glob.glob(str(PDK / "libs.ref/sg13g2_sram/verilog/RM_IHPSG1
 CLOCK_GATE_MODEL = ROOT / "tb/models/sg13g2_slgcp_1.v"
 THREADS = int(os.environ.get("THREADS", "4"))
 
+
+def folder(name, default):
+    """A folder named in the environment, else the default below the project's root."""
+    value = os.environ.get(name)
+    return pathlib.Path(value).absolute() if value else ROOT / default
+
+
+# layouts of both levels and the work folders of the target scripts
+PART_BUILD = folder("PART_BUILD", "build/meb_part")
+TOP_BUILD = folder("TOP_BUILD", "build/meb_top")
+TARGETS = folder("TARGETS_OUT", "build/targets")
+
 # the testbench's own Verilator options
 BENCH_OPTIONS = ["--timescale", "1ns/1ps", "-DFUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTITOP",
                  "-Wno-MODDUP", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "--x-initial", "unique",

@@ -12,15 +12,17 @@ ROOT = gatesim.ROOT
 BUILD = ROOT / "build"
 LIMIT_PCT = 15.0
 
-# the level's instance in the testbench, and the RTL folder that its netlist replaces
+# the level's instances in the testbench, the RTL folder that its netlist replaces, and its layout
 LEVELS = {
-    "meb_part": {"scope": "meb_tb.dut.u_part0", "replaces": "rtl/part", "blocks": []},
-    "meb_top": {"scope": "meb_tb.dut", "replaces": "rtl/top", "blocks": ["meb_tb.dut.u_part*"]},
+    "meb_part": {"scopes": [f"meb_tb.dut.u_part{index}" for index in range(4)], "replaces": "rtl/part", "blocks": [],
+                 "folder": gatesim.PART_BUILD},
+    "meb_top": {"scopes": ["meb_tb.dut"], "replaces": "rtl/top", "blocks": ["meb_tb.dut.u_part*"],
+                "folder": gatesim.TOP_BUILD},
 }
 RTL = ["rtl/common", "rtl/ihp", "rtl/part", "rtl/top"]
 BENCH = ["tb/models/*.v", "tb/meb_tb_pkg.sv", "tb/meb_tb.sv"]
 PLATFORM = BUILD / "platform/ihp/platform.tcl"
-PARTITION_VIEWS = [BUILD / "meb_part/abstract/meb_part.lef", BUILD / "meb_part/abstract/meb_part_typical.lib"]
+PARTITION_VIEWS = [gatesim.PART_BUILD / "abstract/meb_part.lef", gatesim.PART_BUILD / "abstract/meb_part_typical.lib"]
 
 # windows printed by the testbench; the workload's is optional, and without it the whole run counts
 WINDOWS = {"idle": ("idle_start_ns", "idle_end_ns", True), "workload": ("workload_start_ns", "workload_end_ns", False)}
@@ -31,7 +33,7 @@ SPAN = {"workload": re.compile(r"^workload: .* from ([0-9.]+) ns to ([0-9.]+) ns
 
 def stages(level):
     """The newest database of a level: DEF, netlist and parasitics, by the flow's names."""
-    folder = BUILD / level
+    folder = LEVELS[level]["folder"]
     return [
         ("final layout", folder / f"final/{level}.def", folder / f"final/{level}.v", folder / f"final/{level}.spef"),
         ("placed layout", folder / "layout/6_place.def", folder / "layout/6_place.v", None),
@@ -128,11 +130,12 @@ def simulate(level, netlist, out):
         "    end\n"
         "  end\n"
         "endmodule\n")
-    scopes = ['tracing_off -scope "*"', 'tracing_on -scope "meb_tb" -levels 1', f'tracing_on -scope "{settings["scope"]}"']
+    scopes = ['tracing_off -scope "*"', 'tracing_on -scope "meb_tb" -levels 1']
+    scopes += [f'tracing_on -scope "{scope}"' for scope in settings["scopes"]]
     scopes += [f'tracing_off -scope "{block}"' for block in settings["blocks"]]
     (out / "power_trace.vlt").write_text("`verilator_config\n" + "\n".join(scopes) + "\n")
 
-    models = gatesim.cell_models(BUILD / "targets/cells")
+    models = gatesim.cell_models(gatesim.TARGETS / "cells")
     files = [out / "power_trace.vlt", models, *gatesim.SRAM_MODELS, *rtl, netlist, *bench, out / "power_trace.sv"]
     # with tracing on, the simulator's optimizer stops with an internal error (V3Localize) on the top's
     # netlist with its command and slot gates, so the top's traced build is not optimized
@@ -181,14 +184,15 @@ def main():
     parser.add_argument("--lib", action="append", default=[], help="Liberty files in place of the platform's")
     parser.add_argument("--idle-vcd", help="idle trace, in place of a simulation")
     parser.add_argument("--workload-vcd", help="workload trace, in place of a simulation")
-    parser.add_argument("--scope", help="the level's scope in the traces (default: the testbench's)")
-    parser.add_argument("--out", help="work folder (default build/targets/power/LEVEL)")
+    parser.add_argument("--scope", action="append", default=[],
+                        help="an instance of the level in the traces, once for each (default: the testbench's)")
+    parser.add_argument("--out", help="work folder (default build/targets/power/LEVEL, or power/LEVEL under TARGETS_OUT)")
     parser.add_argument("--report", action="store_true",
                         help="print the level's share without judging it, for a level judged in the whole design")
     parser.add_argument("--branches", action="store_true",
                         help="also give the power of each clock tree branch, clock gate and the registers below it")
     args = parser.parse_args()
-    out = pathlib.Path(args.out or BUILD / "targets/power" / args.level)
+    out = pathlib.Path(args.out or gatesim.TARGETS / "power" / args.level)
     out.mkdir(parents=True, exist_ok=True)
 
     try:
@@ -219,20 +223,20 @@ def main():
                 lefs.append(str(PARTITION_VIEWS[0]))
                 libs.append(str(PARTITION_VIEWS[1]))
 
-        # activity
+        # activity of each instance
         if args.idle_vcd and args.workload_vcd:
             idle, workload = args.idle_vcd, args.workload_vcd
-            scope = args.scope or LEVELS[args.level]["scope"].replace(".", "/")
+            scopes = args.scope or [scope.replace(".", "/") for scope in LEVELS[args.level]["scopes"]]
         else:
             idle, workload = simulate(args.level, netlist, out)
-            scope = LEVELS[args.level]["scope"].replace(".", "/")
+            scopes = [scope.replace(".", "/") for scope in LEVELS[args.level]["scopes"]]
     except gatesim.CannotRun as error:
         print(f"FAIL idle power {args.level}: {error}")
         return 1
 
     environment = dict(os.environ, POWER_LEFS=" ".join(map(str, lefs)), POWER_LIBS=" ".join(map(str, libs)),
                        POWER_NETLIST=str(netlist), POWER_TOP=args.top or args.level,
-                       POWER_SDC=str(args.sdc or ROOT / f"flow/constraints/{args.level}.sdc"), POWER_SCOPE=scope,
+                       POWER_SDC=str(args.sdc or ROOT / f"flow/constraints/{args.level}.sdc"), POWER_SCOPES=" ".join(scopes),
                        POWER_IDLE_VCD=str(idle), POWER_WORKLOAD_VCD=str(workload), POWER_LIMIT_PCT="none" if args.report else str(LIMIT_PCT))
     if args.branches:
         environment["POWER_BREAKDOWN"] = "1"
@@ -248,7 +252,7 @@ def main():
     except gatesim.CannotRun:
         status = 1
     lines = [line for line in log.read_text(errors="replace").splitlines()
-             if re.match(r"(PASS|FAIL|REPORT|BRANCH|BLOCKS|design|parasitics|left out|idle|workload)\b", line)]
+             if re.match(r"(PASS|FAIL|REPORT|BRANCH|BLOCKS|design|parasitics|left out|idle|workload|total)\b", line)]
     print("\n".join(lines))
     if status and not any(line.startswith("FAIL") for line in lines):
         print(f"FAIL idle power {args.level}: the power run stopped; see {log}")

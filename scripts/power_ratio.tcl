@@ -5,7 +5,7 @@ proc fail {text} {
     exit 1
 }
 
-foreach name {POWER_LEFS POWER_LIBS POWER_SDC POWER_SCOPE POWER_IDLE_VCD POWER_WORKLOAD_VCD POWER_LIMIT_PCT} {
+foreach name {POWER_LEFS POWER_LIBS POWER_SDC POWER_SCOPES POWER_IDLE_VCD POWER_WORKLOAD_VCD POWER_LIMIT_PCT} {
     if {![info exists ::env($name)]} {
         fail "$name is not set"
     }
@@ -80,7 +80,7 @@ proc activity {run vcd scope} {
     }
     set total [expr {[llength [get_pins -hierarchical *]] + [llength [get_ports *]]}]
     set share [expr {100.0 * $pins / $total}]
-    puts [format "%s: %d of %d pins annotated (%.1f%%) from %s" $run $pins $total $share $vcd]
+    puts [format "%s %s: %d of %d pins annotated (%.1f%%) from %s" $run $scope $pins $total $share $vcd]
     if {$share < $::annotated_pct} {
         fail "the $run trace gives the activity of [format %.1f $share]% of the pins, under $::annotated_pct%"
     }
@@ -149,11 +149,11 @@ proc clock_branches {} {
 proc report_branches {run} {
     foreach key [lsort [dict keys $::branch_cells]] {
         set cells [lsort -unique [dict get $::branch_cells $key]]
-        puts [format "BRANCH %-8s %-48s %5d cells %8.3f mW" $run $key [llength $cells] [instances_mw $cells]]
+        puts [format "BRANCH %-17s %-48s %5d cells %8.3f mW" $run $key [llength $cells] [instances_mw $cells]]
     }
 }
 
-# idle window, then the sustained workload
+# each instance's idle window, then its sustained workload, on the same layout
 set annotated_pct 95.0
 set breakdown [info exists ::env(POWER_BREAKDOWN)]
 if {$breakdown} {
@@ -164,28 +164,51 @@ if {$breakdown} {
         puts "BLOCKS $branch: [join [lsort -unique $blocks] {, }]"
     }
 }
-activity idle $::env(POWER_IDLE_VCD) $::env(POWER_SCOPE)
-set idle [standard_cell_mw $others]
-if {$breakdown} {
-    report_branches idle
+set figures {}
+foreach scope $::env(POWER_SCOPES) {
+    set instance [lindex [split $scope /] end]
+    activity idle $::env(POWER_IDLE_VCD) $scope
+    set idle [standard_cell_mw $others]
+    if {$breakdown} {
+        report_branches "idle $instance"
+    }
+    activity workload $::env(POWER_WORKLOAD_VCD) $scope
+    set workload [standard_cell_mw $others]
+    if {$breakdown} {
+        report_branches "workload $instance"
+    }
+    if {$workload <= 0.0} {
+        fail "the workload's standard-cell power in $instance is [format %.4g $workload] mW"
+    }
+    lappend figures $instance $idle $workload
 }
-activity workload $::env(POWER_WORKLOAD_VCD) $::env(POWER_SCOPE)
-set workload [standard_cell_mw $others]
-if {$breakdown} {
-    report_branches workload
+if {$figures eq {}} {
+    fail "no instance given in POWER_SCOPES"
 }
 
-if {$workload <= 0.0} {
-    fail "the workload's standard-cell power is [format %.4g $workload] mW"
-}
-set ratio [expr {100.0 * $idle / $workload}]
 # a level whose share is judged only in the whole design's figure is reported
-if {$::env(POWER_LIMIT_PCT) eq "none"} {
-    puts [format "REPORT idle power %.3f mW is %.1f%% of the workload's %.3f mW (no limit of its own)" \
-        $idle $ratio $workload]
-    exit 0
+set failed 0
+set idle_sum 0.0
+set workload_sum 0.0
+foreach {instance idle workload} $figures {
+    set ratio [expr {100.0 * $idle / $workload}]
+    set idle_sum [expr {$idle_sum + $idle}]
+    set workload_sum [expr {$workload_sum + $workload}]
+    if {$::env(POWER_LIMIT_PCT) eq "none"} {
+        puts [format "REPORT idle power %.3f mW is %.1f%% of the workload's %.3f mW (no limit of its own) in %s" \
+            $idle $ratio $workload $instance]
+        continue
+    }
+    set verdict [expr {$ratio <= $::env(POWER_LIMIT_PCT) ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} {
+        set failed 1
+    }
+    puts [format "%s idle power %.3f mW is %.1f%% of the workload's %.3f mW (at most %g%%) in %s" \
+        $verdict $idle $ratio $workload $::env(POWER_LIMIT_PCT) $instance]
 }
-set verdict [expr {$ratio <= $::env(POWER_LIMIT_PCT) ? "PASS" : "FAIL"}]
-puts [format "%s idle power %.3f mW is %.1f%% of the workload's %.3f mW (at most %g%%)" \
-    $verdict $idle $ratio $workload $::env(POWER_LIMIT_PCT)]
-exit [expr {$verdict eq "PASS" ? 0 : 1}]
+set count [expr {[llength $figures] / 3}]
+if {$count > 1} {
+    puts [format "total of %d instances: %.3f mW idle, %.3f mW in the workload (%.1f%%)" \
+        $count $idle_sum $workload_sum [expr {100.0 * $idle_sum / $workload_sum}]]
+}
+exit $failed

@@ -99,14 +99,14 @@ def main():
     parser = argparse.ArgumentParser(description="scan shift through every chain of a level's netlist")
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("netlists", metavar="NETLIST", nargs="+", help="the level's netlist, then those of its blocks")
-    parser.add_argument("--out", help="work folder (default build/targets/scan/LEVEL)")
+    parser.add_argument("--out", help="work folder (default build/targets/scan/LEVEL, or scan/LEVEL under TARGETS_OUT)")
     parser.add_argument("--cut", action="store_true", help="cut one scan connection of the first netlist first")
     args = parser.parse_args()
-    out = pathlib.Path(args.out or gatesim.ROOT / "build/targets/scan" / (args.level + ("_cut" if args.cut else "")))
+    out = pathlib.Path(args.out or gatesim.TARGETS / "scan" / (args.level + ("_cut" if args.cut else "")))
     out.mkdir(parents=True, exist_ok=True)
 
     try:
-        models = gatesim.cell_models(gatesim.ROOT / "build/targets/cells")
+        models = gatesim.cell_models(gatesim.TARGETS / "cells")
         scan_names = gatesim.scan_cells(models)
         netlists = [pathlib.Path(path).resolve() for path in args.netlists]
         if args.cut:

@@ -24,7 +24,7 @@ if [ $# -lt 1 ]; then
 fi
 
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
-out=${XPROP_OUT:-$root/build/targets/xprop/$level}
+out=${XPROP_OUT:-${TARGETS_OUT:-$root/build/targets}/xprop/$level}
 mkdir -p "$out"
 
 # kit cell and memory models, the netlists and the harness
