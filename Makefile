@@ -235,9 +235,11 @@ test: test-model test-bench test-assert ci-flow test-early
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
-test-bench:
+test-bench: eco-rtl
 	signoff run signoff/meb_part.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_CI)/meb_part
 	signoff run signoff/meb_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_CI)/meb_top
+	signoff run signoff/meb_part_eco1.toml --only design,bench,mutants -j $(THREADS) --out $(SIGNOFF_CI)/meb_part_eco1
+	signoff run signoff/meb_top_eco1.toml --only design,bench,mutants -j $(THREADS) --out $(SIGNOFF_CI)/meb_top_eco1
 
 # the bench with the RTL's assertions on, which sign-off's bench leaves out
 test-assert:

@@ -122,6 +122,7 @@ signoff-meb_top_$(ECO): eco-meb_top eco-rtl $(ECO_TOP)/synth/meb_top.v signoff-m
 signoff: signoff-eco
 
 # release 1.1 is handed off from the ECO
+HANDOFF_RELEASE := 1.1
 HANDOFF_PART := $(ECO_PART)
 HANDOFF_TOP := $(ECO_TOP)
 HANDOFF_SIGNOFF_PART := $(ECO_SIGNOFF_PART)

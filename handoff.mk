@@ -7,6 +7,7 @@ HANDOFF_TOP ?= $(BUILD)/meb_top
 HANDOFF_SIGNOFF_PART ?= $(BUILD)/signoff/meb_part
 HANDOFF_SIGNOFF_TOP ?= $(BUILD)/signoff/meb_top
 HANDOFF_OUT ?= $(BUILD)/handoff
+HANDOFF_RELEASE ?= 1.0
 HANDOFF_WORK := $(HANDOFF_OUT)/work
 
 HANDOFF_LEVELS := meb_part meb_top
@@ -162,7 +163,7 @@ $(HANDOFF_OUT)/meb_top.lef: $(HANDOFF_WORK)/meb_top/meb_top.lef $(HANDOFF_OUT)/m
 
 # checksums, the commit and both sign-off runs, which must have passed on these very layouts
 $(HANDOFF_OUT)/MANIFEST.json: $(HANDOFF_FILES) $(HANDOFF_CHECKS) scripts/handoff.py FORCE
-	$(PYTHON) scripts/handoff.py manifest $(HANDOFF_OUT) $(HANDOFF_FILES) \
+	$(PYTHON) scripts/handoff.py manifest $(HANDOFF_OUT) $(HANDOFF_FILES) --release $(HANDOFF_RELEASE) \
 		--run meb_part=$(HANDOFF_SIGNOFF_PART) --run meb_top=$(HANDOFF_SIGNOFF_TOP) \
 		--database meb_part=$(HANDOFF_PART) --database meb_top=$(HANDOFF_TOP) \
 		$(foreach suffix,def gds,--signed meb_part=$(HANDOFF_PART)/final/meb_part.$(suffix) \

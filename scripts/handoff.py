@@ -379,8 +379,12 @@ def pairs(values, what):
 
 
 def signed_entry(inputs, path):
+    # an ECO's run also names its start database, so a path that the run names as given wins
+    exact = [key for key in inputs if os.path.normpath(key) == os.path.normpath(path)]
+    if exact:
+        return exact
     tail = "/".join(Path(path).parts[-2:])
-    return [key for key in inputs if key == path or key.endswith("/" + tail) or key == tail]
+    return [key for key in inputs if key.endswith("/" + tail) or key == tail]
 
 
 def read_run(level, run, signed):
@@ -452,6 +456,7 @@ def write_manifest(args):
 
     status = git(args.root, "status", "--porcelain")
     manifest = {
+        "release": args.release,
         "commit": git(args.root, "rev-parse", "HEAD").strip(),
         "dirty": bool(status.strip()),
         "changed": [line[3:] for line in status.splitlines()],
@@ -464,7 +469,7 @@ def write_manifest(args):
     }
     target = out / args.name
     target.write_text(json.dumps(manifest, indent=1) + "\n")
-    print(f"{target}: {len(expected)} files, commit {manifest['commit'][:12]}"
+    print(f"{target}: release {manifest['release']}, {len(expected)} files, commit {manifest['commit'][:12]}"
           + (" with local changes" if manifest["dirty"] else ""))
 
 
@@ -515,6 +520,7 @@ def main():
     manifest.add_argument("--run", action="append", default=[], help="LEVEL=FOLDER of a sign-off run")
     manifest.add_argument("--signed", action="append", default=[], help="LEVEL=FILE that the run must name")
     manifest.add_argument("--database", action="append", default=[], help="LEVEL=FOLDER of its layout")
+    manifest.add_argument("--release", required=True, help="the release that the hand-off delivers")
     manifest.add_argument("--parasitics", required=True, help="where the SPEF comes from")
     manifest.set_defaults(check=write_manifest)
 
