@@ -55,13 +55,16 @@ Scripts and limits
    * - ``ir_sources.py --check``
      - the partition's supply feed points in ``signoff/meb_part.sources.toml`` against the top's final DEF
      - the file holds exactly the points where the top's TopMetal2 straps join the partition's TopMetal1 pins
+   * - ``scan_en_arrival.tcl``
+     - the latest arrival of ``scan_en`` at any scan flop's scan enable or clock gate's test enable at the slow corner, from the pin with no input delay, the top with the partitions' netlists and parasitics below it
+     - 20 ns, from the falling edge of the shift clock at which the tester changes ``scan_en`` to the next rising edge (Specification, section Clock gates in scan), with every such pin reached from ``scan_en``
 
 The partition's outline is frozen at the RTL freeze as numbers in ``flow/meb_part.cfg.tcl`` (1230.72 x 1625.40 um), and the limits hold it as a goal on the die area. The floorplan only reports the utilization that the synthesized area plans for, and ``check_utilization.py`` judges the final layout. The Specification states utilization as a single figure. The project reads it as a band of 49% to 53%, which allows one point above the planned 52% and three below it, because a layout that grows past the plan loses routing room, while one that ends a little lower has only spent area.
 
 Running the scripts
 -------------------
 
-The Python scripts run with ``python3`` from the project's root, and ``check_tm2_spacing.py`` needs the ``klayout`` Python module. The Tcl scripts run in OpenROAD, and take their inputs from the environment. They read the flow's run-time kit views in ``build/platform/ihp`` and, by default, the final layout of a level in ``build/LEVEL/final``.
+The Python scripts run with ``python3`` from the project's root, and ``check_tm2_spacing.py`` needs the ``klayout`` Python module. The Tcl scripts run in OpenROAD, and take their inputs from the environment. They read the flow's run-time kit views in ``build/platform/ihp`` and, by default, the final layout of a level in ``build/LEVEL/final``. ``PART_BUILD`` and ``TOP_BUILD`` name other folders of the two levels, and ``TARGETS_OUT`` another folder for the work files. ``make eco1-TARGET`` runs each target on the layouts of release 1.1 into ``build/targets_eco1``, for example ``make eco1-flat-timing``.
 
 .. code-block:: sh
 
@@ -188,7 +191,7 @@ Each script was run once on an input that breaks its limit. The inputs are in ``
      - ``FAIL reader turnaround 6 core cycles worst over 3 intervals (at most 5)``
    * - ``power_ratio.py`` with given traces
      - ``targets_power_ratio.v``, ``.sdc``, ``_idle.vcd`` and ``_workload.vcd``: the same activity in both traces
-     - ``FAIL idle power 0.024 mW is 100.0% of the workload's 0.024 mW (at most 15%)``
+     - ``FAIL idle power 0.023 mW is 100.0% of the workload's 0.023 mW (at most 15%) in dut``
    * - ``scan_shift.py --cut``
      - the netlist of a trial placement of the partition by the flow, with the scan input of one flop in chain 1 tied low
      - ``FAIL chain 1: the pattern never came out (output stuck at 0)``
@@ -205,8 +208,11 @@ Each script was run once on an input that breaks its limit. The inputs are in ``
      - ``targets_antenna_strict.py`` draws one gate whose poly joins a 20 by 20 um Metal1 plate
      - ``FAIL strict antenna: 7 violations in build/targets/antenna_bad.gds (38 rules run)``
    * - ``power_design.py``
-     - the ``power.log`` files of ``part_e`` and ``top_f`` themselves (the case ``targets_power_design_top.log``, a top at 0.5 of 10 mW, passes at 12.2%)
-     - ``FAIL idle power of the design 10.196 mW is 21.0% of the workload's 48.612 mW (at most 15%)``
+     - the partition's ``power.log`` of the release 1.1 layout, with ``targets_power_design_bad_top.log``, a top at 8 of 10 mW (the case ``targets_power_design_top.log``, a top at 0.5 of 10 mW, passes at 10.0%)
+     - ``FAIL idle power of the design 12.286 mW is 25.6% of the workload's 48.031 mW (at most 15%)``
+   * - ``scan_en_arrival.tcl``
+     - the final layout of ``part_f`` (release 1.0), whose clock gates take ``test_mode``, and the ECO partition with a window of 5 ns (``SCAN_EN_WINDOW=5``)
+     - ``FAIL scan_en arrival: meb_part: 1044 of 6829 pins have no arrival from scan_en`` on ``part_f``, and ``FAIL scan_en arrival meb_part slow: latest 9.997 ns at clockgate$_859/SCE, 6829 of 6829 pins reached (window 5 ns from a falling to the next rising edge)`` on the ECO
    * - ``ir_sources.py --check``
      - ``targets_ir_sources.toml``: one feed point on each net, against the final layouts of ``part_e`` and ``top_f``
      - ``FAIL ir sources: tests/cases/targets_ir_sources.toml differs from the feed points of build/meb_top/final/meb_top.def (VDD 320, VSS 320)``
@@ -237,4 +243,6 @@ The commands for the cases:
    python3 scripts/check_antenna_strict.py build/targets/antenna_bad.gds --top antenna_plate --out build/targets/antenna_bad
    python3 scripts/ir_sources.py build/meb_top/final/meb_top.def build/meb_part/final/meb_part.def \
        --out tests/cases/targets_ir_sources.toml --check
-   python3 scripts/power_design.py build/targets/power/meb_part/power.log tests/cases/targets_power_design_top.log
+   python3 scripts/power_design.py build/targets_eco1/power/meb_part/power.log tests/cases/targets_power_design_bad_top.log
+   SCAN_EN_LEVEL=meb_part openroad -exit -no_init scripts/scan_en_arrival.tcl
+   SCAN_EN_LEVEL=meb_part SCAN_EN_WINDOW=5 PART_BUILD=build/meb_part_eco1 openroad -exit -no_init scripts/scan_en_arrival.tcl
