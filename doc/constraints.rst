@@ -160,7 +160,7 @@ On the way in, the partition's share is a port buffer, up to about 100 um of spi
    * - ``scan_en``, ``test_mode``
      - 4.0 ns
      -
-     - the top's 2.0 ns, plus 2.0 ns for the top's wire, which leaves 4.42 ns for the buffer tree to every scan flop or clock gate
+     - the top's 2.0 ns, plus 2.0 ns for the top's wire, which leaves 4.42 ns for the buffer tree to every scan flop, and in release 1.0 to every clock gate through ``test_mode``. In release 1.1 ``scan_en`` also reaches every clock gate's test enable, through the tree that ``test_mode`` had, and layout's report misses this budget there, since it times ``scan_en`` at the functional period. Scan needs only the 20 ns between a falling and a rising edge of the shift clock (Specification, section Clock gates in scan), which the report of ``scan_en`` arrivals checks.
 
 The 0.3 ns on the ADC inputs covers an ``sg13g2_buf_2`` with 20 fF of load at the slow corner, about 0.16 ns by the cell Liberty table, and the difference between the top's and the partition's mean clock arrival. The budgets hold each level to its share and no more. Whether the levels' clock arrivals line up is shown only by flat timing of the routed top with the routed partitions.
 

@@ -149,8 +149,8 @@ The top's clock gates (Specification, section Clock gates of the top) were then 
    * - G7
      - medium
      - ``test_mode`` opens every gate also in scan capture, so a gate whose enable is stuck at 0 cannot be found by a scan test.
-     - Open. The project has no fault coverage target and runs no ATPG, and ``test_mode`` also bypasses the reset synchronizers in capture. Opening the gates from ``scan_en`` instead is listed for a later revision.
-     - not covered
+     - Closed. In release 1.1 the test enable of every clock gate, the gates inserted by synthesis included, is ``scan_en``, so each gate follows its own enable at a capture edge, and ``test_mode`` only bypasses the reset synchronizers and copies (Specification, section Clock gates in scan). The bank port gates are still not observable (G10).
+     - capture test, ``runs/018``
    * - G8
      - low
      - The far-side reset copies asserted asynchronously into domains whose other registers they do not clear, so a reader could capture a register in the middle of its clear.
@@ -161,5 +161,27 @@ The top's clock gates (Specification, section Clock gates of the top) were then 
      - The text did not say how an unknown downlink byte reaches ``DL_ERRORS`` across clocks.
      - The receiver pushes it as a command entry of its own, which the decode counts in ``clk_core``.
      - ``+test=review_c`` and ``+test=gating`` (``reset_core_closed``)
+   * - G10
+     - medium
+     - A bank write gate of one partition whose enable is stuck at 0. No event is ever written to that bank, yet no pattern with one capture edge fails. The four bank port gates of a partition clock only macro ports, and the macros are in no chain. A write at the capture edge is seen only through a read at a later edge, and a read only by the port B capture registers at the edge after it, which is already a shift edge. The Specification's statement that scan observes the enable logic in front of each gate is therefore wrong for these 16 gates. The merge and frame gates are observed through their other registers, but the FIFO macro ports behind them are not.
+     - Open. The Specification should name the bank port gates as not observable by scan. A pattern needs three capture edges (write, read of the same address, capture of the read data) to reach them. The macros' BIST inputs are tied inactive, so only a functional test on the tester would find such a fault.
+     - not covered. The capture test can tell these gates apart only at the macro pins, since the chains unload the same values with the enable forced to 0 or 1.
+   * - G11
+     - medium
+     - The tester lowers ``scan_en`` one shift period before the capture edge, as the Specification's rule allows. On a free-running 25 MHz clock that instant is the last shift edge itself. Near the ``scan_en`` pin the change arrives within the hold window of that edge, so some flops load their functional input and some gate latches close on a changing test enable and pass a shortened pulse. The unloaded chains then do not match the load. Raising ``scan_en`` one period before the first shift edge hits the capture edge in the same way. The rule bounds only the late side, the Interface gives ``scan_en`` no timing, and neither mode sees ``scan_en`` change, because func holds it low and shift holds it high. A clock pulse stays whole only where the change misses the setup and hold window of the gate's latch at the rising edge.
+     - Closed. The Specification (section Clock gates in scan), the Interface (section Scan) and the integration notes now require the tester to change ``scan_en`` only at a falling edge of the shift clock, 20 ns after the last rising edge and 20 ns before the next. The change reaches the gates while the clock is low and long after the hold window of the last edge, so the early side needs no delay from the tree, and the late side is the latest arrival with setup within 20 ns at the slow corner.
+     - Late side by the report of the latest ``scan_en`` arrival against the 20 ns window (``make eco1-scan-en-arrival``, ``runs/018``), which does not add the pins' setup. Early side by the rule alone, not by a test.
+   * - G12
+     - low
+     - A pattern loads the command FIFO's read and write pointers on entry 3, a push from the receiver and a synchronized write pointer that shows the FIFO not empty, and all three clocks pulse the capture edge together. Entry 3 loads at the ``clk_dn`` edge while ``cmd_word`` reads it at the ``clk_core`` edge, so ``cmd_word`` takes the old or the new entry, depending on the skew between two clock trees that are built and timed apart. The Gray pointers into the first synchronizer stages race in the same way. The documents do not say which clocks pulse at a capture edge, and the capture cycle (``scan_en`` low, ``test_mode`` high) belongs to neither mode.
+     - Open. The Specification should state that a capture edge pulses one clock, or that a pattern which pulses more than one takes the registers at the end of a path between clocks (the first synchronizer stages and ``cmd_word``) as unknown.
+     - not covered
+   * - G13
+     - low
+     - A pattern lowers ``rst_up_n`` and raises it again with ``test_mode`` high. With the copies bypassed, the pin clears and releases the ``clk_core`` write side of the merge FIFO at once, as it does the ``clk_up`` read side. A release close to a rising edge of either clock takes some registers out of reset one edge before others, which brings back the reset crossings that G8 removed. The documents only say that the resets are held high while the chains shift and at each capture edge that does not test a reset. They give no rule for when a reset pin may change against the clocks, and none for ``test_mode``, whose change moves every reset net between its pin and a synchronizer that the last pattern loaded.
+     - Open. The Interface should require that a reset pin or ``test_mode`` changes only while every clock is stopped, with recovery and removal met at the next edge of each clock.
+     - not covered
 
 The gating run was also seen to fail on copies of the RTL with one wake term dropped: ``trig_l1`` or ``trig_time_reset`` from the slot gate, and ``count_dl_error`` or ``cfg_pending`` from the command gate. Dropping ``count_timeout`` or the ``slot_closed`` input term from the slot gate was not caught by the bench, since the slot gate's ``busy`` term (a slot not free) already covers both cases. The free-clock assertions in ``meb_top`` fail on a dropped ``slot_busy``, ``trig_l1``, ``cmd_valid``, entry write, ``read_valid`` or registered ``has_data`` term. A dropped reset term of the command gate was not caught, since the asynchronous reset clears the registers behind it anyway.
+
+Rows G10 to G13 come from a review of release 1.1 made in the same way, in which the test enable of every clock gate moved from ``test_mode`` to ``scan_en`` (Specification, section Clock gates in scan).

@@ -5,10 +5,12 @@ Cunner-MEB enters the chip as one hard block, ``meb_top``, which holds the top l
 
 The figures in this chapter come from the release layouts ``part_f`` and ``top_j``, built from commits ``6a71929`` (partition) and ``83e60ca`` (top), and from the whole sign-off runs on them in ``build/signoff/meb_part`` and ``build/signoff/meb_top``. Each table names the run or script behind it, and `Refreshing the figures`_ gives the commands that write them again after a rebuild.
 
+Release 1.1 is release 1.0 with one metal-only ECO on both levels, which takes the test enable of every clock gate from ``scan_en`` (Specification, section Clock gates in scan). It adds, removes, moves and resizes no cell, keeps every pin, the outline, the clock tree and the base layers, and routes again 2 nets of the partition and 22 of the top. Its layouts are ``build/meb_part_eco1`` and ``build/meb_top_eco1``, signed off in ``build/signoff/meb_part_eco1`` and ``build/signoff/meb_top_eco1``. The figures of release 1.0 in this chapter hold for release 1.1 where no other is given: both runs read the same slack but at the top (setup 1.343 ns against 1.360 ns), and the block's power is 47.0115 mW against 47.0111 mW. The partition's LEF differs only in the antenna areas given for ``scan_en``.
+
 Deliverables
 ------------
 
-``make handoff`` gathers the views of both levels from the signed-off layouts into ``build/handoff`` and lists each file with its checksum, the commit and the sign-off runs that passed on those layouts in ``MANIFEST.json``.
+``make handoff`` gathers the views of both levels of release 1.1 from the ECO's signed-off layouts into ``build/handoff`` and lists each file with its checksum, the release, the commit and the sign-off runs that passed on those layouts in ``MANIFEST.json``.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +31,7 @@ Deliverables
    * - ``meb_top_{func,shift}_{corner}.sdc``, ``meb_part_{func,shift}_{corner}.sdc``
      - constraints by mode and corner that read no other file, every budget as a number
 
-The timing views of both levels and the top's abstract are written by ``make handoff`` from the final databases with sign-off's parasitics. The partition's abstract is the one that the top was built and signed off with, and it must equal one written again from the partition's database. The signed-off layouts are kept under ``build/held/part_f`` and ``build/held/top_j``. The constraints take the mean clock arrival from sign-off's SDC helper (``/opt/signoff/sdc.tcl``), which a chip-level timing run must also read, or replace with the mean arrivals that sign-off reports (see `Clocks`_). The DEF and the GDS share their origin at the lower-left corner of the die, and the GDS carries the die outline on the kit's boundary layer (189/4).
+The timing views of both levels and the top's abstract are written by ``make handoff`` from the final databases with sign-off's parasitics. The partition's abstract is the one that the top was built and signed off with, and it must equal one written again from the partition's database. The signed-off layouts are kept under ``build/held/part_f`` and ``build/held/top_j``. The delivered constraints are plain SDC and read no other file. Each port budget is written as a number against the clock pin of one register of the level, the one whose arrival lies nearest the mean clock arrival at that corner (``-reference_pin``), which ``make handoff`` picks on the routed layout with the parasitics of the same corner, as sign-off does (see `Clocks`_). A chip-level timing run reads the timing views, which need no constraints of the block. Where the block itself is timed, the constraints of one mode and corner are read with the level's final netlist and the parasitics of that corner, and the top with the partition's timing view of the same corner, as ``make handoff`` checks each file. The DEF and the GDS share their origin at the lower-left corner of the die, and the GDS carries the die outline on the kit's boundary layer (189/4).
 
 Outline and pins
 ----------------
@@ -316,9 +318,9 @@ The block has 20 scan chains, each inside one clock domain, so shift needs no lo
      - ``clk_dn``
      - 299
 
-The chains hold all 24,767 scan flops. In shift, ``scan_en`` and ``test_mode`` are high and every clock runs at 25 MHz from the tester. The longest chain therefore loads in 1,447 cycles, 57.9 us. ``test_mode`` opens every clock gate and bypasses the reset synchronizers and copies, so the reset pins reach every register directly, and in functional use both pins are held low. Chains 16, 17 and 19 have a delay cell between the pin and their first flop, added for hold at the fast corner, so those inputs need nothing from the chip beyond the budget's minimum of 0 ns.
+The chains hold all 24,767 scan flops. In shift, ``scan_en`` and ``test_mode`` are high and every clock runs at 25 MHz from the tester. The longest chain therefore loads in 1,447 cycles, 57.9 us. In release 1.1 ``scan_en`` opens every clock gate of both levels, so every flop shifts, and the tester lowers it for each capture edge, at which every gate follows its own enable as in functional use. ``test_mode`` is raised before the first shift and held high to the end of the test. It bypasses the reset synchronizers and copies, so the reset pins reach every register directly, and it has no other function. In functional use both pins are held low. In release 1.0 ``test_mode`` also opened every clock gate, in capture as well. Chains 16, 17 and 19 have a delay cell between the pin and their first flop, added for hold at the fast corner, so those inputs need nothing from the chip beyond the budget's minimum of 0 ns.
 
-Sign-off times the shift and the functional mode each with ``scan_en`` and ``test_mode`` held, so the switch of either pin is not timed at sign-off. Layout times ``scan_en`` as an ordinary input of ``clk_core`` with 2.0 ns of input delay at the functional period, which gives it a buffer tree, and its worst path in the final report of ``top_j``, into a ``clk_dn`` register under the 8.0 ns crossing bound, meets with 1.30 ns to spare. Layout disables timing from ``test_mode``, since sign-off times no path from it, so the switch of ``test_mode`` is timed nowhere. The tester therefore changes ``scan_en`` and ``test_mode`` at least one shift period (40 ns) before the next clock edge of any domain.
+Sign-off times the shift and the functional mode each with ``scan_en`` and ``test_mode`` held, so the switch of either pin is not timed at sign-off. The tester changes ``scan_en`` only at a falling edge of the shift clock, 20 ns after one rising edge and 20 ns before the next, and raises ``test_mode`` at least one shift period before the first shift edge. A change at the falling edge reaches every clock gate while the clock is low, so no clock pulse is shortened, and it comes long after the hold window of the edge before. In the ECO layouts the latest arrival of ``scan_en`` at any scan flop's scan enable or clock gate's test enable, from the block's pin with no input delay at the slow corner, is 11.642 ns (at a clock gate's test enable in ``u_part1``) over all 28,956 such pins, against the 20 ns window (``make eco1-scan-en-arrival``, release 1.1 layouts). In release 1.0 layout timed ``scan_en`` as an ordinary input of ``clk_core`` with 2.0 ns of input delay at the functional period, which gave it a buffer tree to every scan flop. In release 1.1 the same tree also reaches the clock gates, through the buffers that served ``test_mode``, and layout's report at the functional period misses there, which scan does not need. Layout disables timing from ``test_mode``, since sign-off times no path from it, so the switch of ``test_mode`` is timed nowhere.
 
 Power
 -----
@@ -334,7 +336,7 @@ The figures are standard-cell power at the typical corner, with the SRAMs and th
      - sustained workload
      - idle share
      - run
-   * - ``meb_part``, one copy
+   * - ``meb_part``, ``u_part0``
      - 1.069 mW
      - 9.493 mW
      - 11.3%
@@ -344,13 +346,18 @@ The figures are standard-cell power at the typical corner, with the SRAMs and th
      - 7.300 mW
      - 15.6%
      - Runs, *Release layouts and the clean run*
+   * - ``meb_part``, ``u_part1`` to ``u_part3``
+     - 1.069 to 1.079 mW
+     - 9.503 to 9.523 mW
+     - 11.2 to 11.3%
+     - Runs, *Release 1.1*
    * - whole design, four partitions and the top
-     - 5.416 mW
-     - 45.272 mW
+     - 5.426 mW
+     - 45.331 mW
      - 12.0%
-     - Runs, *Release layouts and the clean run*
+     - Runs, *Release 1.1*
 
-The whole design meets the specification's idle limit of 15%. The top's own cells are only reported, at 15.6%, because the limit is applied to the design as a whole. The whole-design figure takes every partition at the activity of ``u_part0``, which the traces follow. Sign-off's own power check of the workload, over the whole run and with the macros included, gives 8.85 mW for a partition. For the block, the four partitions and all macros included, it gives 47.01 mW (release run of ``top_j``).
+The whole design meets the specification's idle limit of 15%. The top's own cells are only reported, at 15.6%, because the limit is applied to the design as a whole. The whole-design figure takes each partition instance, ``u_part0`` to ``u_part3``, at its own activity in the testbench: 5.426 of 45.331 mW, 12.0%, on the release 1.0 layouts and on the release 1.1 ECO alike (``make power-ratio`` and ``make eco1-power-ratio``). Sign-off's own power check of the workload, over the whole run and with the macros included, gives 8.85 mW for a partition. For the block, the four partitions and all macros included, it gives 47.01 mW (release run of ``top_j``).
 
 Physical verification
 ---------------------

@@ -70,11 +70,11 @@ Top ports
    * - ``scan_en``
      - in
      -
-     - scan shift enable
+     - scan shift enable, which also opens every clock gate (see `Scan`_)
    * - ``test_mode``
      - in
      -
-     - opens every clock gate and bypasses the reset synchronizers
+     - bypasses the reset synchronizers and copies (see `Scan`_)
    * - ``scan_in[19:0]``
      - in
      - own
@@ -462,7 +462,7 @@ The first L2 for a slot in writing decides its outcome: once the accepted flag i
 Partition ports
 ---------------
 
-All partition ports are on ``clk_core``. Every input except ``adc_data`` and ``adc_valid`` is registered at the partition's edge, and every output comes from a register.
+All partition ports are on ``clk_core``. Every functional input except ``adc_data`` and ``adc_valid`` is registered at the partition's edge, and every output comes from a register. ``rst_n``, ``scan_en``, ``test_mode`` and ``scan_in`` are not registered.
 
 .. list-table::
    :header-rows: 1
@@ -507,9 +507,15 @@ All partition ports are on ``clk_core``. Every input except ``adc_data`` and ``a
    * - ``cfg_ack``, ``cfg_rdata[15:0]``
      - out
      - pulse three cycles after ``cfg_valid``; ``cfg_rdata`` holds the register's value (the old value for a write)
-   * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+   * - ``scan_en``
+     - in
+     - scan shift enable, which also opens every clock gate of the partition (see `Scan`_)
+   * - ``test_mode``
+     - in
+     - no function, kept so that the partition's pins are unchanged (see `Scan`_)
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, out
-     - scan
+     - ends of the partition's four scan chains
 
 ``rd_ready`` is registered at the partition's edge like every other input, so a word moves at a rising edge at which ``rd_valid`` is high and ``rd_ready`` was high at the edge before. ``rd_valid`` and ``rd_data`` hold once ``rd_valid`` is high until the word moves. The partition never accepts ``rd_start`` for a slot whose ``slot_closed`` bit is low; such a pulse is ignored and the merger must not send it.
 
@@ -546,6 +552,45 @@ What each reset alone does at the ports:
 - ``rst_core_n`` alone: open slots and their data are lost and ADC samples are ignored until the release. Commands whose first byte arrives before the command FIFO's write side leaves reset, two ``clk_dn`` cycles after ``rst_core_n`` rises, are lost. The uplink can still move up to three words after ``rst_core_n`` falls, as section Uplink gives. The framer, if it is inside a frame, completes that frame with filler words of reason 3 up to the header's count, then drops merge FIFO entries until a marked header. Commands in the command FIFO are lost, and so are those that enter it before its write side's copy asserts. The downlink receiver keeps its packet alignment.
 - ``rst_up_n`` alone: the merge FIFO is emptied. After the release the framer sends 264 link idle words, more than the longest frame of 257 words, so that a receiver that was inside a frame finds a header position again. It then drops merge FIFO entries until a marked header. While the FIFO's write side is held in reset, the merger waits. Slots and events are not lost, apart from the frame that was being sent and the entries that were dropped.
 - ``rst_dn_n`` alone: commands in the command FIFO are lost, and the receiver ignores ``dl_data`` until eight idle bytes in a row have been received.
+
+Scan
+----
+
+Every register is a scan flop, and every clock gate has a test enable. A scan test holds ``test_mode`` high from its start to its end. It shifts the chains with ``scan_en`` high and lowers ``scan_en`` for each capture edge. The resets are held high while the chains shift. In functional use both pins are held low.
+
+.. list-table:: Test pins in release 1.1
+   :header-rows: 1
+   :widths: 12 10 28 28 22
+
+   * - pin
+     - level
+     - shift (``scan_en`` and ``test_mode`` high)
+     - capture (``scan_en`` low, ``test_mode`` high)
+     - functional use (both low)
+   * - ``scan_en``
+     - top
+     - every scan flop loads its scan input and every clock gate is open, in the partitions as well
+     - every scan flop loads its functional input, and every clock gate passes the edge only where its own enable is high
+     - as in capture
+   * - ``scan_en``
+     - partition
+     - the same for the partition's own scan flops and clock gates
+     - the same for the partition's own scan flops and clock gates
+     - as in capture
+   * - ``test_mode``
+     - top
+     - every reset synchronizer and far-side copy is bypassed, so each reset pin clears its registers at once and releases them as soon as it rises, and each partition's ``rst_n`` follows ``rst_core_n``
+     - as in shift
+     - each reset is released through its synchronizer and reaches the far domains through its copies (see `Resets`_)
+   * - ``test_mode``
+     - partition
+     - none
+     - none
+     - none
+
+The value of ``scan_en`` before a rising edge decides that edge, for the clock gates as for the scan flops. The tester changes ``scan_en`` only at a falling edge of the shift clock, 20 ns before the next rising edge, and a change there leaves every clock pulse whole. At a capture edge every clock gate acts as in functional use. A block whose gate does not pass the edge keeps its registers, and a macro port behind such a gate is neither written nor read. Every macro port is clocked while the chains shift, so a scan test does not keep the contents of the event buffer or the merge FIFO.
+
+In release 1.0 ``test_mode`` also opened every clock gate, in capture as well, and ``scan_en`` went to the scan flops only.
 
 Timing rules at the ports
 -------------------------

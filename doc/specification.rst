@@ -59,7 +59,9 @@ The core clock is twelve times the sample clock, so a sample frame is 12 core cy
 
 Every crossing is a Gray-coded pointer or a reset through a two-stage synchronizer (``meb_sync``). Crossing paths are bounded at 8.0 ns, which is below the shortest source period (8.68 ns), so the bits of a Gray pointer never arrive a whole cycle apart.
 
-There are two modes. In ``func`` the clocks run at the rates above. In ``shift``, ``scan_en`` and ``test_mode`` are high and every clock runs at 25 MHz from the tester. Every scan chain stays inside one clock domain, so shift needs no lockup latch. ``test_mode`` opens every clock gate and bypasses the reset synchronizers.
+There are two modes. In ``func`` the clocks run at the rates above, and ``scan_en`` and ``test_mode`` are low. In ``shift``, ``scan_en`` and ``test_mode`` are high and every clock runs at 25 MHz from the tester. Every scan chain stays inside one clock domain, so shift needs no lockup latch. A scan test holds ``test_mode`` high from its start to its end and lowers ``scan_en`` for each capture edge.
+
+Every register is a scan flop, and the test enable of every clock gate, at both levels and including the gates that synthesis inserts, is ``scan_en``. Every gate is therefore open while the chains shift, and at a capture edge each gate follows its own enable as in functional use, so the enable logic in front of a gate can be observed by scan. ``test_mode`` only bypasses the reset synchronizers and copies, which are all in the top. Nothing in the partition reads its ``test_mode`` pin, which is kept so that the partition's pins are unchanged. In release 1.0 the test enable of every gate was ``test_mode``, which held every gate open in capture as well. The gates in scan are described in `Clock gates in scan`_.
 
 Resets
 ------
@@ -424,12 +426,15 @@ Clock structure
 
 ``clk_core`` enters each partition in the spine at the north edge, and the partition's root gates sit beside its root, so that the ungated tree is short. The root gates of a partition serve:
 
-- the capture registers, the frame counter and the ring's entry gates, open in the ``adc_valid`` cycle, in the cycle after an accepted frame, and in the cycle in which the trigger input register holds a time reset
+- the capture registers and the frame counter, open in the ``adc_valid`` cycle, in the cycle after an accepted frame, and in the cycle in which the trigger input register holds a time reset
+- the pre-trigger ring's pointer and output register and the ring's entry gates, open in the two cycles of each frame in which the ring writes the frame and copies out the oldest entry, with each entry gate open in the write cycle of its own entry
 - the cluster former and staging, open from ``trg_open`` in the trigger input register while the window is pending, open, draining or discarding
 - the writer, open while a window is open, while a cluster or the event trailer waits to be written, and while an ``ECC_TEST`` flip or a truncation is pending
 - the reader, open from ``rd_start`` in the readout input register until the segment's last word has moved, and for each ECC event
 - the configuration registers, open for every access, read or write, until ``cfg_ack`` has fallen, and for each event that a counter counts
 - each event bank's write port and read port, open in the cycle of an access, so that the macros' clock pins are off the ungated tree
+
+The writer's and the reader's gates are also open while ``rst_n`` is low and at the first edge after its release. Every gate of the partition is open while ``scan_en`` is high.
 
 The writer's ``slot_closed`` register and the ``ECC_TEST`` flip enables are on the ungated tree, so that ``trg_free`` and the store's clear act in the next cycle whatever the gates do.
 
@@ -438,7 +443,7 @@ The top's gates are listed in the next section. Only logic that must see work ar
 Clock gates of the top
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each gate of the top is a latch-based clock gate (``meb_clock_gate``) beside the root of its clock. Its enable is sampled in the cycle before the edge that it passes, so a register behind it loads at an edge only if the enable was high in the cycle before. Every enable is the OR of all conditions under which a register behind the gate would change at the next edge, taken from signals that are already stable in that cycle, so each gated block is cycle for cycle the block that it would be on the free clock. Waking costs no cycle, and no command, sample or trigger is lost while a gate is closed. Every gate is also held open while its domain is in reset and by ``test_mode``.
+Each gate of the top is a latch-based clock gate (``meb_clock_gate``) beside the root of its clock. Its enable is sampled in the cycle before the edge that it passes, so a register behind it loads at an edge only if the enable was high in the cycle before. Every enable is the OR of all conditions under which a register behind the gate would change at the next edge, taken from signals that are already stable in that cycle, so each gated block is cycle for cycle the block that it would be on the free clock. Waking costs no cycle, and no command, sample or trigger is lost while a gate is closed. Every gate is also held open while its domain is in reset and while ``scan_en`` is high.
 
 .. list-table:: Clock gates of the top
    :header-rows: 1
@@ -480,6 +485,120 @@ The configuration block's and the merger's input registers from the partitions l
 An L1 after a long idle passes the closed gates as follows. The receiver decodes it in ``clk_dn`` and writes an entry, whose own gate is open in that cycle. The write pointer crosses in two ``clk_core`` cycles. The synchronized pointer makes the FIFO not empty, which opens the command gate for the next edge, the edge at which an ungated read side would also have taken the command. The decoded trigger pulse opens the slot gate for the edge at which the slot manager acts on it, and the slot manager's ``trg_open`` and counter pulses keep it open for the edge that clears them. The partitions' rings and frame counters run on their own capture gates in every ``adc_valid`` cycle, whatever the top's gates do, so the window of that L1 still reaches back the whole pre-trigger depth.
 
 A held slot keeps the slot gate open, so its closing-time counter runs for the whole L2 timeout, and the timeout expires with the command gate closed. The count pulse that it raises opens the configuration gate for the edge that counts it. A reset of one domain clears the registers behind a closed gate asynchronously and opens the gate until the reset is released, so the first edge after the release finds the same state as on a free clock.
+
+Clock gates in scan
+~~~~~~~~~~~~~~~~~~~
+
+Every clock gate is the kit's latch-based gate (``sg13g2_slgcp_1``). Its latch is transparent while the clock is low and takes the OR of the enable and the test enable, and the gate passes the clock while the latch holds a 1. The value that the test enable has before a rising edge therefore decides that edge, as ``scan_en`` does for a scan flop. The test enable of every gate is ``scan_en``. The tester changes ``scan_en`` only at a falling edge of the shift clock, half a shift period (20 ns) after one rising edge and 20 ns before the next. A change then reaches every gate while the clock is low, when the gated clock is low whatever the latch holds, so no clock pulse is shortened, and it comes long after the hold window of the last edge. The ``scan_en`` tree must therefore deliver a change to every scan flop and every clock gate, with their setup, within 20 ns at the slow corner. A change near a rising edge can shorten a pulse or load a flop with the wrong input, and is not allowed.
+
+Release 1.1 has the clock gates of the release 1.0 layouts. The final netlists of ``part_f`` and ``top_j`` hold 1,044 gates in each partition, the 22 of the RTL and 1,022 that synthesis inserted for register enables, and 13 in the top, all of the RTL. An inserted gate clocks three to five registers that share one enable, and its registers hold at an edge that it does not pass, exactly as the enable of the RTL gives. In release 1.0 every inserted gate was open at a capture edge, so each register behind one loaded its data input whatever its enable. Six inserted gates are on the partition's ungated tree (the phase counter and the fields of the configuration input register). Every other inserted gate sits below a gate of the RTL, sixteen of them below each ring entry's gate, which itself sits below the ring gate. A gate below another passes an edge only where both are open, so its enable is seen at a capture edge only in a pattern that also opens the gates above it.
+
+The table gives each gate of the RTL, what its enable is taken from and what its block does at a capture edge that the gate does not pass. An enable taken from a register behind the same gate cannot keep that gate closed into the next shift, because ``scan_en`` opens it whatever the register holds.
+
+.. list-table:: Clock gates at a capture edge (``scan_en`` low, ``test_mode`` high)
+   :header-rows: 1
+   :widths: 15 9 21 23 20 12
+
+   * - gate
+     - clock
+     - clocks
+     - enable from
+     - gate closed at the capture edge
+     - relied on ``test_mode``
+   * - capture (``u_gate_capture``)
+     - ``clk_core``
+     - the sample registers and the frame counter, through 20 inserted gates
+     - ``adc_valid`` at the pin, the accept marker and the time reset in the trigger input register, all on the ungated tree
+     - samples and frame count hold
+     - no
+   * - ring (``u_gate_ring``)
+     - ``clk_core``
+     - the ring's pointer, filled flags and output register, and the 12 entry gates
+     - the phase counter (write and copy cycles), on the ungated tree
+     - pointer and output register hold, and no entry is written
+     - no
+   * - ring entry 0 to 11 (``u_ring.g_entry[k].u_gate``)
+     - ring gate's output
+     - the 80 flops of one entry, through 16 inserted gates
+     - the write cycle and the entry's bit of the ring pointer, which is behind the ring gate
+     - the entry holds
+     - no
+   * - window (``u_gate_window``)
+     - ``clk_core``
+     - the window, the cluster former and the eight staging lanes
+     - the window's state, behind this gate, and ``trg_open`` in the trigger input register
+     - window, former and lanes hold
+     - no
+   * - configuration (``u_gate_config``)
+     - ``clk_core``
+     - the registers, the access stage, ``cfg_ack``, ``cfg_rdata`` and the counters
+     - the configuration input register, the access stage and ``cfg_ack`` behind this gate, and the counters' event pulses on the ungated tree
+     - registers and counters hold
+     - no
+   * - writer (``u_store.u_writer_gate``)
+     - ``clk_core``
+     - the writer without its ``slot_closed`` register, and the write address, data and enable registers of both banks
+     - the writer's state and pulses behind this gate, ``win_open`` from behind the window gate, and ``reset_done`` on the ungated tree
+     - the writer holds, and a bank write enable keeps its loaded value
+     - no
+   * - reader (``u_store.u_reader_gate``)
+     - ``clk_core``
+     - the reader and the port B capture registers of both banks
+     - the reader's state and ECC pulses behind this gate, ``rd_start`` in the readout input register, and ``reset_done``
+     - the reader and the capture registers hold
+     - no
+   * - bank 0 and 1 write (``u_store.u_bankN.u_write_gate``)
+     - ``clk_core``
+     - port A of the bank's two macros
+     - the bank's write enable register, behind the writer gate, which is also the macros' port A enable
+     - port A does not cycle and nothing is written
+     - no
+   * - bank 0 and 1 read (``u_store.u_bankN.u_read_gate``)
+     - ``clk_core``
+     - port B of the bank's two macros
+     - the bank's read enable register, behind the reader gate, which is also the macros' port B enable
+     - port B does not cycle, and its output keeps the last word read
+     - no
+   * - command (``u_cg_cmd``)
+     - ``clk_core``
+     - the command FIFO's read side, the command decode and the configuration queue
+     - the FIFO's empty flag (read pointer behind this gate, synchronized write pointer on the ungated tree), the output register, decoded pulses and configuration queue behind this gate, and the read side's reset
+     - all hold, and no command is taken
+     - no
+   * - slot (``u_cg_slot``)
+     - ``clk_core``
+     - the slot manager
+     - the decoded pulses behind the command gate, the slot manager's own state and pulses, the partitions' ``slot_closed`` and the core reset
+     - all hold
+     - no
+   * - configuration (``u_cg_cfg``)
+     - ``clk_core``
+     - the configuration block, its counters and the readback queue
+     - the configuration queue and the count pulses behind the command and slot gates, the block's own busy flag and the core reset
+     - all hold
+     - no
+   * - merge (``u_cg_merge``)
+     - ``clk_core``
+     - the merger, the merge FIFO's write side and port A of both FIFO macros
+     - the slot manager's ``read_valid``, the configuration block's ``readback_valid``, the merger's busy flag and the FIFO's write enable behind this gate, and the write side's reset
+     - all hold, and port A does not cycle
+     - no
+   * - frame (``u_cg_up``)
+     - ``clk_up``
+     - the merge FIFO's read side, the framer and port B of both FIFO macros
+     - the FIFO's empty flag (read pointer behind this gate, synchronized write pointer on the ungated tree), the framer's busy flag behind this gate, and the read side's reset
+     - all hold, ``ul_valid`` and ``ul_data`` included, and port B does not cycle
+     - no
+   * - entry 0 to 7 (``u_cmd_fifo.g_entry[i].u_cg``)
+     - ``clk_dn``
+     - the 27 flops of one command FIFO entry
+     - the receiver's push and the write pointer, on the ungated tree, and the write side's reset
+     - the entry holds
+     - no
+
+No gate relied on ``test_mode`` to open it at a capture edge. Every reset in the design is asynchronous, no clock gate lies on a reset path, and no register needs a clock edge to be cleared, so a reset pin that a pattern holds low clears the registers behind a closed gate at once. The terms that hold a gate open in reset (the top's gates on their domain's reset, and the partition's writer and reader gates on ``reset_done``) serve a simulation that starts in reset. Under ``test_mode`` the reset nets are the reset pins themselves. The tester holds them high while it shifts and at every capture edge that does not test a reset, so these terms are low and the gates follow their other terms. ``reset_done`` is a scan flop, and a pattern that loads it with 0 opens the writer's and the reader's gates at the capture edge.
+
+Every macro port's own enable is a term of the gate that clocks it. In the partition the bank port gates take exactly the port enables. At the top the FIFO's write enable opens the merge gate, and a read needs the FIFO's not-empty flag, which opens the frame gate. A macro is therefore written or read at a capture edge exactly where its port enable is high, as in release 1.0. While the chains shift, every port gate is open and the macros run with the enables and addresses that the shifting registers present, so a scan test can overwrite the event buffer and the merge FIFO, and can read an address that is written in the same cycle, which the macros do not handle. The read data of a macro are therefore not set by the scan load, and registers that load them at the capture edge (the port B capture registers of the event buffer and the merge FIFO's capture register) take a value that the pattern does not know.
 
 Power
 -----

@@ -401,9 +401,9 @@ The branch of the slot manager in which an accepted slot closes in the cycle in 
    * - ``meb_reader.sv``, ``else if (borrow)`` and its body
      - A borrow needs a cluster length that the code corrects wrongly. Error injection flips at most two bits, which the code always detects.
    * - ``meb_ring.sv``, the else arm of ``if (write && pointer[k])``
-     - The entry's clock gate opens on the same condition, so the arm is reached only with ``test_mode`` high.
+     - The entry's clock gate opens on the same condition, so the arm is reached only with the gate's test enable high (``test_mode`` in release 1.0, ``scan_en`` in release 1.1).
    * - ``meb_window.sv``, the else arm of ``if (open_request)`` in idle
-     - The window's clock gate opens in idle only for ``open_request``, so the arm is reached only with ``test_mode`` high.
+     - The window's clock gate opens in idle only for ``open_request``, so the arm is reached only with the gate's test enable high (``test_mode`` in release 1.0, ``scan_en`` in release 1.1).
    * - ``meb_merger.sv``, the zero arm of ``length == 9'd0 ? ...``
      - A segment starts with its event trailer, whose length is 1 to 256, and an unreadable trailer is sent with a length of 1.
    * - ``meb_merger.sv`` and ``meb_slot_mgr.sv``, ``default:`` of the state case
