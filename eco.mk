@@ -192,11 +192,11 @@ $(ECO)-check-reset-crossings: eco-meb_part eco-meb_top
 
 # every clock gate's enable seen at a capture edge on the ECO's netlists, and none on release 1.0's
 $(ECO)-capture-test: eco-meb_part eco-meb_top
-	$(PYTHON) scripts/capture_test.py meb_top $(ECO_TOP)/final/meb_top.v $(ECO_PART)/final/meb_part.v \
+	THREADS=$(THREADS) $(PYTHON) scripts/capture_test.py meb_top $(ECO_TOP)/final/meb_top.v $(ECO_PART)/final/meb_part.v \
 		--out $(ECO_TARGETS_OUT)/capture/eco
 
 $(ECO)-capture-test-release: gds-meb_part gds-meb_top
-	$(PYTHON) scripts/capture_test.py meb_top $(BUILD)/meb_top/final/meb_top.v $(BUILD)/meb_part/final/meb_part.v \
+	THREADS=$(THREADS) $(PYTHON) scripts/capture_test.py meb_top $(BUILD)/meb_top/final/meb_top.v $(BUILD)/meb_part/final/meb_part.v \
 		--out $(ECO_TARGETS_OUT)/capture/release --expect-none
 
 # the latest arrival of scan_en at a scan flop's or clock gate's test pin, at the slow corner
