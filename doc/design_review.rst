@@ -149,8 +149,8 @@ The top's clock gates (Specification, section Clock gates of the top) were then 
    * - G7
      - medium
      - ``test_mode`` opens every gate also in scan capture, so a gate whose enable is stuck at 0 cannot be found by a scan test.
-     - Closed. In release 1.1 the test enable of every clock gate, the gates inserted by synthesis included, is ``scan_en``, so each gate follows its own enable at a capture edge, and ``test_mode`` only bypasses the reset synchronizers and copies (Specification, section Clock gates in scan). The bank port gates are still not observable (G10).
-     - capture test, ``runs/018``
+     - Closed. In release 1.1 the test enable of every clock gate, the gates inserted by synthesis included, is ``scan_en``, so each gate follows its own enable at a capture edge, and ``test_mode`` only bypasses the reset synchronizers and copies (Specification, section Clock gates in scan). The bank port gates are still not observable by a tester (G10).
+     - capture test, ``runs/018``: on release 1.1 every gate's enable is seen at 0 and 3,337 of 4,189 at 1 (G14), where on release 1.0 no gate shows any difference
    * - G8
      - low
      - The far-side reset copies asserted asynchronously into domains whose other registers they do not clear, so a reader could capture a register in the middle of its clear.
@@ -181,7 +181,12 @@ The top's clock gates (Specification, section Clock gates of the top) were then 
      - A pattern lowers ``rst_up_n`` and raises it again with ``test_mode`` high. With the copies bypassed, the pin clears and releases the ``clk_core`` write side of the merge FIFO at once, as it does the ``clk_up`` read side. A release close to a rising edge of either clock takes some registers out of reset one edge before others, which brings back the reset crossings that G8 removed. The documents only say that the resets are held high while the chains shift and at each capture edge that does not test a reset. They give no rule for when a reset pin may change against the clocks, and none for ``test_mode``, whose change moves every reset net between its pin and a synchronizer that the last pattern loaded.
      - Open. The Interface should require that a reset pin or ``test_mode`` changes only while every clock is stopped, with recovery and removal met at the next edge of each clock.
      - not covered
+   * - G14
+     - low
+     - The capture test of release 1.1 sees every clock gate's enable at 0 but 852 of the 4,189 gates never at 1. Most enables are the exact condition under which a register behind the gate changes, or repeat the enable of the gate above, so forcing one open at a capture edge changes nothing, and the bank port gates share their enable net with the macros' port enables. An enable stuck at 1 on such a gate costs power and no function, and no single capture edge can see it.
+     - Open. Listed as the capture test's miss with each gate's class (``runs/018``). Redundancy is read from the runs and not proved, and the top's frame gate was not reached by the loaded patterns.
+     - capture test, ``runs/018``, failing at 1 for these gates
 
 The gating run was also seen to fail on copies of the RTL with one wake term dropped: ``trig_l1`` or ``trig_time_reset`` from the slot gate, and ``count_dl_error`` or ``cfg_pending`` from the command gate. Dropping ``count_timeout`` or the ``slot_closed`` input term from the slot gate was not caught by the bench, since the slot gate's ``busy`` term (a slot not free) already covers both cases. The free-clock assertions in ``meb_top`` fail on a dropped ``slot_busy``, ``trig_l1``, ``cmd_valid``, entry write, ``read_valid`` or registered ``has_data`` term. A dropped reset term of the command gate was not caught, since the asynchronous reset clears the registers behind it anyway.
 
-Rows G10 to G13 come from a review of release 1.1 made in the same way, in which the test enable of every clock gate moved from ``test_mode`` to ``scan_en`` (Specification, section Clock gates in scan).
+Rows G10 to G13 come from a review of release 1.1 made in the same way, and G14 from its capture test, in which the test enable of every clock gate moved from ``test_mode`` to ``scan_en`` (Specification, section Clock gates in scan).

@@ -55,6 +55,9 @@ Scripts and limits
    * - ``ir_sources.py --check``
      - the partition's supply feed points in ``signoff/meb_part.sources.toml`` against the top's final DEF
      - the file holds exactly the points where the top's TopMetal2 straps join the partition's TopMetal1 pins
+   * - ``capture_test.py``
+     - clock gates whose enable, forced to the value it did not have at one capture edge after a scan load, changes the captured flops or macro contents, in the top's final netlist with the partition's below it
+     - every gate seen at 0 and at 1 on release 1.1; with ``--expect-none``, on release 1.0, no gate at either value
    * - ``scan_en_arrival.tcl``
      - the latest arrival of ``scan_en`` at any scan flop's scan enable or clock gate's test enable at the slow corner, from the pin with no input delay, the top with the partitions' netlists and parasitics below it
      - 20 ns, from the falling edge of the shift clock at which the tester changes ``scan_en`` to the next rising edge (Specification, section Clock gates in scan), with every such pin reached from ``scan_en``
@@ -210,6 +213,9 @@ Each script was run once on an input that breaks its limit. The inputs are in ``
    * - ``power_design.py``
      - the partition's ``power.log`` of the release 1.1 layout, with ``targets_power_design_bad_top.log``, a top at 8 of 10 mW (the case ``targets_power_design_top.log``, a top at 0.5 of 10 mW, passes at 10.0%)
      - ``FAIL idle power of the design 12.286 mW is 25.6% of the workload's 48.031 mW (at most 15%)``
+   * - ``capture_test.py``
+     - release 1.0's final netlists without ``--expect-none``, whose gates are all open in capture
+     - ``FAIL capture meb_top: 0 of 4189 gates seen at 0, 0 of 4189 at 1, in 2048 patterns``
    * - ``scan_en_arrival.tcl``
      - the final layout of ``part_f`` (release 1.0), whose clock gates take ``test_mode``, and the ECO partition with a window of 5 ns (``SCAN_EN_WINDOW=5``)
      - ``FAIL scan_en arrival: meb_part: 1044 of 6829 pins have no arrival from scan_en`` on ``part_f``, and ``FAIL scan_en arrival meb_part slow: latest 9.997 ns at clockgate$_859/SCE, 6829 of 6829 pins reached (window 5 ns from a falling to the next rising edge)`` on the ECO
@@ -244,5 +250,6 @@ The commands for the cases:
    python3 scripts/ir_sources.py build/meb_top/final/meb_top.def build/meb_part/final/meb_part.def \
        --out tests/cases/targets_ir_sources.toml --check
    python3 scripts/power_design.py build/targets_eco1/power/meb_part/power.log tests/cases/targets_power_design_bad_top.log
+   python3 scripts/capture_test.py meb_top build/meb_top/final/meb_top.v build/meb_part/final/meb_part.v
    SCAN_EN_LEVEL=meb_part openroad -exit -no_init scripts/scan_en_arrival.tcl
    SCAN_EN_LEVEL=meb_part SCAN_EN_WINDOW=5 PART_BUILD=build/meb_part_eco1 openroad -exit -no_init scripts/scan_en_arrival.tcl
