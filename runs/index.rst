@@ -122,6 +122,16 @@ Partition ``meb_part``
      - 0
      - 530,641
      - 50.99%
+   * - 018
+     - partition ECO of release 1.1 on ``part_f``, gate test enables from ``scan_en``
+     - ECO, final
+     - -6.395 / -2383.7, ``scan_en`` timed at the functional period
+     - +0.010
+     - +1.101 / +0.004
+     - -
+     - 0
+     - 530,641
+     - 50.99%
 
 Top ``meb_top``
 ---------------
@@ -250,6 +260,16 @@ Top ``meb_top``
      - 0
      - 177,691
      - 87.84%
+   * - 018
+     - top ECO of release 1.1 on ``top_j``, with the partition ECO
+     - ECO, final
+     - -6.413 / -23.8, ``scan_en`` timed at the functional period
+     - +0.029
+     - +1.343 / +0.013
+     - -
+     - 0
+     - 177,691
+     - 87.84%
 
 The top's utilization counts the four partitions as macros, so it is only reported.
 
@@ -372,5 +392,13 @@ Sign-off runs
      - rebuilt by ``make -k signoff``, equal to ``part_f`` and ``top_j``
      - all, with ``record`` compared
      - SIGNOFF PASS at both levels (29 and 30 checks), every target script passed, ``make handoff`` passed at ``b6e0ab1`` (017)
+   * - ``meb_part_eco1`` and ``meb_top_eco1``
+     - the ECO of release 1.1 on ``part_f`` and ``top_j``
+     - all, ``--record``
+     - SIGNOFF PASS at both levels (30 and 31 checks, ``frozen``, ``goals`` and at the top ``levels`` included) (018)
+   * - clean, ``cee05de``
+     - release 1.0 rebuilt by ``make -k signoff``, then the ECO
+     - all four runs, with ``record`` compared
+     - SIGNOFF PASS at all four (29, 30, 30 and 31 checks), release 1.0 rebuilt byte for byte, every target script passed but the capture test's listed miss, ``make handoff`` passed at ``df40ffb`` (018)
 
-The sign-off folders are ``build/signoff_runs/RUN``. ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the whole runs on ``part_f`` and ``top_j``. A run of the timing and layout groups took 5 to 10 minutes on the shared machine. The flow itself took about 90 s for the partition and 90 s for the top, from the floorplan to the GDS and views, with four to eight threads.
+The sign-off folders are ``build/signoff_runs/RUN``. ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the whole runs on ``part_f`` and ``top_j`` and on their ECO. A run of the timing and layout groups took 5 to 10 minutes on the shared machine. The flow itself took about 90 s for the partition and 90 s for the top, from the floorplan to the GDS and views, with four to eight threads.
