@@ -31,7 +31,7 @@ Deliverables
    * - ``meb_top_{func,shift}_{corner}.sdc``, ``meb_part_{func,shift}_{corner}.sdc``
      - constraints by mode and corner that read no other file, every budget as a number
 
-The timing views of both levels and the top's abstract are written by ``make handoff`` from the final databases with sign-off's parasitics. The partition's abstract is the one that the top was built and signed off with, and it must equal one written again from the partition's database. The signed-off layouts are kept under ``build/held/part_f`` and ``build/held/top_j``. The delivered constraints are plain SDC and read no other file. Each port budget is written as a number against the clock pin of one register of the level, the one whose arrival lies nearest the mean clock arrival at that corner (``-reference_pin``), which ``make handoff`` picks on the routed layout with the parasitics of the same corner, as sign-off does (see `Clocks`_). A chip-level timing run reads the timing views, which need no constraints of the block. Where the block itself is timed, the constraints of one mode and corner are read with the level's final netlist and the parasitics of that corner, and the top with the partition's timing view of the same corner, as ``make handoff`` checks each file. The DEF and the GDS share their origin at the lower-left corner of the die, and the GDS carries the die outline on the kit's boundary layer (189/4).
+The timing views of both levels and the top's abstract are written by ``make handoff`` from the final databases with sign-off's parasitics. The partition's abstract is the one that the top was built and signed off with, and it must equal one written again from the partition's database. The signed-off layouts of release 1.0 are kept under ``build/held/part_f`` and ``build/held/top_j``, and those of release 1.1, which ``make handoff`` delivers, are the ECO's in ``build/meb_part_eco1`` and ``build/meb_top_eco1``. The delivered constraints are plain SDC and read no other file. Each port budget is written as a number against the clock pin of one register of the level, the one whose arrival lies nearest the mean clock arrival at that corner (``-reference_pin``), which ``make handoff`` picks on the routed layout with the parasitics of the same corner, as sign-off does (see `Clocks`_). A chip-level timing run reads the timing views, which need no constraints of the block. Where the block itself is timed, the constraints of one mode and corner are read with the level's final netlist and the parasitics of that corner, and the top with the partition's timing view of the same corner, as ``make handoff`` checks each file. The DEF and the GDS share their origin at the lower-left corner of the die, and the GDS carries the die outline on the kit's boundary layer (189/4).
 
 Outline and pins
 ----------------
