@@ -192,8 +192,16 @@ $(ECO)-check-reset-crossings: eco-meb_part eco-meb_top
 
 # every clock gate's enable seen at a capture edge on the ECO's netlists, and none on release 1.0's
 $(ECO)-capture-test: eco-meb_part eco-meb_top
+	mkdir -p $(ECO_TARGETS_OUT)/capture/eco
 	THREADS=$(THREADS) $(PYTHON) scripts/capture_test.py meb_top $(ECO_TOP)/final/meb_top.v $(ECO_PART)/final/meb_part.v \
-		--out $(ECO_TARGETS_OUT)/capture/eco
+		--out $(ECO_TARGETS_OUT)/capture/eco > $(ECO_TARGETS_OUT)/capture/eco.log 2>&1; \
+		status=$$?; cat $(ECO_TARGETS_OUT)/capture/eco.log; exit $$status
+
+# the gates that the capture test did not see at 1, each proved redundant at 1 or refuted, outside make signoff
+.PHONY: $(ECO)-gate-redundancy
+$(ECO)-gate-redundancy:
+	THREADS=$(THREADS) $(PYTHON) tests/proofs/gate_redundancy.py $(ECO_TOP)/final/meb_top.v $(ECO_PART)/final/meb_part.v \
+		--capture-log $(ECO_TARGETS_OUT)/capture/eco.log --out $(ECO_TARGETS_OUT)/redundancy
 
 $(ECO)-capture-test-release: gds-meb_part gds-meb_top
 	THREADS=$(THREADS) $(PYTHON) scripts/capture_test.py meb_top $(BUILD)/meb_top/final/meb_top.v $(BUILD)/meb_part/final/meb_part.v \

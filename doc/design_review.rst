@@ -184,8 +184,8 @@ The top's clock gates (Specification, section Clock gates of the top) were then 
    * - G14
      - low
      - The capture test of release 1.1 sees every clock gate's enable at 0 but 852 of the 4,189 gates never at 1. Most enables are the exact condition under which a register behind the gate changes, or repeat the enable of the gate above, so forcing one open at a capture edge changes nothing, and the bank port gates share their enable net with the macros' port enables. An enable stuck at 1 on such a gate costs power and no function, and no single capture edge can see it.
-     - Open. Listed as the capture test's miss with each gate's class (``runs/018``). Redundancy is read from the runs and not proved, and the top's frame gate was not reached by the loaded patterns.
-     - capture test, ``runs/018``, failing at 1 for these gates
+     - Open. Listed as the capture test's miss with each gate's class (``runs/018``). ``tests/proofs/gate_redundancy.py`` proves 219 of the 221 distinct gates redundant at 1, 849 of the 852 instances. The other three, ``clockgate$_45`` in two partitions and the top's frame gate ``u_cg_up``, are refuted: the loaded patterns missed them.
+     - capture test and ``make eco1-gate-redundancy``, ``runs/018``, both failing on the three instances
 
 The gating run was also seen to fail on copies of the RTL with one wake term dropped: ``trig_l1`` or ``trig_time_reset`` from the slot gate, and ``count_dl_error`` or ``cfg_pending`` from the command gate. Dropping ``count_timeout`` or the ``slot_closed`` input term from the slot gate was not caught by the bench, since the slot gate's ``busy`` term (a slot not free) already covers both cases. The free-clock assertions in ``meb_top`` fail on a dropped ``slot_busy``, ``trig_l1``, ``cmd_valid``, entry write, ``read_valid`` or registered ``has_data`` term. A dropped reset term of the command gate was not caught, since the asynchronous reset clears the registers behind it anyway.
 

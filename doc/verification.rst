@@ -414,7 +414,7 @@ The branch of the slot manager in which an accepted slot closes in the cycle in 
 Scan capture
 ------------
 
-The testbench holds the scan pins low, so scan is verified on the final netlists. ``scripts/scan_shift.py`` shifts a pattern through every chain of each level (``doc/targets.rst``). ``scripts/capture_test.py`` checks that a capture edge observes each clock gate's enable. It runs the top's netlist with the partition's below it, loads the chains, drops ``scan_en`` with ``test_mode`` high, pulses one edge on every clock and compares the captured flops and the macros' contents with runs in which gates' enable pins are forced to the other value. On release 1.0's netlists no gate shows a difference, because ``test_mode`` opened every gate, and ``make eco1-capture-test-release`` requires exactly that. On release 1.1's netlists every gate is seen at 0 and 3,337 of 4,189 at 1 in 2,048 patterns, so ``make eco1-capture-test`` fails and stays in as a listed miss. The 852 gates not seen at 1 are listed with what the runs showed in ``runs/018-release-1.1.rst`` and in the design review (G14). Most enables are exact, so that forcing them open lets through an edge at which nothing changes. This is read from the runs and not proved. The simulation has no delays and pulses all clocks together, and it reads the macros' contents directly, which a tester cannot.
+The testbench holds the scan pins low, so scan is verified on the final netlists. ``scripts/scan_shift.py`` shifts a pattern through every chain of each level (``doc/targets.rst``). ``scripts/capture_test.py`` checks that a capture edge observes each clock gate's enable. It runs the top's netlist with the partition's below it, loads the chains, drops ``scan_en`` with ``test_mode`` high, pulses one edge on every clock and compares the captured flops and the macros' contents with runs in which gates' enable pins are forced to the other value. On release 1.0's netlists no gate shows a difference, because ``test_mode`` opened every gate, and ``make eco1-capture-test-release`` requires exactly that. On release 1.1's netlists every gate is seen at 0 and 3,337 of 4,189 at 1 in 2,048 patterns, so ``make eco1-capture-test`` fails and stays in as a listed miss. The 852 gates not seen at 1 are listed with what the runs showed in ``runs/018-release-1.1.rst`` and in the design review (G14). Most enables are exact, so that forcing them open lets through an edge at which nothing changes. ``tests/proofs/gate_redundancy.py`` proves that with a SAT solver on each gate's fan-in cone for 849 of the 852 instances, and refutes it for three that the random patterns missed. The simulation has no delays and pulses all clocks together, and it reads the macros' contents directly, which a tester cannot.
 
 What is not checked
 -------------------

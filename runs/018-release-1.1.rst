@@ -138,7 +138,20 @@ Capture test
      - the top's frame gate ``u_cg_up``
      - its enable was never low, because the framer's busy flags are seldom all clear in a loaded state
 
-Every gate of the RTL takes as its enable the OR of all conditions under which a register behind it would change (Specification, section Clock gates of the top), and synthesis gives a register's enable its own gate. Where an enable holds exactly that condition, or repeats the condition of the gate above it, a forced 1 lets through an edge at which nothing would change, so such a gate's enable stuck at 1 can cost power but no function, and no single capture edge can see it. That is the reading of the first five classes. It rests on what the runs showed and is not proved. The frame gate was not reached by the loaded patterns.
+Every gate of the RTL takes as its enable the OR of all conditions under which a register behind it would change (Specification, section Clock gates of the top), and synthesis gives a register's enable its own gate. Where an enable holds exactly that condition, or repeats the condition of the gate above it, a forced 1 lets through an edge at which nothing would change, so such a gate's enable stuck at 1 can cost power but no function, and no single capture edge can see it.
+
+``tests/proofs/gate_redundancy.py`` (``make eco1-gate-redundancy``, 8 s, added after the release commit and run on the ECO netlists of the project's build, whose DEFs equal the clean run's) proves this gate by gate with the SAT solver of Yosys on each gate's fan-in cone, with every flop state, macro output and input free, ``scan_en`` low, ``test_mode`` high and the resets inactive: with the enable at 0, no flop or macro port that an edge through the gate reaches can change. Each partition gate is proved once on the partition's netlist, and the top's with the partitions as black boxes. 219 of the 221 distinct gates are proved, which covers 849 of the 852 instances. Two are refuted, and their three instances are gates that the patterns missed: ``clockgate$_45`` (the upper bits of the frame counter, seen at 1 in ``u_part0`` and ``u_part2`` but not in ``u_part1`` and ``u_part3``) and the top's frame gate ``u_cg_up``, whose enable falls only where some 35 flop bits line up. With ``--all`` every gate that the capture test saw at 1 comes out refuted and none proved, so the proof and the simulation agree on every gate, and a gate seen at 1 (``u_part0.clockgate$_100``) given alone fails the proof.
+
+.. code-block:: text
+
+   meb_part RTL gates on the root clock: 2 PROVED, 0 REFUTED, 0 UNDECIDED
+   meb_part RTL macro port gates: 4 PROVED, 0 REFUTED, 0 UNDECIDED
+   meb_part RTL nested gates: 12 PROVED, 0 REFUTED, 0 UNDECIDED
+   meb_part inserted nested gates: 192 PROVED, 1 REFUTED, 0 UNDECIDED
+   meb_top RTL gates on the root clock: 9 PROVED, 1 REFUTED, 0 UNDECIDED
+   FAIL redundancy: 219 of 221 gates proved redundant at 1
+
+The 192 inserted gates are redundant only because the gate above them is closed whenever they are. The proof takes the flops' and macros' functions from the Liberty and the kit's behavioural SRAM model, and it covers one capture edge, as the test does.
 
 Clean run
 ---------
@@ -166,4 +179,4 @@ Not done or open
 
 - The layout picture is release 1.0's: the ECO moved no cell and changed the wires of 2 and 22 nets.
 - The capture test pulses every clock at the one capture edge together in a zero-delay simulation, so paths between clocks are taken as simultaneous (design review, G12). It reads the macros' arrays directly, which a tester cannot (G10).
-- No proof shows that the gates not seen at 1 cannot be seen; their reasons come from what the runs showed.
+- Three gate instances not seen at 1 are not redundant (``clockgate$_45`` in two partitions and ``u_cg_up``): the random patterns missed them, and no targeted pattern was added. The capture test and ``make eco1-gate-redundancy`` both fail on them.
