@@ -136,3 +136,58 @@ def verilate(files, folder, log, top=None, extra=()):
         command += ["--top-module", top]
     run(command + [str(path) for path in files], log)
     return folder / name
+
+
+# the kit's own cell models and the simulator hooks
+KIT_CELL_MODELS = PDK / "libs.ref/sg13g2_stdcell/verilog"
+HOOKS = ROOT / "tools/hooks"
+
+
+def kit_cell_models():
+    """The kit's Verilog cell models, primitives first."""
+    models = [KIT_CELL_MODELS / "sg13g2_udp.v", KIT_CELL_MODELS / "sg13g2_stdcell.v"]
+    missing = [str(path) for path in models if not path.exists()]
+    if missing:
+        raise CannotRun(f"no cell models at {', '.join(missing)}")
+    return models
+
+
+def hook(command, log, timeout=None, cwd=None):
+    """Run a simulator hook that writes its own log, and stop its whole process group at the time limit."""
+    try:
+        process = subprocess.Popen([str(part) for part in command], cwd=cwd, start_new_session=True,
+                                   stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+    except FileNotFoundError:
+        raise CannotRun(f"{command[0]} is missing")
+    try:
+        code = process.wait(timeout=timeout)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, 9)
+        process.wait()
+        raise CannotRun(f"{pathlib.Path(command[0]).name} ran past {timeout} s; see {log}")
+    if code != 0:
+        try:
+            tail = pathlib.Path(log).read_text(errors="replace").splitlines()[-15:]
+        except OSError:
+            tail = ["(no log)"]
+        raise CannotRun(f"{pathlib.Path(command[0]).name} exited {code}; see {log}\n  " + "\n  ".join(tail))
+
+
+def four_state(files, top, folder, log, plusargs=(), timeout=None, cwd=None):
+    """A four-state run from X, cell delays and timing checks off; the file list is kept in the folder."""
+    folder = pathlib.Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    listing = folder / "files.f"
+    listing.write_text("".join(f"{path}\n" for path in files))
+    hook([HOOKS / "four_state.sh", listing, top, log, *plusargs], log, timeout=timeout, cwd=cwd)
+
+
+def two_state(files, folder, log, top=None, extra=()):
+    """Like verilate(), built by the simulator's Verilator-compatible mode."""
+    folder = pathlib.Path(folder)
+    name = f"V{top or 'bench'}"
+    options = ["--binary", "--timing", *BENCH_OPTIONS, *extra, "--prefix", name, "-Mdir", folder, "-j", THREADS]
+    if top:
+        options += ["--top-module", top]
+    hook([HOOKS / "two_state_build.sh", log, *options, *files], log)
+    return folder / name

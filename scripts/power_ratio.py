@@ -137,11 +137,8 @@ def simulate(level, netlist, out):
 
     models = gatesim.cell_models(gatesim.TARGETS / "cells")
     files = [out / "power_trace.vlt", models, *gatesim.SRAM_MODELS, *rtl, netlist, *bench, out / "power_trace.sv"]
-    # with tracing on, the simulator's optimizer stops with an internal error (V3Localize) on the top's
-    # netlist with its command and slot gates, so the top's traced build is not optimized
-    unoptimized = ["-O0"] if level == "meb_top" else []
-    binary = str(gatesim.verilate(files, out / "obj", out / "build.log",
-                                  extra=["--trace", "--trace-underscore", *unoptimized, f"+incdir+{ROOT / 'tb'}"]))
+    binary = str(gatesim.two_state(files, out / "obj", out / "build.log",
+                                   extra=["--trace", "--trace-underscore", f"+incdir+{ROOT / 'tb'}"]))
     start = ["+verilator+rand+reset+2", "+verilator+seed+1"]
 
     # each run once without a trace, for its verdict and window, then again with the trace of that window

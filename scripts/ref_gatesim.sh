@@ -7,10 +7,11 @@ design=${REF_DESIGN:-netlist}
 build=${REF_GATESIM_BUILD:-build/ref/gatesim/$design}
 part_netlist=${REF_PART_NETLIST:-build/ref/meb_part/synth/meb_part.v}
 top_netlist=${REF_TOP_NETLIST:-build/ref/meb_top/synth/meb_top.v}
-cell_models=${REF_CELL_MODELS:-liberty}
-threads=${THREADS:-4}
+cell_models=${REF_CELL_MODELS:-kit}
+jobs=${THREADS:-4}
 run_limit=${REF_GATESIM_TIMEOUT:-3600}
 kit=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref
+simulate=tools/hooks/four_state.sh
 
 cannot_run() {
   echo "$*"
@@ -18,9 +19,10 @@ cannot_run() {
   exit 2
 }
 
-for tool in verilator yosys sha256sum bc timeout; do
+for tool in bc timeout; do
   command -v "$tool" > /dev/null || cannot_run "$tool is not installed"
 done
+[ -x "$simulate" ] || cannot_run "no simulator hook $simulate"
 
 # runs as tb/run.sh lists them
 [ -f tb/run.sh ] || cannot_run "no file tb/run.sh"
@@ -52,7 +54,12 @@ mkdir -p "$build/cells"
 
 # cell models
 case "$cell_models" in
+  kit)
+    cells=("$kit/sky130_fd_sc_hd/verilog/primitives.v" "$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v")
+    defines=(+define+FUNCTIONAL +define+UNIT_DELAY=)
+    ;;
   liberty)
+    command -v yosys > /dev/null || cannot_run "yosys is not installed"
     liberty=$kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
     [ -f "$liberty" ] || cannot_run "no Liberty at $liberty"
     if [ ! -s "$build/cells/sky130_fd_sc_hd.v" ] || [ "$liberty" -nt "$build/cells/sky130_fd_sc_hd.v" ]; then
@@ -86,12 +93,6 @@ EOF
     cells=("$build/cells/sky130_fd_sc_hd.v" "$build/cells/sky130_fd_sc_hd__sdlclkp_1.v")
     defines=()
     ;;
-  kit)
-    # Verilator runs the kit's flop primitives in zero time and in evaluation order, so a value can pass
-    # through two flops at one edge; kept only to show that fault
-    cells=("$kit/sky130_fd_sc_hd/verilog/primitives.v" "$kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v")
-    defines=(-DFUNCTIONAL -DUNIT_DELAY=)
-    ;;
   *)
     cannot_run "REF_CELL_MODELS must be liberty or kit, not $cell_models"
     ;;
@@ -113,51 +114,57 @@ for macro in sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
   memories+=("$build/cells/$macro.v")
 done
 
-# bench build, redone when a source or an option changes
+# file list of the bench
 sources=("${cells[@]}" "${memories[@]}" "${design_files[@]}" tb/meb_tb_pkg.sv tb/meb_tb.sv)
-includes=(tb/*.svh)
-options=(--binary --timing --timescale 1ns/1ps -Itb "${defines[@]}" -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT
-  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module meb_tb)
 {
-  echo "${options[*]}"
-  sha256sum "${sources[@]}" "${includes[@]}"
-} > "$build/sources.new"
+  printf '%s\n' "${defines[@]}" "+incdir+$PWD/tb"
+  for source in "${sources[@]}"; do
+    realpath "$source"
+  done
+} > "$build/files.f"
 
-if [ ! -x "$build/obj/meb_tb" ] || ! cmp -s "$build/sources.new" "$build/sources.txt"; then
-  rm -f "$build/sources.txt"
+# one four-state run from X, compiled with the run; its exit code goes to a file beside the log
+run_one() {
+  local name=$1 run=$2 start end code=0
   start=$(date +%s.%N)
-  verilator "${options[@]}" --Mdir "$build/obj" -o meb_tb -j "$threads" "${sources[@]}" > "$build/build.log" 2>&1 || {
-    tail -n 40 "$build/build.log"
-    cannot_run "the bench did not build, see $build/build.log"
-  }
+  # shellcheck disable=SC2086
+  timeout "$run_limit" "$simulate" "$build/files.f" meb_tb "$build/$name.log" $run ${TB_ARGS:-} +period_ns=8.680 || code=$?
   end=$(date +%s.%N)
-  printf '%-16s %7.1f s\n' "build" "$(echo "$end - $start" | bc)"
-  mv "$build/sources.new" "$build/sources.txt"
-fi
+  echo "$code $(echo "$end - $start" | bc)" > "$build/$name.status"
+}
+
+# runs side by side, one thread each
+rm -f "$build"/*.status
+for index in "${!runs[@]}"; do
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n || true
+  done
+  run_one "${names[$index]}" "${runs[$index]}" &
+done
+wait
 
 status=0
 total=0
 done_runs=0
 failed_runs=0
 for index in "${!runs[@]}"; do
-  run=${runs[$index]}
   name=${names[$index]}
   log="$build/$name.log"
-  start=$(date +%s.%N)
-  code=0
-  # shellcheck disable=SC2086
-  timeout "$run_limit" "$build/obj/meb_tb" $run ${TB_ARGS:-} +period_ns=8.680 > "$log" 2>&1 || code=$?
-  end=$(date +%s.%N)
-  seconds=$(echo "$end - $start" | bc)
+  if [ -s "$build/$name.status" ]; then
+    read -r code seconds < "$build/$name.status"
+  else
+    code=255
+    seconds=0
+  fi
   total=$(echo "$total + $seconds" | bc)
   done_runs=$((done_runs + 1))
 
-  # the simulator's own report and the figures follow the verdict
-  verdict=$(grep -v -E '^(- |FIGURE )' "$log" | tail -n 1)
+  # a pass needs exit code 0 and the bench's own verdict
   if [ "$code" -eq 124 ]; then
     verdict="FAIL: stopped after $run_limit s"
-  elif [ "$verdict" != "BENCH PASS" ] || grep -q -E '%Error|%Fatal' "$log"; then
-    verdict="FAIL: $(grep -m 1 -E '%Error|%Fatal|BENCH FAIL' "$log" || echo "${verdict:-no output, exit code $code}")"
+  elif [ "$code" -ne 0 ] || ! grep -q -x 'BENCH PASS' "$log" || grep -q 'BENCH FAIL' "$log"; then
+    first=$(grep -m 1 -i -E 'error|fatal|BENCH FAIL' "$log" || true)
+    verdict="FAIL: ${first:-no verdict}, exit code $code"
   else
     verdict="PASS"
   fi
@@ -169,7 +176,7 @@ for index in "${!runs[@]}"; do
 done
 
 if [ "$status" -eq 0 ]; then
-  printf '%-16s %7.1f s  PASS, %d of %d runs\n' "overall" "$total" "$done_runs" "$done_runs"
+  printf '%-16s %7.1f s  PASS, %d of %d runs (run time summed)\n' "overall" "$total" "$done_runs" "$done_runs"
 else
   printf '%-16s %7.1f s  FAIL, %d of %d runs failed\n' "overall" "$total" "$failed_runs" "$done_runs"
 fi

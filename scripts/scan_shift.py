@@ -129,17 +129,16 @@ def main():
         cycles = 2 * flush + PATTERN_BITS + 8
 
         (out / "scan_harness.sv").write_text(harness(args.level, ports, chains, flush, cycles))
-        files = [models, gatesim.CLOCK_GATE_MODEL, *gatesim.SRAM_MODELS, *netlists, out / "scan_harness.sv"]
-        binary = gatesim.verilate(files, out / "obj", out / "build.log", top="scan_harness")
-        gatesim.run([str(binary), "+verilator+rand+reset+2", "+verilator+seed+7"], out / "shift.log", timeout=3600)
+        files = [*gatesim.kit_cell_models(), *gatesim.SRAM_MODELS, *netlists, out / "scan_harness.sv"]
+        gatesim.four_state(files, "scan_harness", out, out / "shift.log", timeout=3600)
     except gatesim.CannotRun as error:
         print(f"FAIL scan shift {args.level}: {error}")
         return 1
 
-    # read the samples
+    # read the samples, unknowns included
     samples = {}
     for line in (out / "shift.log").read_text().splitlines():
-        match = re.fullmatch(r"SHIFT (\d+) ([01]+)", line.strip())
+        match = re.fullmatch(r"SHIFT (\d+) ([01xzXZ]+)", line.strip())
         if match and len(match[2]) == chains:
             samples[int(match[1])] = match[2]
     if sorted(samples) != list(range(cycles)):
@@ -151,7 +150,15 @@ def main():
     failed = False
     total = 0
     for chain in range(chains):
-        stream = [int(samples[cycle][chains - 1 - chain]) for cycle in range(cycles)]
+        stream = [samples[cycle][chains - 1 - chain].lower() for cycle in range(cycles)]
+        # every flop starts unknown, and the flush must leave none
+        unknown = [cycle for cycle in range(flush, cycles) if stream[cycle] not in "01"]
+        if unknown:
+            print(f"FAIL chain {chain}: {SCAN_OUT}[{chain}] unknown in {len(unknown)} cycles after the flush, "
+                  f"first at cycle {unknown[0]}")
+            failed = True
+            continue
+        stream = [int(value) if value in "01" else 0 for value in stream]
         expected = pattern(chain)
         first = next((cycle for cycle in range(flush, cycles) if stream[cycle]), None)
         if first is None:
