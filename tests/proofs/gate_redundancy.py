@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
 import concurrent.futures
+import hashlib
+import json
 import os
 import pathlib
 import re
@@ -19,26 +21,37 @@ TOP = "meb_top"
 PINNED = {capture_test.SCAN_ENABLE: 0, capture_test.TEST_MODE: 1}
 FLOP_PINS = {"CLK", "D", "SCD", "SCE", "RESET_B", "Q"}
 PORT_SIDE = {"write": "A", "read": "B"}
-SHOWN_BITS = 8
+VERDICTS = ("PROVED", "REFUTED", "UNDECIDED")
+HYPOTHESIS = "scan_en 0, test_mode 1, resets inactive, every other gate on the clock path open"
+HYPOTHESIS_BELOW = "scan_en 0, test_mode 1, resets inactive, the gates between it and each sink open"
 
-DESCRIPTION = """Proof that clock gates are redundant at 1 in the scan capture edge.
+DESCRIPTION = """Proof that clock gates are redundant at 0 and at 1 at the scan capture edge.
 
-A gate is redundant at 1 when, for every state of the flops and the macros' outputs and every value of the level's
-inputs (scan_en low, test_mode high and the resets inactive, as in the capture test), forcing its enable pin (GATE) to
-1 while the net on it is 0 changes nothing at the next edge. The edge reaches a flop or macro port below the gate only
-if every other gate on its clock path is open (GATE or SCE high). Such a flop must then hold, which it does when its
-next value (SCE ? SCD : D) equals Q or when RESET_B is low. Such a macro port must make no access, and it makes one
-when BIST_EN is low, MEN is high, and either REN is high or WEN is high with some BM bit set. Each gate's fan-in cone
+The edge reaches a flop or macro port below a gate only if every other gate on its clock path is open (GATE or SCE
+high). Such a flop changes when its next value (SCE ? SCD : D) differs from Q and RESET_B is high. Such a macro port
+changes state when BIST_EN is low, MEN is high, and either REN is high or WEN is high with some BM bit set. A sink
+"moves" when the edge reaches it and it changes. All of this is taken over every state of the flops and the macros'
+outputs and every value of the level's inputs, with scan_en low, test_mode high and the resets inactive, as in the
+capture test.
+
+A gate is redundant at 1 when forcing its enable pin (GATE) to 1 while the net on it is 0 changes nothing at the edge,
+so no state has the enable at 0 and a sink moving. It is redundant at 0 when forcing GATE to 0 while the net is 1
+changes nothing, so no state has the enable at 1 and a sink moving. The gate's own SCE is left out, so that the proof
+judges what its enable does for the function and not whether a test enable holds it open: with SCE high in every
+state, as test_mode made it in release 1.0, a redundant gate is still proved and any other one refuted. Each gate's fan-in cone
 is cut at the flops, the macros, the clock gates' outputs and the blocks below the level, whose outputs are all free,
-and the violation is handed to the SAT solver of Yosys.
+and the violation is handed to the SAT solver of Yosys. A macro access counts as a change even where it would write
+or read back the same data, so a refutation that rests on a macro port alone is an over-approximation.
+
+Every proof is followed by checks that it is not vacuous: whether its enable ever takes the value under which the pin
+is forced, and whether any sink can move at an edge that its enable decides. The result names the first of these that
+holds, and also says where the gate's SCE is high in every state, so that no capture edge can show its enable.
 
 A partition's gates are proved once on the partition's netlist with its inputs free, since every instance holds the
-same gates. The top's gates are proved on the top's netlist with the partitions as black boxes. Each gate ends PROVED
-(no violation exists), REFUTED (the solver gives a state, of which a few bits are printed) or UNDECIDED (time-out or
-no answer), and only PROVED passes.
-
-With a capture log, the gates listed there as not seen at 1 are proved. With --all every gate is, and a gate that the
-capture test did see at 1 must then come out REFUTED, since a simulated difference is a real one."""
+same gates. The top's gates are proved on the top's netlist with the partitions as black boxes. Each (gate, value)
+ends PROVED (no violation exists), REFUTED (the solver gives a state, written out in full with --witness) or
+UNDECIDED (time-out, solver failure or an unreadable answer). The run passes when every requested (gate, value) is
+PROVED or REFUTED."""
 
 
 class Level:
@@ -47,6 +60,7 @@ class Level:
     def __init__(self, name, found, cells):
         self.name = name
         self.cells = cells
+        self.found = found
         self.design = capture_test.Design(found, name, cells)
         for clock in capture_test.LEVELS[name]["clocks"]:
             self.design.trace_clock(clock)
@@ -80,12 +94,16 @@ class Level:
                 outputs = cells.output(instance.master)
                 kind = cells.kind[instance.master]
             for pin in outputs:
-                for bit in instance.pins.get(pin, []):
-                    self.drivers[bit] = (instance, pin, kind)
+                for index, bit in enumerate(instance.pins.get(pin, [])):
+                    self.drivers[bit] = (instance, pin, index, kind)
         for flop in self.design.flops:
             path, instance = self.design.sites[flop]
             if set(instance.pins) != FLOP_PINS:
                 raise gatesim.CannotRun(f"{flop} ({instance.master}) has the pins {sorted(instance.pins)}")
+
+    def own_gates(self):
+        """The gates that sit in this level's netlist, not in a block below it."""
+        return sorted(gate for gate in self.design.gates if not self.design.sites[gate][0])
 
     def site(self, name):
         path, instance = self.design.sites[name]
@@ -102,29 +120,37 @@ class Level:
                  for port, gates in sorted(entry.items()) if gate in gates]
         return flops, ports
 
+    def bit_name(self, instance, pin, index):
+        """A pin bit of a macro or block as its own module names it."""
+        if instance.master in self.found:
+            return self.found[instance.master].bits(pin)[index]
+        width = len(instance.pins[pin])
+        return pin if width == 1 else f"{pin}[{width - 1 - index}]"
+
 
 class Cone:
-    """A combinational model of one gate's violation, written as a Verilog module over the level's free nets."""
+    """A combinational model of one gate's enable, test enable and moving sinks over the level's free nets."""
 
     def __init__(self, level, gate, below_only):
         self.level = level
+        self.gate = gate
         self.names = {}
         self.inputs = []
         self.instances = []
         self.assigns = []
-        self.outputs = []
         self.sources = {}
         self.visited = set()
         self.stack = []
 
-        self.enable_net = level.site(gate).pins["GATE"][0]
+        pins = level.site(gate).pins
+        self.enable_net = pins["GATE"][0]
         enable = self.net(self.enable_net)
+        test = self.net(pins["SCE"][0])
         flops, ports = level.sinks(gate)
         if not flops and not ports:
             raise gatesim.CannotRun(f"{gate} clocks no flop and no macro port")
         parents = level.design.gates[gate]["gates"]
         self.sink_names = []
-        changes = []
         for index, (flop, others) in enumerate(flops):
             pins = level.site(flop).pins
             if below_only:
@@ -147,9 +173,12 @@ class Cone:
             self.assigns.append(f"assign change[{index}] = {self.opening(others)} & {access};")
             self.sink_names.append((f"{macro} {port} port", None))
         self.assigns.append(f"assign enable = {enable};")
+        self.assigns.append(f"assign test = {test};")
         self.assigns.append("assign moving = |change;")
-        self.assigns.append("assign violation = ~enable & moving;")
-        self.outputs = ["violation", "moving", "enable", "change"] + (["next"] if flops else [])
+        self.assigns.append("assign live = moving;")
+        self.assigns.append("assign stuck1 = ~enable & live;")
+        self.assigns.append("assign stuck0 = enable & live;")
+        self.outputs = ["stuck0", "stuck1", "live", "moving", "enable", "test", "change"] + (["next"] if flops else [])
         self.flop_count = len(flops)
         self.port_count = len(ports)
         self.trace()
@@ -181,16 +210,22 @@ class Cone:
                 if port[0] in level.pinned:
                     self.assigns.append(f"assign {wire} = 1'b{level.pinned[port[0]]};")
                 else:
-                    self.free(name, f"input {port[0]}")
+                    self.free(name, ("input", name))
                 continue
             driver = level.drivers.get(name)
             if driver is None:
-                self.free(name, "undriven")
+                self.free(name, ("undriven", name))
                 continue
-            instance, pin, kind = driver
+            instance, pin, index, kind = driver
+            if kind in ("flop", "gate"):
+                self.free(name, (kind, capture_test.plain(instance.name)))
+                continue
+            if kind in ("macro", "block"):
+                self.free(name, (kind, capture_test.plain(instance.name), level.bit_name(instance, pin, index)))
+                continue
             if kind not in ("logic", "buffer"):
-                self.free(name, f"{pin} of {capture_test.plain(instance.name)}")
-                continue
+                raise gatesim.CannotRun(f"{name} is driven by {instance.name} ({instance.master}), "
+                                        f"a {kind} cell that the cone cannot model")
             if instance.name in self.visited:
                 continue
             self.visited.add(instance.name)
@@ -213,14 +248,14 @@ class Cone:
 
     def free(self, name, source):
         self.inputs.append(self.names[name])
-        self.sources[self.names[name]] = (name, source)
+        self.sources[self.names[name]] = source
 
     def text(self):
         wires = sorted(set(self.names.values()) - set(self.inputs), key=lambda wire: int(wire[1:]))
         lines = [f"module cone ({', '.join(self.inputs + self.outputs)});"]
         lines += [f"  input {wire};" for wire in self.inputs]
-        lines += ["  output violation;", "  output moving;", "  output enable;",
-                  f"  output [{len(self.sink_names) - 1}:0] change;"]
+        lines += [f"  output {name};" for name in ("stuck0", "stuck1", "live", "moving", "enable", "test")]
+        lines.append(f"  output [{len(self.sink_names) - 1}:0] change;")
         if self.flop_count:
             lines.append(f"  output [{self.flop_count - 1}:0] next;")
         lines += [f"  wire {wire};" for wire in wires]
@@ -228,89 +263,91 @@ class Cone:
         lines.append("endmodule")
         return "\n".join(lines) + "\n"
 
+    def changed(self, values):
+        change = values.get("change", "")[::-1]
+        return [self.sink_names[index][0] for index, bit in enumerate(change) if bit == "1"]
 
-def solve(cone, folder, models, timeout):
-    """PROVED, REFUTED or UNDECIDED, a remark and the counterexample's signal values."""
-    folder.mkdir(parents=True, exist_ok=True)
-    (folder / "cone.v").write_text(cone.text())
+
+def outcome(text):
+    if "Interrupted SAT solver: TIMEOUT!" in text:
+        return "timeout"
+    if "SAT proof finished - no model found: SUCCESS!" in text:
+        return "holds"
+    if "SAT proof finished - model found: FAIL!" in text:
+        return "fails"
+    return None
+
+
+def solve(cone, folder, models, timeout, value):
+    """PROVED, REFUTED or UNDECIDED, a reason and the counterexample's signal values."""
+    violation = f"stuck{value}"
+    script = folder / f"prove_v{value}.ys"
+    log = folder / f"prove_v{value}.log"
     shown = " ".join(f"-show {name}" for name in cone.outputs)
-    log = folder / "prove.log"
 
-    # a proof that holds only because no sink can change at all says nothing about the enable
-    (folder / "prove.ys").write_text(
+    # the checks after the proof tell a vacuous proof from a real one
+    script.write_text(
         f"read_verilog {models}\nread_verilog {folder / 'cone.v'}\nhierarchy -top cone\nflatten\nopt_clean\n"
-        f"sat -prove violation 0 -timeout {timeout} -show-inputs {shown}\n"
-        f"log -- sinks --\nsat -prove moving 0 -timeout {timeout}\n")
+        f"sat -prove {violation} 0 -timeout {timeout} -show-inputs {shown}\n"
+        f"log -- test --\nsat -prove test 1 -timeout {timeout}\n"
+        f"log -- enable --\nsat -prove enable {1 - value} -timeout {timeout}\n"
+        f"log -- live --\nsat -prove live 0 -timeout {timeout}\n")
+    limit = 4 * timeout + 120
     try:
-        status = subprocess.run(["yosys", "-q", "-l", str(log), str(folder / "prove.ys")], stdout=subprocess.DEVNULL,
-                                stderr=subprocess.DEVNULL, timeout=2 * timeout + 120,
+        status = subprocess.run(["yosys", "-q", "-l", str(log), str(script)], stdout=subprocess.DEVNULL,
+                                stderr=subprocess.DEVNULL, timeout=limit,
                                 env=dict(os.environ, TMPDIR="/tmp")).returncode
     except subprocess.TimeoutExpired:
-        return "UNDECIDED", f"yosys ran past {2 * timeout + 120} s", {}
+        return "UNDECIDED", f"yosys ran past {limit} s", {}
+    except OSError as error:
+        return "UNDECIDED", f"yosys cannot run: {error.strerror}", {}
     text = log.read_text(errors="replace") if log.exists() else ""
     if status != 0:
         return "UNDECIDED", f"yosys exited {status}; see {log}", {}
-    proof, marker, sinks = text.partition("-- sinks --")
-    if not marker:
-        return "UNDECIDED", f"no second proof in {log}", {}
-    if "Interrupted SAT solver: TIMEOUT!" in proof:
+    sections = re.split(r"^-- (test|enable|live) --$", text, flags=re.M)
+    if len(sections) != 7 or sections[1::2] != ["test", "enable", "live"]:
+        return "UNDECIDED", f"the checks in {log} are incomplete", {}
+    proof = outcome(sections[0])
+    checks = {name: outcome(body) for name, body in zip(sections[1::2], sections[2::2])}
+
+    if proof == "timeout":
         return "UNDECIDED", f"time-out after {timeout} s", {}
-    if "SAT proof finished - no model found: SUCCESS!" in proof:
-        if "SAT proof finished - model found: FAIL!" in sinks:
-            return "PROVED", "", {}
-        if "SAT proof finished - no model found: SUCCESS!" in sinks:
-            return "PROVED", "no sink below it can change in any state", {}
-        return "PROVED", "not shown that a sink below it can change", {}
-    if "SAT proof finished - model found: FAIL!" in proof:
+    held = "; its SCE is high in every state" if checks["test"] == "holds" else ""
+    if proof == "holds":
+        if checks["enable"] == "holds":
+            return "PROVED", f"vacuous: its enable is never {1 - value} in any state" + held, {}
+        if checks["live"] == "holds":
+            return "PROVED", "vacuous: no sink below it can move at an edge that its enable decides" + held, {}
+        if checks["live"] == "fails":
+            return "PROVED", "a sink below it can move at an edge that its enable decides" + held, {}
+        return "PROVED", "not shown that a sink below it can move (the check was not decided)" + held, {}
+    if proof == "fails":
         values = {}
-        for match in re.finditer(r"^\s+\\(\w+)\s+(-?\d+|-+|x+)\s+\S+\s+([01x]+)\s*$", proof, re.M):
+        for match in re.finditer(r"^\s+\\(\w+)\s+(-?\d+|-+|x+)\s+\S+\s+([01x]+)\s*$", sections[0], re.M):
             values[match[1]] = match[3]
-        if values.get("violation") != "1" or len(values.get("change", "")) != len(cone.sink_names):
+        unread = [wire for wire in cone.inputs if values.get(wire) not in ("0", "1")]
+        if values.get(violation) != "1" or len(values.get("change", "")) != len(cone.sink_names) or unread:
             return "UNDECIDED", f"the counterexample in {log} cannot be read", {}
-        return "REFUTED", "", values
+        changed = cone.changed(values)
+        if not changed:
+            return "UNDECIDED", f"the counterexample in {log} changes no sink", {}
+        return "REFUTED", f"{len(changed)} of {len(cone.sink_names)} sinks change, such as {changed[0]}" + held, values
     return "UNDECIDED", f"no verdict in {log}", {}
 
 
-def witness(cone, values):
-    """A few bits of a counterexample: the changed sinks, the enable and some state bits that are set."""
-    change = values.get("change", "")[::-1]
-    following = values.get("next", "")[::-1]
-    changed = [index for index, bit in enumerate(change) if bit == "1"]
-    lines = [f"enable {cone.enable_net} = {values.get('enable')}, "
-             f"{len(changed)} of {len(cone.sink_names)} sinks change"]
-    for index in changed[:3]:
-        sink, q = cone.sink_names[index]
-        if q:
-            lines.append(f"{sink}: next {following[index]}, Q {values.get(q)}")
-        else:
-            lines.append(f"{sink}: access")
-    ones = [(wire, cone.sources[wire]) for wire in cone.inputs if values.get(wire) == "1"]
-    shown = ", ".join(f"{name} ({source})" for wire, (name, source) in ones[:SHOWN_BITS])
-    lines.append(f"set among {len(cone.inputs)} free bits: {len(ones)}" + (f", such as {shown}" if shown else ""))
-    return lines
+def witness(cone, value, values):
+    """Every free bit of a counterexample, with the enable net and the sinks that change."""
+    changed = cone.changed(values)
+    lines = [f"# {cone.level.name} {cone.gate} at {value}: enable net {cone.enable_net} = {values['enable']}, "
+             f"{len(changed)} of {len(cone.sink_names)} sinks change: {', '.join(changed)}"]
+    for wire in cone.inputs:
+        kind, name, *pin = cone.sources[wire]
+        lines.append(" ".join([kind, name, *pin, values[wire]]))
+    return "\n".join(lines) + "\n"
 
 
-def listed(path):
-    """The gates that a capture log lists as not seen at 1."""
-    sections = []
-    names = None
-    for line in pathlib.Path(path).read_text(errors="replace").splitlines() + [""]:
-        entry = re.match(r"  (\S+): ", line)
-        if names is not None and entry:
-            names.append(entry[1])
-            continue
-        if names is not None:
-            if len(names) != count:
-                raise gatesim.CannotRun(f"{path} lists {len(names)} gates not seen at 1, where it counts {count}")
-            sections.append(names)
-            names = None
-        header = re.fullmatch(r"not seen at 1: (\d+)", line.strip())
-        if header:
-            count = int(header[1])
-            names = []
-    if len(sections) != 1:
-        raise gatesim.CannotRun(f"{path} holds {len(sections)} lists of gates not seen at 1, where one is needed")
-    return sections[0]
+def file_name(gate):
+    return gate.replace("/", "_")
 
 
 def split(name, blocks):
@@ -331,117 +368,182 @@ def classify(level, gate):
     else:
         kind = "gates on the root clock"
     origin = "inserted" if "clockgate$" in gate else "RTL"
-    return f"{level.name} {origin} {kind}"
+    return f"{origin} {kind}"
+
+
+def digest(path):
+    try:
+        return hashlib.sha256(pathlib.Path(path).read_bytes()).hexdigest()
+    except OSError as error:
+        raise gatesim.CannotRun(f"cannot read {path}: {error.strerror}")
 
 
 def main():
     parser = argparse.ArgumentParser(description=DESCRIPTION, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("top", help="the top's netlist")
     parser.add_argument("partition", help="the partition's netlist")
-    parser.add_argument("--capture-log", help="a capture test's output, whose gates not seen at 1 are proved")
-    parser.add_argument("--gate", action="append", default=[], help="a further gate, named from the top")
+    parser.add_argument("--gate", action="append", default=[], help="a gate named from the top (repeatable)")
     parser.add_argument("--all", action="store_true", help="every gate of both levels")
+    parser.add_argument("--values", default="0,1", help="the forced values to prove, 0, 1 or 0,1 (default 0,1)")
     parser.add_argument("--below-only", action="store_true",
                         help="leave the gates above each gate out of the edge's path (a weaker hypothesis)")
-    parser.add_argument("--timeout", type=int, default=300, help="seconds for each proof (default 300)")
+    parser.add_argument("--timeout", type=int, default=300, help="seconds for each solver call (default 300)")
+    parser.add_argument("--json", help="write every result to this file")
+    parser.add_argument("--witness", help="folder for the counterexamples, LEVEL/GATE_vVALUE.txt")
     parser.add_argument("--out", help="work folder (default build/targets/redundancy)")
     args = parser.parse_args()
     out = pathlib.Path(args.out or gatesim.ROOT / "build/targets/redundancy").resolve()
-    out.mkdir(parents=True, exist_ok=True)
     threads = gatesim.THREADS
     start = time.time()
 
+    # a stale result must not outlive a failed run
+    if args.json and os.path.exists(args.json):
+        os.remove(args.json)
+
     try:
+        if not re.fullmatch(r"[01](,[01])?", args.values):
+            raise gatesim.CannotRun(f"--values {args.values}: give 0, 1 or 0,1")
+        values = sorted({int(value) for value in args.values.split(",")})
+        if args.timeout < 1:
+            raise gatesim.CannotRun(f"--timeout {args.timeout}: the solver needs at least 1 s")
+        out.mkdir(parents=True, exist_ok=True)
         models = gatesim.cell_models(gatesim.ROOT / "build/targets/cells")
         cells = capture_test.Cells([models, gatesim.CLOCK_GATE_MODEL, *gatesim.SRAM_MODELS])
-        netlists = [pathlib.Path(args.top).resolve(), pathlib.Path(args.partition).resolve()]
-        found = capture_test.read_netlists(netlists)
-        for name in (TOP, PARTITION):
+        netlists = {TOP: pathlib.Path(args.top), PARTITION: pathlib.Path(args.partition)}
+        sums = {name: digest(path) for name, path in netlists.items()}
+        found = capture_test.read_netlists([path.resolve() for path in netlists.values()])
+        for name, path in netlists.items():
             if name not in found:
-                raise gatesim.CannotRun(f"no module {name} in {', '.join(map(str, netlists))}")
+                raise gatesim.CannotRun(f"no module {name} in {path}")
         levels = {PARTITION: Level(PARTITION, {PARTITION: found[PARTITION]}, cells), TOP: Level(TOP, found, cells)}
-        blocks = {capture_test.plain(instance.name) for instance in found[TOP].instances
-                  if instance.master == PARTITION}
+        blocks = sorted(capture_test.plain(instance.name) for instance in found[TOP].instances
+                        if instance.master == PARTITION)
 
-        # gates to prove, each partition gate once
+        # each partition gate is proved once, for all its instances
+        copies = {}
+        for name in levels[TOP].design.gates:
+            copies.setdefault(split(name, blocks), []).append(name)
+        for gate in levels[PARTITION].design.gates:
+            if len(copies.get((PARTITION, gate), [])) != len(blocks):
+                raise gatesim.CannotRun(f"{PARTITION} gate {gate} appears {len(copies.get((PARTITION, gate), []))} "
+                                        f"times in {TOP}, where it has {len(blocks)} instances of {PARTITION}")
         requested = []
-        if args.capture_log:
-            requested += listed(args.capture_log)
-        requested += args.gate
-        if args.all:
-            requested += sorted(levels[TOP].design.gates)
-        if not requested:
-            raise gatesim.CannotRun("no gates to prove: give --capture-log, --gate or --all")
-        unlisted = set()
-        if args.all and args.capture_log:
-            unlisted = set(levels[TOP].design.gates) - set(listed(args.capture_log))
-        jobs = {}
-        for name in requested:
+        for name in args.gate:
             level, gate = split(name, blocks)
-            if gate not in levels[level].design.gates:
+            if gate not in levels[level].design.gates or (level == TOP and gate not in levels[TOP].own_gates()):
                 raise gatesim.CannotRun(f"no clock gate {name} in the netlists")
-            if name not in jobs.setdefault((level, gate), []):
-                jobs[(level, gate)].append(name)
+            requested.append((level, gate))
+        if args.all:
+            requested += [(PARTITION, gate) for gate in levels[PARTITION].own_gates()]
+            requested += [(TOP, gate) for gate in levels[TOP].own_gates()]
+        if not requested:
+            raise gatesim.CannotRun("no gates to prove: give --gate or --all")
+        jobs = sorted(set(requested))
     except gatesim.CannotRun as error:
         print(f"FAIL redundancy: {error}")
         return 1
 
-    # one proof per gate and level
+    # one cone per gate, one proof per value
     def work(key):
         level, gate = key
-        folder = out / level / re.sub(r"[^\w.]+", "_", gate)
+        folder = out / level / re.sub(r"[^\w.$\[\]]+", "_", gate)
         began = time.time()
+        rows = []
         try:
+            folder.mkdir(parents=True, exist_ok=True)
             cone = Cone(levels[level], gate, args.below_only)
-            verdict, reason, values = solve(cone, folder, models, args.timeout)
-        except gatesim.CannotRun as error:
-            return key, None, "UNDECIDED", str(error), {}, time.time() - began
-        return key, cone, verdict, reason, values, time.time() - began
+            (folder / "cone.v").write_text(cone.text())
+        except (gatesim.CannotRun, OSError) as error:
+            share = (time.time() - began) / len(values)
+            return key, None, [(value, "UNDECIDED", str(error), {}, share) for value in values]
+        share = (time.time() - began) / len(values)
+        for value in values:
+            began = time.time()
+            verdict, reason, found_values = solve(cone, folder, models, args.timeout, value)
+            rows.append((value, verdict, reason, found_values, share + time.time() - began))
+        return key, cone, rows
 
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=threads) as pool:
-        for key, cone, verdict, reason, values, seconds in pool.map(work, sorted(jobs)):
-            results[key] = (cone, verdict, reason, values, seconds)
+        for key, cone, rows in pool.map(work, jobs):
+            for value, verdict, reason, found_values, seconds in rows:
+                results[(*key, value)] = (cone, verdict, reason, found_values, seconds)
     finished = time.time()
 
+    # the machine-readable result and the counterexamples
+    written = 0
+    try:
+        if args.witness:
+            for (level, gate, value), (cone, verdict, reason, found_values, seconds) in sorted(results.items()):
+                path = pathlib.Path(args.witness) / level / f"{file_name(gate)}_v{value}.txt"
+                if path.exists():
+                    path.unlink()
+                if verdict == "REFUTED":
+                    path.parent.mkdir(parents=True, exist_ok=True)
+                    path.write_text(witness(cone, value, found_values))
+                    written += 1
+        if args.json:
+            document = {
+                "netlists": {"top": os.path.abspath(netlists[TOP]), "partition": os.path.abspath(netlists[PARTITION]),
+                             "top_sha256": sums[TOP], "partition_sha256": sums[PARTITION]},
+                "hypothesis": HYPOTHESIS_BELOW if args.below_only else HYPOTHESIS,
+                "results": [{"level": level, "gate": gate, "value": value, "verdict": verdict, "reason": reason,
+                             "seconds": round(seconds, 3)}
+                            for (level, gate, value), (cone, verdict, reason, found_values, seconds)
+                            in sorted(results.items())],
+                "instances": {PARTITION: blocks},
+            }
+            temporary = pathlib.Path(args.json + ".part")
+            temporary.parent.mkdir(parents=True, exist_ok=True)
+            temporary.write_text(json.dumps(document, indent=1) + "\n")
+            os.replace(temporary, args.json)
+    except OSError as error:
+        print(f"FAIL redundancy: cannot write the results: {error}")
+        return 1
+
     # the figures
-    hypothesis = "gates below it open" if args.below_only else "every other gate on the clock path open"
-    print(f"redundancy at 1: {len(jobs)} gates ({sum(len(names) for names in jobs.values())} instances), "
-          f"scan_en 0, test_mode 1, resets inactive, {hypothesis}, {args.timeout} s a proof, {threads} threads")
-    classes = {}
-    for (level, gate), (cone, verdict, reason, values, seconds) in sorted(results.items()):
-        names = jobs[(level, gate)]
+    hypothesis = HYPOTHESIS_BELOW if args.below_only else HYPOTHESIS
+    print(f"redundancy at {' and '.join(map(str, values))}: {len(jobs)} gates, {hypothesis}, "
+          f"{args.timeout} s a solver call, {threads} threads")
+    for (level, gate, value), (cone, verdict, reason, found_values, seconds) in sorted(results.items()):
+        if verdict == "PROVED":
+            continue
         size = f"{cone.flop_count} flops, {cone.port_count} ports, {len(cone.instances)} cells, " \
                f"{len(cone.inputs)} free bits" if cone else "no cone"
-        print(f"{verdict} {level} {gate}: {size}, {seconds:.1f} s" + (f", {reason}" if reason else "") +
-              (f" (as {', '.join(names)})" if len(names) > 1 or names[0] != gate else ""))
-        if verdict == "REFUTED":
-            for line in witness(cone, values):
-                print(f"    {line}")
-        group = classes.setdefault(classify(levels[level], gate), {"PROVED": 0, "REFUTED": 0, "UNDECIDED": 0})
-        group[verdict] += 1
-    print("summary by class (gates, each partition gate once):")
-    for name, counts in sorted(classes.items()):
-        print(f"  {name}: " + ", ".join(f"{count} {verdict}" for verdict, count in counts.items()))
-    totals = {verdict: sum(counts[verdict] for counts in classes.values())
-              for verdict in ("PROVED", "REFUTED", "UNDECIDED")}
-    print(f"total: {totals['PROVED']} PROVED, {totals['REFUTED']} REFUTED, {totals['UNDECIDED']} UNDECIDED")
-    remarked = sum(1 for cone, verdict, reason, values, seconds in results.values() if verdict == "PROVED" and reason)
-    print(f"proved with no sink shown to change at all: {remarked}")
-
-    # a gate that the capture test saw at 1 cannot be redundant at 1
-    contradicted = []
-    if unlisted:
-        seen = {split(name, blocks) for name in unlisted}
-        listed_keys = {split(name, blocks) for name in listed(args.capture_log)}
-        contradicted = sorted(key for key in seen - listed_keys if results[key][1] == "PROVED")
-        print(f"gates seen at 1 by the capture test: {len(seen - listed_keys)}, of which PROVED: {len(contradicted)}")
-        for level, gate in contradicted[:20]:
-            print(f"  {level} {gate}")
+        print(f"{verdict} {level} {gate} at {value}: {size}, {seconds:.1f} s, {reason}")
+    for level in (PARTITION, TOP):
+        for value in values:
+            rows = {key: result for key, result in results.items() if key[0] == level and key[2] == value}
+            if not rows:
+                continue
+            counts = {verdict: [key for key, result in rows.items() if result[1] == verdict] for verdict in VERDICTS}
+            seconds = sum(result[4] for result in rows.values())
+            if level == PARTITION:
+                figures = ", ".join(f"{len(keys)} {verdict.lower()} ({len(keys) * len(blocks)} instances)"
+                                    for verdict, keys in counts.items())
+            else:
+                figures = ", ".join(f"{len(keys)} {verdict.lower()}" for verdict, keys in counts.items())
+            print(f"{level} at {value}: {len(rows)} gates, {figures}, {seconds:.0f} s of solver time")
+            vacuous = sum(1 for result in rows.values() if result[2].startswith("vacuous"))
+            unshown = sum(1 for result in rows.values() if result[2].startswith("not shown"))
+            print(f"  proved vacuously: {vacuous}, proved with the vacuity check undecided: {unshown}")
+            classes = {}
+            for key, result in rows.items():
+                group = classes.setdefault(classify(levels[level], key[1]), dict.fromkeys(VERDICTS, 0))
+                group[result[1]] += 1
+            for name, group in sorted(classes.items()):
+                print(f"  {name}: " + ", ".join(f"{count} {verdict.lower()}" for verdict, count in group.items()))
+    if args.witness:
+        print(f"witnesses: {written} in {args.witness}")
+    if args.json:
+        print(f"results: {args.json}")
     print(f"time: {finished - start:.0f} s")
-    failed = totals["PROVED"] != len(results) or contradicted
+
+    totals = {verdict: sum(1 for result in results.values() if result[1] == verdict) for verdict in VERDICTS}
+    failed = totals["UNDECIDED"] > 0
     verdict = "FAIL" if failed else "PASS"
-    print(f"{verdict} redundancy: {totals['PROVED']} of {len(results)} gates proved redundant at 1")
+    print(f"{verdict} redundancy: {totals['PROVED'] + totals['REFUTED']} of {len(results)} (gate, value) pairs "
+          f"decided, {totals['PROVED']} proved, {totals['REFUTED']} refuted, {totals['UNDECIDED']} undecided")
     return 1 if failed else 0
 
 
