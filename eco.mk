@@ -121,8 +121,8 @@ signoff-meb_top_$(ECO): eco-meb_top eco-rtl $(ECO_TOP)/synth/meb_top.v signoff-m
 
 signoff: signoff-eco
 
-# release 1.1 is handed off from the ECO
-HANDOFF_RELEASE := 1.1
+# release 1.2 closes the scan test of release 1.1's layouts, which it hands off unchanged
+HANDOFF_RELEASE := 1.2
 HANDOFF_PART := $(ECO_PART)
 HANDOFF_TOP := $(ECO_TOP)
 HANDOFF_SIGNOFF_PART := $(ECO_SIGNOFF_PART)
@@ -133,7 +133,8 @@ ECO_TARGETS_OUT := $(BUILD)/targets_$(ECO)
 ECO_SCRIPT_ENV = PART_BUILD=$(ECO_PART) TOP_BUILD=$(ECO_TOP) TARGETS_OUT=$(ECO_TARGETS_OUT)
 ECO_TARGET_SCRIPTS := $(addprefix $(ECO)-,check-utilization check-channels check-tm2 check-ir power-ratio \
 	scan-shift-meb_part scan-shift-meb_top xprop-meb_part xprop-meb_top clock-report-meb_part clock-report-meb_top \
-	flat-timing check-antenna-strict check-ir-sources check-reset-crossings capture-test capture-test-release scan-en-arrival)
+	flat-timing check-antenna-strict check-ir-sources check-reset-crossings gate-redundancy capture-test capture-test-release \
+	scan-en-arrival)
 .PHONY: $(ECO_TARGET_SCRIPTS) eco-targets
 eco-targets: $(ECO_TARGET_SCRIPTS)
 signoff: eco-targets
@@ -190,22 +191,27 @@ $(ECO)-check-reset-crossings: eco-meb_part eco-meb_top
 	$(PYTHON) scripts/check_reset_crossings.py meb_part $(ECO_PART)/final/meb_part.v --lib $(IHP_LIBS_SLOW)
 	$(PYTHON) scripts/check_reset_crossings.py meb_top $(ECO_TOP)/final/meb_top.v $(ECO_PART)/final/meb_part.v --lib $(IHP_LIBS_SLOW)
 
-# every clock gate's enable seen at a capture edge on the ECO's netlists, and none on release 1.0's
-$(ECO)-capture-test: eco-meb_part eco-meb_top
+# every clock gate of both levels proved redundant or refuted at 0 and at 1
+$(ECO)-gate-redundancy: eco-meb_part eco-meb_top
+	mkdir -p $(ECO_TARGETS_OUT)/redundancy
+	THREADS=$(THREADS) $(PYTHON) tests/proofs/gate_redundancy.py $(ECO_TOP)/final/meb_top.v $(ECO_PART)/final/meb_part.v \
+		--all --json $(ECO_TARGETS_OUT)/redundancy/redundancy.json --witness $(ECO_TARGETS_OUT)/redundancy/witness \
+		--out $(ECO_TARGETS_OUT)/redundancy/work > $(ECO_TARGETS_OUT)/redundancy.log 2>&1; \
+		status=$$?; tail -30 $(ECO_TARGETS_OUT)/redundancy.log; exit $$status
+
+# every clock gate's enable seen or proved redundant at both values on the ECO's netlists
+CAPTURE_TARGETED := $(sort $(wildcard tests/cases/capture/*.txt))
+$(ECO)-capture-test: eco-meb_part eco-meb_top $(ECO)-gate-redundancy
 	mkdir -p $(ECO_TARGETS_OUT)/capture/eco
 	THREADS=$(THREADS) $(PYTHON) scripts/capture_test.py meb_top $(ECO_TOP)/final/meb_top.v $(ECO_PART)/final/meb_part.v \
+		--proof $(ECO_TARGETS_OUT)/redundancy/redundancy.json $(addprefix --targeted ,$(CAPTURE_TARGETED)) \
 		--out $(ECO_TARGETS_OUT)/capture/eco > $(ECO_TARGETS_OUT)/capture/eco.log 2>&1; \
-		status=$$?; cat $(ECO_TARGETS_OUT)/capture/eco.log; exit $$status
+		status=$$?; grep -v '^  u_' $(ECO_TARGETS_OUT)/capture/eco.log; exit $$status
 
-# the gates that the capture test did not see at 1, each proved redundant at 1 or refuted, outside make signoff
-.PHONY: $(ECO)-gate-redundancy
-$(ECO)-gate-redundancy:
-	THREADS=$(THREADS) $(PYTHON) tests/proofs/gate_redundancy.py $(ECO_TOP)/final/meb_top.v $(ECO_PART)/final/meb_part.v \
-		--capture-log $(ECO_TARGETS_OUT)/capture/eco.log --out $(ECO_TARGETS_OUT)/redundancy
-
+# no gate seen at either value on release 1.0, whose gates test_mode holds open
 $(ECO)-capture-test-release: gds-meb_part gds-meb_top
 	THREADS=$(THREADS) $(PYTHON) scripts/capture_test.py meb_top $(BUILD)/meb_top/final/meb_top.v $(BUILD)/meb_part/final/meb_part.v \
-		--out $(ECO_TARGETS_OUT)/capture/release --expect-none
+		--out $(ECO_TARGETS_OUT)/capture/release --expect-none --patterns 512
 
 # the latest arrival of scan_en at a scan flop's or clock gate's test pin, at the slow corner
 $(ECO)-scan-en-arrival: eco-meb_part eco-meb_top

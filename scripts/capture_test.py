@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
+import json
 import pathlib
 import re
 import subprocess
@@ -205,6 +207,7 @@ class Design:
         self.sites = {}
         self.drivers = {}
         self.macro_masters = {}
+        self.flop_roots = {}
         self.inverted = []
         for path, instance in self.leaves(top, ()):
             kind = cells.kind.get(instance.master)
@@ -276,6 +279,7 @@ class Design:
                     stack.append((path, instance.pins["GCLK"][0], gates + (where,), inverted))
                 elif kind == "flop" and pin == "CLK":
                     self.flops[where] = gates
+                    self.flop_roots[where] = root
                 elif kind == "macro" and pin in MACRO_CLOCKS:
                     self.macros.setdefault(where, {})[MACRO_CLOCKS[pin]] = gates
                     self.macro_masters[where] = instance.master
@@ -369,35 +373,59 @@ module capture_bench;
   localparam int GATES = {gates};
   localparam int FLOPS = {flops};
   localparam int DEPTH = {depth};
+  localparam int CLOCKS = {clocks};
+  localparam int EDGES = {edges};
+  localparam int PATTERNS = {patterns};
+  localparam int OVERRIDES = {overrides};
+  localparam int SEQUENTIAL = {sequential};
+  localparam int LISTED = {listed};
+  localparam int SEGMENT = {segment};
+  localparam int HEADS = {heads};
 
-  logic clock = 1'b0;
+  logic [CLOCKS-1:0] clocks = '0;
   logic scan_enable = 1'b1;
   logic [CHAINS-1:0] scan_bits = '0;
+  logic [HEADS-1:0] head_bits;
 {inputs}
   {level} dut (
     {wired}
   );
 
   longint unsigned seed;
-  int first;
-  int last;
-  int stride;
   int runs;
   int unexplained;
+  int unknown_flips;
   int gate_depth [GATES];
-  int owner [DEPTH * FLOPS];
+  int gate_clock [GATES];
   int gate_parent [GATES];
-  bit gate_value [GATES];
-  bit gate_sampled [GATES];
-  bit gate_open [GATES];
-  bit open_sampled [GATES];
-  int held [GATES][2];
-  int held_running [GATES][2];
+  int owner [DEPTH * FLOPS];
+  int sequential_gate [SEQUENTIAL];
+  int program_length [PATTERNS];
+  int serial [PATTERNS];
+  int program_clock [PATTERNS * EDGES];
+  int override_first [PATTERNS];
+  int override_count [PATTERNS];
+  int override_cycle [OVERRIDES];
+  int override_chain [OVERRIDES];
+  int override_value [OVERRIDES];
+  int listed [LISTED];
+  int wanted [GATES];
+  int skipped;
+  int chain_flop [CHAINS * SHIFTS];
+  int head_chain [HEADS];
+  int head_start [HEADS];
+  logic gate_value [GATES];
+  logic gate_sampled [GATES];
+  logic gate_open [GATES];
+  logic open_sampled [GATES];
   int first_seen [GATES][2];
-  bit [FLOPS-1:0] golden;
-  bit [FLOPS-1:0] captured;
+  int held [GATES][2];
+  logic [FLOPS-1:0] loaded;
+  logic [CHAINS-1:0] words [SHIFTS];
+  logic [FLOPS-1:0] golden;
+  logic [FLOPS-1:0] captured;
 
-  // xorshift64*, so that a reload of the same pattern repeats every bit
+  // xorshift64*
   function automatic longint unsigned draw(ref longint unsigned state);
     state ^= state >> 12;
     state ^= state << 25;
@@ -426,34 +454,53 @@ module capture_bench;
     return mixed == 0 ? 64'h1 : mixed;
   endfunction
 
-  // a difference after a flipped capture, put down to the flipped gate above it
-  function automatic void differ(int gate, int number, int depth, string where);
-    int value;
-    if (gate < 0) begin
-      unexplained++;
-      if (unexplained <= 20) $display("UNEXPLAINED %0d %0d %s", number, depth, where);
-      return;
-    end
-    value = gate_value[gate] ? 0 : 1;
+  function automatic void seen(int gate, int number);
+    int value = gate_value[gate] ? 0 : 1;
     if (first_seen[gate][value] < 0) first_seen[gate][value] = number;
   endfunction
 
   function automatic bit running(int gate);
     for (int above = gate_parent[gate]; above >= 0; above = gate_parent[above])
-      if (!gate_open[above]) return 0;
+      if (gate_open[above] !== 1'b1) return 0;
     return 1;
   endfunction
 
-  // flipped captures only for a depth with a gate that can still show something new, which needs its clock running
-  function automatic bit worth(int depth);
-    for (int gate = 0; gate < GATES; gate++)
-      if (gate_depth[gate] == depth && first_seen[gate][gate_value[gate] ? 0 : 1] < 0 && running(gate)) return 1;
+  // a flip can show something new only on the pulsed clock, from a known enable, below open gates
+  function automatic bit promising(int gate, int clock);
+    int value;
+    if (gate_clock[gate] != clock || $isunknown(gate_value[gate])) return 0;
+    value = gate_value[gate] ? 0 : 1;
+    if (first_seen[gate][value] >= 0 || !wanted[gate][value]) return 0;
+    return running(gate);
+  endfunction
+
+  // a sequence is applied only while some macro port gate is neither seen nor proved at a value
+  function automatic bit sequence_needed();
+    for (int index = 0; index < SEQUENTIAL; index++) begin
+      int gate = sequential_gate[index];
+      if (gate >= 0)
+        for (int value = 0; value < 2; value++)
+          if (wanted[gate][value] && first_seen[gate][value] < 0) return 1;
+    end
     return 0;
   endfunction
 
-  task automatic flip(int depth, bit value);
+  function automatic bit worth(int depth, int clock);
+    for (int gate = 0; gate < GATES; gate++)
+      if (gate_depth[gate] == depth && promising(gate, clock)) return 1;
+    return 0;
+  endfunction
+
+  task automatic flip_depth(int depth, bit value);
     case (depth)
 {flips}
+      default: ;
+    endcase
+  endtask
+
+  task automatic flip_gate(int index, bit value);
+    case (index)
+{gate_flips}
       default: ;
     endcase
   endtask
@@ -466,87 +513,217 @@ module capture_bench;
 {flop_samples}
   endfunction
 
-  // the macros' arrays and read registers are set after the load, since the ports also run during the shift
-  task automatic fill_macros(longint unsigned base);
-{fills}
+  // a reload cuts the chains into segments by forcing the next state of each segment's first flop
+  task automatic force_heads();
+{head_forces}
   endtask
 
-{macro_copies}
-  function automatic void keep_macros();
+  task automatic release_heads();
+{head_releases}
+  endtask
+
+{macro_state}
+  task automatic keep(int slot);
 {keeps}
-  endfunction
+  endtask
 
-  function automatic void compare_macros(int number, int depth);
-    bit written;
-{compares}
-  endfunction
+  task automatic restore(int slot);
+{restores}
+  endtask
 
-  task automatic run(int number, int depth);
-    longint unsigned state = seed_of(seed, number);
-    longint unsigned contents;
-{drive}
-    contents = draw(state);
+  task automatic forget();
+{forgets}
+  endtask
+
+{monitors}
+  // the shift data of a pattern, cycle by cycle, with the targeted flops set
+  task automatic shift_data(int number, ref longint unsigned state);
+    int next = override_first[number];
+    int last = next + override_count[number];
+    for (int cycle = 0; cycle < SHIFTS; cycle++) begin
+      words[cycle] = CHAINS'(weighted(state, number));
+      while (next < last && override_cycle[next] == cycle) begin
+        words[cycle][override_chain[next]] = override_value[next][0];
+        next++;
+      end
+    end
+  endtask
+
+  // serial load with every clock pulsing, as the tester shifts
+  task automatic serial_load();
     scan_enable = 1'b1;
     for (int cycle = 0; cycle < SHIFTS; cycle++) begin
-      scan_bits = CHAINS'(weighted(state, number));
-      #{half} clock = 1'b1;
-      #{half} clock = 1'b0;
+      scan_bits = words[cycle];
+      #{half} clocks = '1;
+      #{half} clocks = '0;
     end
-    fill_macros(contents);
-    scan_enable = 1'b0;
-    if (depth >= 0) flip(depth, 1'b1);
-    #{half};
-    sample_gates();
-    if (depth < 0) begin
-      gate_value = gate_sampled;
-      gate_open = open_sampled;
-      for (int gate = 0; gate < GATES; gate++) begin
-        held[gate][gate_value[gate]]++;
-        if (running(gate)) held_running[gate][gate_value[gate]]++;
+  endtask
+
+  // the flops as the serial load leaves them, with the macros' contents made unknown
+  task automatic fast_load();
+    logic [FLOPS-1:0] bits;
+    for (int chain = 0; chain < CHAINS; chain++)
+      for (int position = 0; position < SHIFTS; position++) begin
+        int index = chain_flop[chain * SHIFTS + position];
+        if (index >= 0) bits[index] = words[SHIFTS - 1 - position][chain];
       end
-    end else if (gate_sampled != gate_value) differ(-1, number, depth, "gate enables before the edge");
-    clock = 1'b1;
-    #{half};
-    sample_flops();
-    if (depth < 0) begin
-      golden = captured;
-      keep_macros();
-    end else begin
-      if (captured != golden)
-        for (int index = 0; index < FLOPS; index++)
-          if (captured[index] != golden[index]) differ(owner[depth * FLOPS + index], number, depth, $sformatf("flop %0d", index));
-      compare_macros(number, depth);
-      flip(depth, 1'b0);
+    reload(bits);
+    forget();
+  endtask
+
+  task automatic reload(logic [FLOPS-1:0] bits);
+    scan_enable = 1'b1;
+    force_heads();
+    for (int cycle = 0; cycle < SEGMENT; cycle++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        int index = chain_flop[chain * SHIFTS + SEGMENT - 1 - cycle];
+        scan_bits[chain] = index >= 0 ? bits[index] : 1'b0;
+      end
+      for (int head = 0; head < HEADS; head++) begin
+        int position = head_start[head] + SEGMENT - 1 - cycle;
+        int index = position < SHIFTS ? chain_flop[head_chain[head] * SHIFTS + position] : -1;
+        head_bits[head] = index >= 0 ? bits[index] : 1'b0;
+      end
+      #{half} clocks = '1;
+      #{half} clocks = '0;
     end
-    clock = 1'b0;
-    #{half};
+    release_heads();
+  endtask
+
+  // one edge of one clock at a time; a flip holds over the first edge only
+  task automatic capture(int number, int mode, int which);
+    scan_enable = 1'b0;
+    if (mode == 1) flip_depth(which, 1'b1);
+    if (mode == 2) flip_gate(which, 1'b1);
+    #{quarter};
+    sample_gates();
+    #{quarter};
+    for (int edge_number = 0; edge_number < program_length[number]; edge_number++) begin
+      int clock = program_clock[number * EDGES + edge_number];
+      clocks[clock] = 1'b1;
+      #{quarter};
+      if (edge_number == 0 && mode == 1) flip_depth(which, 1'b0);
+      if (edge_number == 0 && mode == 2) flip_gate(which, 1'b0);
+      #{quarter};
+      if (edge_number == program_length[number] - 1) sample_flops();
+      clocks[clock] = 1'b0;
+      #{half};
+    end
+  endtask
+
+  // a difference counts only where both runs captured a known value
+  function automatic void compare_depth(int number, int depth);
+    for (int index = 0; index < FLOPS; index++)
+      if (!$isunknown(captured[index]) && !$isunknown(golden[index]) && captured[index] != golden[index]) begin
+        int gate = owner[depth * FLOPS + index];
+        if (gate < 0) begin
+          unexplained++;
+          if (unexplained <= 20) $display("UNEXPLAINED %0d %0d flop %0d", number, depth, index);
+        end else seen(gate, number);
+      end
+  endfunction
+
+  function automatic void compare_gate(int number, int gate);
+    for (int index = 0; index < FLOPS; index++)
+      if (!$isunknown(captured[index]) && !$isunknown(golden[index]) && captured[index] != golden[index]) begin
+        seen(gate, number);
+        return;
+      end
+  endfunction
+
+  task automatic apply(int number);
+    longint unsigned state = seed_of(seed, number);
+    logic [FLOPS-1:0] response;
+    int clock = program_clock[number * EDGES];
+    if (program_length[number] > 1 && !sequence_needed()) begin
+      skipped++;
+      $display("PATTERN %0d", number);
+      return;
+    end
+{drive}
+    case (number)
+{input_overrides}
+      default: ;
+    endcase
+
+    // the plain run, which the next pattern continues from
+    shift_data(number, state);
+    if (program_length[number] == 1 && !serial[number]) fast_load();
+    else serial_load();
+    sample_flops();
+    loaded = captured;
+    keep(0);
+    capture(number, 0, -1);
+    golden = captured;
+    response = captured;
+    gate_value = gate_sampled;
+    gate_open = open_sampled;
+    keep(1);
+    runs++;
+    for (int gate = 0; gate < GATES; gate++)
+      if (gate_clock[gate] == clock && !$isunknown(gate_value[gate]) && running(gate)) held[gate][gate_value[gate]]++;
+
+    // flipped runs from the same loaded state and macro contents
+    if (program_length[number] == 1) begin
+      for (int depth = 0; depth < DEPTH; depth++)
+        if (worth(depth, clock)) begin
+          reload(loaded);
+          restore(0);
+          capture(number, 1, depth);
+          for (int gate = 0; gate < GATES; gate++)
+            if (gate_sampled[gate] !== gate_value[gate]) unknown_flips++;
+          compare_depth(number, depth);
+          runs++;
+        end
+    end else begin
+      for (int index = 0; index < SEQUENTIAL; index++)
+        if (sequential_gate[index] >= 0 && promising(sequential_gate[index], clock)) begin
+          reload(loaded);
+          restore(0);
+          capture(number, 2, index);
+          compare_gate(number, sequential_gate[index]);
+          runs++;
+        end
+    end
+    reload(response);
+    restore(1);
+    $display("PATTERN %0d", number);
   endtask
 
   initial begin
     string tables;
-    if (!$value$plusargs("seed=%d", seed) || !$value$plusargs("first=%d", first) || !$value$plusargs("last=%d", last) ||
-        !$value$plusargs("stride=%d", stride) || !$value$plusargs("tables=%s", tables)) $fatal(1, "missing plusargs");
+    string list;
+    if (!$value$plusargs("seed=%d", seed) || !$value$plusargs("tables=%s", tables) ||
+        !$value$plusargs("list=%s", list)) $fatal(1, "missing plusargs");
     $readmemh({{tables, "/depths.hex"}}, gate_depth);
-    $readmemh({{tables, "/owners.hex"}}, owner);
+    $readmemh({{tables, "/clocks.hex"}}, gate_clock);
     $readmemh({{tables, "/parents.hex"}}, gate_parent);
+    $readmemh({{tables, "/owners.hex"}}, owner);
+    $readmemh({{tables, "/sequential.hex"}}, sequential_gate);
+    $readmemh({{tables, "/lengths.hex"}}, program_length);
+    $readmemh({{tables, "/serial.hex"}}, serial);
+    $readmemh({{tables, "/programs.hex"}}, program_clock);
+    $readmemh({{tables, "/override_first.hex"}}, override_first);
+    $readmemh({{tables, "/override_count.hex"}}, override_count);
+    $readmemh({{tables, "/override_cycle.hex"}}, override_cycle);
+    $readmemh({{tables, "/override_chain.hex"}}, override_chain);
+    $readmemh({{tables, "/override_value.hex"}}, override_value);
+    $readmemh(list, listed);
+    $readmemh({{tables, "/chain_flops.hex"}}, chain_flop);
+    $readmemh({{tables, "/wanted.hex"}}, wanted);
+    $readmemh({{tables, "/head_chains.hex"}}, head_chain);
+    $readmemh({{tables, "/head_starts.hex"}}, head_start);
     foreach (first_seen[gate]) first_seen[gate] = '{{-1, -1}};
-    for (int number = first; number < last; number += stride) begin
-      run(number, -1);
-      runs++;
-      for (int depth = 0; depth < DEPTH; depth++)
-        if (worth(depth)) begin
-          run(number, depth);
-          runs++;
-        end
-      $display("PATTERN %0d", number);
-    end
+    foreach (listed[index]) if (listed[index] >= 0) apply(listed[index]);
     for (int gate = 0; gate < GATES; gate++)
       for (int value = 0; value < 2; value++)
         if (first_seen[gate][value] >= 0) $display("SEEN %0d %0d %0d", gate, value, first_seen[gate][value]);
     for (int gate = 0; gate < GATES; gate++)
       for (int value = 0; value < 2; value++)
-        if (held[gate][value] > 0) $display("HELD %0d %0d %0d %0d", gate, value, held[gate][value], held_running[gate][value]);
+        if (held[gate][value] > 0) $display("HELD %0d %0d %0d", gate, value, held[gate][value]);
     $display("RUNS %0d", runs);
+    $display("SKIPPED %0d", skipped);
+    $display("UNKNOWN_FLIPS %0d", unknown_flips);
     $display("UNEXPLAINED_TOTAL %0d", unexplained);
     $display("DONE");
     $finish;
@@ -555,6 +732,21 @@ endmodule
 """
 
 GATE_FLIP = "  reg capture_flip = 1'b0;\n"
+FLOP_NEXT_STATE = "int_fwire_d"
+SEGMENT = 64
+
+
+def kit_cells(folder):
+    """A run-time copy of the kit's cell models without its clock gate, whose latch primitive simulated four to five
+    times slower than the project's model of the same function."""
+    udp, cells = gatesim.kit_cell_models()
+    text = cells.read_text()
+    model = re.compile(rf"\bmodule\s+{GATE_CELL}\b.*?\bendmodule\b", re.S)
+    if len(model.findall(text)) != 1:
+        raise gatesim.CannotRun(f"{cells} does not hold the module {GATE_CELL} once")
+    copy = pathlib.Path(folder) / "kit_cells.v"
+    copy.write_text(model.sub("", text))
+    return [udp, copy]
 
 
 def gate_model():
@@ -566,9 +758,68 @@ def gate_model():
         raise gatesim.CannotRun(f"{gatesim.CLOCK_GATE_MODEL} no longer holds the module header and '{latch}' once")
     text = text.replace(latch, "enable = (GATE ^ capture_flip) | SCE;")
     return text[:header.end()] + "\n" + GATE_FLIP + text[header.end():]
+EDGES = 3
+CLOCK_PROGRAMS = {
+    "meb_part": [["clk_core"]] * 14 + [["clk_core", "clk_core"], ["clk_core", "clk_core", "clk_core"]],
+    "meb_top": [["clk_core"]] * 10 + [["clk_up"]] * 2 + [["clk_dn"]] +
+               [["clk_core", "clk_core"], ["clk_core", "clk_core", "clk_core"], ["clk_core", "clk_up", "clk_up"]],
+}
 
 
-def bench(level, ports, design, gates, flops, macros, chains, shifts, depth):
+def program(level, number, single):
+    """The capture edges of a random pattern: mostly one core edge, with the slower clocks and sequences in turn."""
+    programs = [edges for edges in CLOCK_PROGRAMS[level] if len(edges) == 1 or not single]
+    return programs[number % len(programs)]
+
+
+def monitor(index, core, words):
+    """Unknowns at a macro port made pessimistic: the kit's model skips an access whose enable is unknown."""
+    declarations = []
+    blocks = []
+    for side, other in (("A", "B"), ("B", "A")):
+        declarations.append(f"""  logic {side.lower()}_clock_{index} = 1'b0;
+  realtime {side.lower()}_time_{index} = -1.0;
+  logic [{words.bit_length() - 2}:0] {side.lower()}_address_{index};
+  bit {side.lower()}_writes_{index};
+  bit {side.lower()}_reads_{index};""")
+        blocks.append(f"""  always @({core}.{side}_CLK_MUX) begin
+    logic previous, level;
+    bit sure, maybe_write, maybe_read, sure_write, sure_read;
+    previous = {side.lower()}_clock_{index};
+    level = {core}.{side}_CLK_MUX;
+    {side.lower()}_clock_{index} = level;
+    if ((previous === 1'b0 && level !== 1'b0) || (previous === 1'bx && level === 1'b1)) begin
+      sure = previous === 1'b0 && level === 1'b1;
+      maybe_write = {core}.{side}_MEN_MUX !== 1'b0 && {core}.{side}_WEN_MUX !== 1'b0;
+      maybe_read = {core}.{side}_MEN_MUX !== 1'b0 && {core}.{side}_REN_MUX !== 1'b0;
+      sure_write = sure && {core}.{side}_MEN_MUX === 1'b1 && {core}.{side}_WEN_MUX === 1'b1 && !$isunknown({core}.{side}_ADDR_MUX);
+      sure_read = sure && {core}.{side}_MEN_MUX === 1'b1 && {core}.{side}_REN_MUX === 1'b1 && !$isunknown({core}.{side}_ADDR_MUX);
+      {side.lower()}_time_{index} = $realtime;
+      {side.lower()}_address_{index} = {core}.{side}_ADDR_MUX;
+      {side.lower()}_writes_{index} = maybe_write;
+      {side.lower()}_reads_{index} = maybe_read;
+      #0.01;
+      if (maybe_write && !sure_write) begin
+        if ($isunknown({side.lower()}_address_{index})) for (int address = 0; address < {words}; address++) {core}.mem_arr[address] = 'x;
+        else {core}.mem_arr[{side.lower()}_address_{index}] = 'x;
+      end
+      if (maybe_read && !sure_read) {core}.dr_{side.lower()}_r = 'x;
+      // the macro does not handle a read of the address that the other port writes at the same edge, so both the
+      // read data and the word written are unknown
+      if (maybe_read && {other.lower()}_time_{index} == {side.lower()}_time_{index} && {other.lower()}_writes_{index} &&
+          ($isunknown({other.lower()}_address_{index}) || $isunknown({side.lower()}_address_{index}) ||
+           {other.lower()}_address_{index} == {side.lower()}_address_{index})) begin
+        {core}.dr_{side.lower()}_r = 'x;
+        if (!$isunknown({other.lower()}_address_{index})) {core}.mem_arr[{other.lower()}_address_{index}] = 'x;
+      end
+    end
+  end
+""")
+    return "\n".join(declarations) + "\n\n" + "\n".join(blocks)
+
+
+def bench(level, ports, design, gates, flops, macros, chains, shifts, depth, patterns, overrides, sequential,
+          input_overrides, listed, heads):
     settings = LEVELS[level]
     inputs = []
     drive = []
@@ -577,7 +828,7 @@ def bench(level, ports, design, gates, flops, macros, chains, shifts, depth):
         if direction == "output":
             wired.append(f".{name}()")
         elif name in settings["clocks"]:
-            wired.append(f".{name}(clock)")
+            wired.append(f".{name}(clocks[{settings['clocks'].index(name)}])")
         elif name in settings["resets"] or name == TEST_MODE:
             wired.append(f".{name}({width}'b{'1' * width})")
         elif name == SCAN_ENABLE:
@@ -591,70 +842,172 @@ def bench(level, ports, design, gates, flops, macros, chains, shifts, depth):
                 high = min(width, low + 64) - 1
                 drive.append(f"    drive_{name}[{high}:{low}] = {high - low + 1}'(weighted(state, number));")
 
-    number = {gate: index for index, gate in enumerate(gates)}
+    def force(gate):
+        return f"dut.{design.references[gate]}.capture_flip = value;"
+
     flips = []
     for level_here in range(depth):
-        lines = [f"        dut.{design.references[gate]}.capture_flip = value;" for gate in gates
-                 if len(design.gates[gate]["gates"]) == level_here]
+        lines = [f"        {force(gate)}" for gate in gates if len(design.gates[gate]["gates"]) == level_here]
         flips.append(f"      {level_here}: begin\n" + "\n".join(lines) + "\n      end")
+    gate_flips = [f"      {index}: begin {force(gate)} end" for index, gate in enumerate(sequential) if gate]
     gate_samples = [f"    gate_sampled[{index}] = dut.{design.references[gate]}.GATE;\n"
-                    f"    open_sampled[{index}] = dut.{design.references[gate]}.enable;" for index, gate in enumerate(gates)]
+                    f"    open_sampled[{index}] = dut.{design.references[gate]}.enable;"
+                    for index, gate in enumerate(gates)]
     flop_samples = [f"    captured[{index}] = dut.{design.references[flop]}.Q;" for index, flop in enumerate(flops)]
+    head_forces = [f"    force dut.{design.references[flop]}.{FLOP_NEXT_STATE} = head_bits[{index}];"
+                   for index, flop in enumerate(heads)]
+    head_releases = [f"    release dut.{design.references[flop]}.{FLOP_NEXT_STATE};" for flop in heads]
 
-    fills, copies, keeps, compares = [], [], [], []
+    state, keeps, restores, forgets, monitors = [], [], [], [], []
     for index, macro in enumerate(macros):
         size = re.search(r"_(\d+)x(\d+)_", design.macro_masters[macro])
         words, width = int(size[1]), int(size[2])
         core = f"dut.{design.references[macro]}.{MACRO_CORE}"
-        owners = {port: [number[gates_above[level_here]] if level_here < len(gates_above) else -1 for level_here in range(depth)]
-                  for port, gates_above in design.macros[macro].items()}
-        fills.append(f"""    begin
-      longint unsigned state = seed_of(base, {index});
-      for (int address = 0; address < {words}; address++) {core}.mem_arr[address] <= {width}'(draw(state));
-      {core}.dr_a_r <= {width}'(draw(state));
-      {core}.dr_b_r <= {width}'(draw(state));
-    end""")
-        copies.append(f"""  logic [{width - 1}:0] kept_{index}_array [{words}];
-  logic [{width - 1}:0] kept_{index}_a;
-  logic [{width - 1}:0] kept_{index}_b;
-  int write_{index} [DEPTH] = '{{{", ".join(map(str, owners.get("write", [-1] * depth)))}}};
-  int read_{index} [DEPTH] = '{{{", ".join(map(str, owners.get("read", [-1] * depth)))}}};
-""")
-        keeps.append(f"""    for (int address = 0; address < {words}; address++) kept_{index}_array[address] = {core}.mem_arr[address];
-    kept_{index}_a = {core}.dr_a_r;
-    kept_{index}_b = {core}.dr_b_r;""")
-        compares.append(f"""    written = {core}.dr_a_r != kept_{index}_a;
-    for (int address = 0; address < {words}; address++) if ({core}.mem_arr[address] != kept_{index}_array[address]) written = 1;
-    if (written) differ(write_{index}[depth], number, depth, "{macro} port A");
-    if ({core}.dr_b_r != kept_{index}_b) differ(read_{index}[depth], number, depth, "{macro} port B");""")
+        state.append(f"  logic [{width - 1}:0] kept_{index}_array [2][{words}];\n"
+                     f"  logic [{width - 1}:0] kept_{index}_a [2];\n  logic [{width - 1}:0] kept_{index}_b [2];")
+        keeps.append(f"    for (int address = 0; address < {words}; address++) kept_{index}_array[slot][address] = "
+                     f"{core}.mem_arr[address];\n"
+                     f"    kept_{index}_a[slot] = {core}.dr_a_r;\n    kept_{index}_b[slot] = {core}.dr_b_r;")
+        restores.append(f"    for (int address = 0; address < {words}; address++) {core}.mem_arr[address] = "
+                        f"kept_{index}_array[slot][address];\n"
+                        f"    {core}.dr_a_r = kept_{index}_a[slot];\n    {core}.dr_b_r = kept_{index}_b[slot];")
+        forgets.append(f"    for (int address = 0; address < {words}; address++) {core}.mem_arr[address] = 'x;\n"
+                       f"    {core}.dr_a_r = 'x;\n    {core}.dr_b_r = 'x;")
+        monitors.append(monitor(index, core, words))
+
+    cases = []
+    for number, assignments in sorted(input_overrides.items()):
+        lines = " ".join(f"drive_{name}[{bit}] = 1'b{value};" for name, bit, value in assignments)
+        cases.append(f"      {number}: begin {lines} end")
 
     return BENCH.format(chains=chains, shifts=shifts, gates=len(gates), flops=len(flops), depth=depth,
+                        clocks=len(settings["clocks"]), edges=EDGES, patterns=patterns, overrides=max(1, overrides),
+                        sequential=max(1, len(sequential)), listed=listed,
                         inputs="\n".join(inputs) + "\n", level=level, wired=",\n    ".join(wired),
-                        drive="\n".join(drive), half=f"{SHIFT_PERIOD_NS / 2:g}", flips="\n".join(flips),
+                        drive="\n".join(drive), half=f"{SHIFT_PERIOD_NS / 2:g}", quarter=f"{SHIFT_PERIOD_NS / 4:g}",
+                        flips="\n".join(flips), gate_flips="\n".join(gate_flips),
                         gate_samples="\n".join(gate_samples), flop_samples="\n".join(flop_samples),
-                        fills="\n".join(fills), macro_copies="\n".join(copies), keeps="\n".join(keeps),
-                        compares="\n".join(compares))
+                        head_forces="\n".join(head_forces), head_releases="\n".join(head_releases),
+                        segment=SEGMENT, heads=max(1, len(heads)),
+                        macro_state="\n".join(state), keeps="\n".join(keeps), restores="\n".join(restores), forgets="\n".join(forgets),
+                        monitors="\n".join(monitors), input_overrides="\n".join(cases))
 
 
-def tables(design, gates, flops, depth, folder):
+def write_hex(path, values):
+    pathlib.Path(path).write_text("\n".join(f"{value & 0xffffffff:08x}" for value in values) + "\n")
+
+
+def tables(design, level, gates, flops, depth, sequential, programs, serial, overrides, orders, shifts, proved, folder):
     number = {gate: index for index, gate in enumerate(gates)}
-    depths = [f"{len(design.gates[gate]['gates']):08x}" for gate in gates]
+    write_hex(folder / "wanted.hex", [(gate not in proved[0]) | (gate not in proved[1]) << 1 for gate in gates])
+    flop_number = {flop: index for index, flop in enumerate(flops)}
+    write_hex(folder / "chain_flops.hex", [flop_number[chained[position]] if position < len(chained) else -1
+                                           for chained in orders for position in range(shifts)])
+    heads = [(chain, start) for chain, chained in enumerate(orders) for start in range(SEGMENT, len(chained), SEGMENT)]
+    write_hex(folder / "head_chains.hex", [chain for chain, _ in heads] or [0])
+    write_hex(folder / "head_starts.hex", [start for _, start in heads] or [0])
+    clocks = LEVELS[level]["clocks"]
+    write_hex(folder / "depths.hex", [len(design.gates[gate]["gates"]) for gate in gates])
+    write_hex(folder / "clocks.hex", [clocks.index(design.gates[gate]["root"]) for gate in gates])
+    write_hex(folder / "parents.hex", [number[design.gates[gate]["gates"][-1]] if design.gates[gate]["gates"] else -1
+                                       for gate in gates])
     owners = []
     for level_here in range(depth):
         for flop in flops:
             above = design.flops[flop]
-            owners.append(f"{number[above[level_here]]:08x}" if level_here < len(above) else "ffffffff")
-    parents = [f"{number[design.gates[gate]['gates'][-1]]:08x}" if design.gates[gate]["gates"] else "ffffffff"
-               for gate in gates]
-    (folder / "depths.hex").write_text("\n".join(depths) + "\n")
-    (folder / "parents.hex").write_text("\n".join(parents) + "\n")
-    (folder / "owners.hex").write_text("\n".join(owners) + "\n")
+            owners.append(number[above[level_here]] if level_here < len(above) else -1)
+    write_hex(folder / "owners.hex", owners)
+    write_hex(folder / "sequential.hex", [number[gate] for gate in sequential] or [-1])
+    write_hex(folder / "lengths.hex", [len(edges) for edges in programs])
+    write_hex(folder / "serial.hex", serial)
+    write_hex(folder / "programs.hex", [clocks.index(edges[index]) if index < len(edges) else 0
+                                        for edges in programs for index in range(EDGES)])
+    first, count, cycles, chains, values = [], [], [], [], []
+    for rows in overrides:
+        first.append(len(cycles))
+        count.append(len(rows))
+        for cycle, chain, value in sorted(rows):
+            cycles.append(cycle)
+            chains.append(chain)
+            values.append(value)
+    write_hex(folder / "override_first.hex", first)
+    write_hex(folder / "override_count.hex", count)
+    write_hex(folder / "override_cycle.hex", cycles or [0])
+    write_hex(folder / "override_chain.hex", chains or [0])
+    write_hex(folder / "override_value.hex", values or [0])
 
 
-def read_log(path, patterns):
+class Targeted:
+    """A targeted pattern: its capture edges, the flops and inputs that it sets, and the gate it aims at."""
+
+    def __init__(self, path, level, design, ports, positions, shifts):
+        self.path = pathlib.Path(path)
+        self.name = self.path.stem
+        self.edges = None
+        self.serial = False
+        self.repeat = 1
+        self.aims = []
+        self.rows = []
+        self.inputs = []
+        clocks = LEVELS[level]["clocks"]
+        for number, line in enumerate(self.path.read_text().splitlines(), start=1):
+            line = line.split("#", 1)[0].strip()
+            if not line:
+                continue
+            fields = line.split()
+            where = f"{self.path.name}:{number}"
+            if fields[0] == "edges" and len(fields) > 1:
+                if len(fields) - 1 > EDGES or any(field not in clocks for field in fields[1:]):
+                    raise gatesim.CannotRun(f"{where}: edges must name 1 to {EDGES} of {', '.join(clocks)}")
+                self.edges = fields[1:]
+            elif fields == ["load", "serial"]:
+                self.serial = True
+            elif fields[0] == "repeat" and len(fields) == 2 and fields[1].isdigit() and 0 < int(fields[1]) <= 64:
+                self.repeat = int(fields[1])
+            elif fields[0] == "aims" and len(fields) == 3 and fields[2] in ("0", "1"):
+                if fields[1] not in design.gates:
+                    raise gatesim.CannotRun(f"{where}: no clock gate {fields[1]}")
+                self.aims.append((fields[1], int(fields[2])))
+            elif fields[0] == "flop" and len(fields) == 3 and fields[2] in ("0", "1"):
+                self.set(where, fields[1], int(fields[2]), positions, shifts)
+            elif fields[0] == "bits" and len(fields) == 4 and "%d" in fields[1] and fields[2].isdigit():
+                try:
+                    value = int(fields[3], 0)
+                except ValueError:
+                    raise gatesim.CannotRun(f"{where}: cannot read the value {fields[3]}")
+                width = int(fields[2])
+                if value >> width:
+                    raise gatesim.CannotRun(f"{where}: {fields[3]} does not fit {width} bits")
+                for bit in range(width):
+                    self.set(where, fields[1].replace("%d", str(bit)), (value >> bit) & 1, positions, shifts)
+            elif fields[0] == "input" and len(fields) == 3 and fields[2] in ("0", "1"):
+                port = re.fullmatch(r"(\w+)\[(\d+)\]", fields[1]) or re.fullmatch(r"(\w+)()", fields[1])
+                if not port or port[1] not in ports or ports[port[1]][0] != "input" or \
+                        port[1] in clocks + LEVELS[level]["resets"] + [SCAN_ENABLE, TEST_MODE, SCAN_IN]:
+                    raise gatesim.CannotRun(f"{where}: {fields[1]} is no data input of {level}")
+                bit = int(port[2] or 0)
+                if bit >= ports[port[1]][1]:
+                    raise gatesim.CannotRun(f"{where}: {port[1]} has no bit {bit}")
+                self.inputs.append((port[1], bit, int(fields[2])))
+            else:
+                raise gatesim.CannotRun(f"{where}: cannot read '{line}'")
+        if not self.edges or not self.aims:
+            raise gatesim.CannotRun(f"{self.path}: a targeted pattern needs an 'edges' and an 'aims' line")
+        duplicated = {(cycle, chain) for cycle, chain, _ in self.rows}
+        if len(duplicated) != len(self.rows):
+            raise gatesim.CannotRun(f"{self.path}: a flop is set twice")
+
+    def set(self, where, flop, value, positions, shifts):
+        if flop not in positions:
+            raise gatesim.CannotRun(f"{where}: {flop} is no scan flop of a chain")
+        chain, index = positions[flop]
+        self.rows.append((shifts - 1 - index, chain, value))
+
+
+def read_log(path, count):
     """What one simulation found: first sightings, enable values in the plain runs, runs and stray differences."""
-    found = {"seen": {}, "held": {}, "unexplained": [], "runs": None, "total": None}
-    done = set()
+    found = {"seen": {}, "held": {}, "unexplained": [], "runs": None, "total": None, "unknown": None, "skipped": None}
+    done = []
     finished = False
     for line in pathlib.Path(path).read_text(errors="replace").splitlines():
         fields = line.split()
@@ -662,97 +1015,154 @@ def read_log(path, patterns):
             continue
         key = fields[0]
         if key == "PATTERN" and len(fields) == 2:
-            done.add(int(fields[1]))
+            done.append(int(fields[1]))
         elif key == "SEEN" and len(fields) == 4:
             found["seen"][(int(fields[1]), int(fields[2]))] = int(fields[3])
-        elif key == "HELD" and len(fields) == 5:
-            found["held"][(int(fields[1]), int(fields[2]))] = (int(fields[3]), int(fields[4]))
+        elif key == "HELD" and len(fields) == 4:
+            found["held"][(int(fields[1]), int(fields[2]))] = int(fields[3])
         elif key == "RUNS" and len(fields) == 2:
             found["runs"] = int(fields[1])
+        elif key == "SKIPPED" and len(fields) == 2:
+            found["skipped"] = int(fields[1])
+        elif key == "UNKNOWN_FLIPS" and len(fields) == 2:
+            found["unknown"] = int(fields[1])
         elif key == "UNEXPLAINED" and len(fields) >= 4:
             found["unexplained"].append(fields[1:])
         elif key == "UNEXPLAINED_TOTAL" and len(fields) == 2:
             found["total"] = int(fields[1])
         elif key == "DONE" and len(fields) == 1:
             finished = True
-        elif line.startswith("- "):
-            continue
         else:
             raise gatesim.CannotRun(f"cannot read the line '{line.strip()[:100]}' in {path}")
-    if done != set(patterns) or found["runs"] is None or found["total"] is None or not finished:
-        raise gatesim.CannotRun(f"{path}: the simulation stopped after {len(done)} of {len(patterns)} patterns")
+    if len(done) != count or None in (found["runs"], found["total"], found["unknown"], found["skipped"]) or not finished:
+        raise gatesim.CannotRun(f"{path}: the simulation stopped after {len(done)} of {count} patterns")
     return found
 
 
-def simulate(binary, out, seed, first, last, threads):
-    """One round of patterns, shared out over parallel single-threaded simulations."""
-    jobs = []
-    for shard in range(threads):
-        patterns = list(range(first + shard, last, threads))
-        if not patterns:
+def simulate(files, out, seed, lists, threads):
+    """The lists of patterns through the simulator hook, each from power-up, at most THREADS at a time."""
+    (out / "files.f").write_text("\n".join(str(path) for path in files) + "\n")
+    waiting = []
+    for shard, numbers in enumerate(lists):
+        if not numbers:
             continue
-        log = out / f"run_{first:05d}_{shard}.log"
-        stream = open(log, "w")
-        process = subprocess.Popen([str(binary), "+verilator+rand+reset+2", "+verilator+seed+7", f"+tables={out}",
-                                    f"+seed={seed}", f"+first={first + shard}", f"+last={last}", f"+stride={threads}"],
-                                   stdout=stream, stderr=subprocess.STDOUT)
-        jobs.append((process, stream, log, patterns))
+        listing = out / f"list_{numbers[0]:05d}_{shard}.hex"
+        write_hex(listing, numbers)
+        log = out / f"run_{numbers[0]:05d}_{shard}.log"
+        command = [str(HOOK), str(out / "files.f"), "capture_bench", str(log), f"+tables={out}", f"+seed={seed}",
+                   f"+list={listing}"]
+        waiting.append((command, log, sum(1 for number in numbers if number >= 0)))
+    running = []
     results = []
     failures = []
-    for process, stream, log, patterns in jobs:
-        try:
-            status = process.wait(timeout=SIMULATION_TIMEOUT_S)
-        except subprocess.TimeoutExpired:
-            process.kill()
-            process.wait()
-            status = "a time-out"
-        stream.close()
-        if status != 0:
-            failures.append(f"the simulation of {log.name} ended with {status}; see {log}")
-        else:
-            results.append((log, patterns))
+    started = time.time()
+    while waiting or running:
+        while waiting and len(running) < threads:
+            command, log, count = waiting.pop(0)
+            process = subprocess.Popen(command, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT, cwd=out)
+            running.append((process, log, count))
+        time.sleep(1)
+        for job in list(running):
+            process, log, count = job
+            status = process.poll()
+            if status is None and time.time() - started > SIMULATION_TIMEOUT_S:
+                process.kill()
+                process.wait()
+                status = "a time-out"
+            if status is None:
+                continue
+            running.remove(job)
+            if status != 0:
+                tail = pathlib.Path(log).read_text(errors="replace").splitlines()[-5:] if log.exists() else []
+                failures.append(f"the simulation of {log.name} ended with {status}; see {log}\n    " + "\n    ".join(tail))
+            else:
+                results.append((log, count))
     if failures:
         raise gatesim.CannotRun("\n  ".join(failures))
     return results
 
 
-DESCRIPTION = """Scan capture test of every clock gate in a level's final netlist, with the netlists of its blocks below it.
+def read_proof(path, netlists, design, blocks, level):
+    """Gates proved redundant at each value by the proof's run on the same netlists, as instance names."""
+    try:
+        result = json.loads(pathlib.Path(path).read_text())
+    except (OSError, ValueError) as error:
+        raise gatesim.CannotRun(f"cannot read the proof's result {path}: {error}")
+    stated = result.get("netlists", {})
+    for role, netlist in zip(("top", "partition"), netlists):
+        digest = hashlib.sha256(netlist.read_bytes()).hexdigest()
+        if stated.get(f"{role}_sha256") != digest:
+            raise gatesim.CannotRun(f"the proof {path} was not run on {netlist}")
+    proved = {0: set(), 1: set()}
+    decided = {0: set(), 1: set()}
+    for row in result.get("results", []):
+        if row.get("level") == level:
+            names = [row["gate"]]
+        elif row.get("level") in blocks.values():
+            names = [f"{block}.{row['gate']}" for block, master in sorted(blocks.items()) if master == row["level"]]
+        else:
+            raise gatesim.CannotRun(f"{path} names the level {row.get('level')}")
+        value = row.get("value")
+        if value not in (0, 1):
+            raise gatesim.CannotRun(f"{path} holds a row without a value of 0 or 1")
+        for name in names:
+            if name not in design.gates:
+                raise gatesim.CannotRun(f"{path} names the gate {name}, which the netlists do not hold")
+            if row.get("verdict") == "UNDECIDED":
+                raise gatesim.CannotRun(f"the proof left {name} at {value} undecided: {row.get('reason', '')}")
+            if row.get("verdict") not in ("PROVED", "REFUTED"):
+                raise gatesim.CannotRun(f"{path} gives {name} at {value} the verdict {row.get('verdict')}")
+            decided[value].add(name)
+            if row["verdict"] == "PROVED":
+                proved[value].add(name)
+    return proved, decided
 
-Each pattern loads the chains with scan_en and test_mode high and the resets inactive, shifting at 40 ns, sets every
-macro's array and read registers from the pattern's seed, drops scan_en and pulses one capture edge on every clock of
-the level together. The captured flops and the macros' arrays and read registers are compared with runs of the same
-pattern in which the enable pin (GATE) of clock gates is flipped in front of the edge. A flipped gate is forced to the
-value it did not have in the plain run. Forcing a gate to the value it had leaves the run unchanged, so that case can
-never show a difference and is not simulated. A gate is seen at a value when forcing it to that value changes some
-captured state below it.
 
-Gates are flipped together, one nesting depth per run. After one edge a forced run differs from the plain run only in
-the state clocked through a forced gate, because every data input is computed from the loaded state, which both runs
-share. Gates of one depth never sit on each other's clock path, so each difference has exactly one flipped gate above
-it, and flipping them together shows what flipping each alone would show. A difference below no flipped gate fails the
-test. The run of a depth is left out when none of its gates can add a sighting, because each was already seen at the
-value it would be forced to or has a gate above it that is closed in the plain run.
+DESCRIPTION = """Scan capture test of every clock gate in the top's final netlist, with the partition netlists below it.
 
-Every run reloads the chains from the pattern's seed, so all runs of a pattern start from the same state. The macros
-are set after the load because their ports also run while the chains shift. Every other pattern loads ones at a
-density of 1/2, and those between take turns at 1/8, 7/8, 1/32 and 31/32, so that wide ANDs and ORs also switch.
+The patterns follow the tester's rules. A pattern shifts the chains with scan_en and test_mode high, the resets
+inactive and the three clocks in phase, lowers scan_en with every clock low, and applies one to three capture edges,
+each of a single clock and 40 ns after the edge before. The simulation runs in four states with the kit's cell and
+macro models (the clock gate's own model aside, see kit_cells). The macros are in no chain, start unknown and are
+neither set nor read by the bench. Where the macro model would skip an access whose enable, address or clock is
+unknown, or would return the old word on a read of the address that the other port writes at the same edge, the
+bench makes the data and the word unknown instead. A flop that captures an unknown observes nothing.
 
-The scan shift simulation already shows that every scan flop shifts in and out, so the captured flops are read
-directly in the simulation rather than unloaded through the chains for every fault."""
+Sequences of several edges shift serially, so that the macros hold what the shift wrote, and each list of patterns
+runs as one program from power-up. Single-edge patterns, and each flipped run, load the flops as the serial shift
+leaves them through short segments of the chains, and then take every macro word and read register as unknown, which
+stands for any content the tester's shift could have left.
+
+A gate is seen at a value when forcing its enable to that value at the first capture edge changes the known value of
+some captured flop. Flipped runs start from the plain run's loaded state and macro contents, and the plain run's end
+state is put back afterwards. Single-edge patterns flip the gates of one nesting depth together, and a difference then
+lies below exactly one flipped gate. Sequences (a macro write, a read of the same address, the read data captured at a
+scan flop) flip one macro port gate at a time. Targeted patterns from tests/cases/capture set chosen flops and inputs
+and run after the random ones of the first round.
+
+Each gate and value ends in one of three classes: seen; proved redundant at that value by the proof's run on the same
+netlists (--proof); or neither. The test passes only with no gate in the third class, no gate both seen and proved,
+and no difference below a gate that was not flipped."""
 
 SIMULATION_TIMEOUT_S = 7200
+# the patterns of a round go into a fixed number of lists, so that the result does not follow THREADS
+SHARDS = 12
+HOOK = gatesim.ROOT / "tools/hooks/four_state.sh"
 
 
 def main():
     parser = argparse.ArgumentParser(description=DESCRIPTION, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("level", choices=sorted(LEVELS))
     parser.add_argument("netlists", metavar="NETLIST", nargs="+", help="the level's netlist, then those of its blocks")
+    parser.add_argument("--proof", help="the redundancy proof's JSON result on the same netlists")
+    parser.add_argument("--targeted", action="append", default=[], help="a targeted pattern file (repeatable)")
     parser.add_argument("--out", help="work folder (default build/targets/capture/LEVEL)")
     parser.add_argument("--expect-none", action="store_true",
                         help="pass only if no gate shows a difference at either value (gates held open in capture)")
-    parser.add_argument("--patterns", type=int, default=2048, help="most patterns to load (default 2048)")
-    parser.add_argument("--round", type=int, default=256, help="patterns between coverage checks (default 256)")
+    parser.add_argument("--patterns", type=int, default=2048, help="most random patterns (default 2048)")
+    parser.add_argument("--round", type=int, default=256, help="random patterns between coverage checks (default 256)")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--single-edge", action="store_true", help="random patterns of one capture edge only")
     args = parser.parse_args()
     suffix = "_none" if args.expect_none else ""
     out = pathlib.Path(args.out or gatesim.ROOT / "build/targets/capture" / (args.level + suffix)).resolve()
@@ -761,7 +1171,12 @@ def main():
     start = time.time()
 
     try:
+        if not args.expect_none and not args.proof:
+            raise gatesim.CannotRun("no proof result: give --proof, or --expect-none")
         netlists = [pathlib.Path(path).resolve() for path in args.netlists]
+        for path in [pathlib.Path(path) for path in gatesim.SRAM_MODELS]:
+            if not pathlib.Path(path).exists():
+                raise gatesim.CannotRun(f"no model at {path}")
         models = gatesim.cell_models(gatesim.ROOT / "build/targets/cells")
         cells = Cells([models, gatesim.CLOCK_GATE_MODEL, *gatesim.SRAM_MODELS])
         found = read_netlists(netlists)
@@ -799,15 +1214,18 @@ def main():
         if len(design.flops) != flops_present:
             problems.append(f"the clock ports reach {len(design.flops)} of the {flops_present} flops in the netlists")
         lengths = []
-        chained = set()
+        positions = {}
+        orders = []
         for bit in range(chains):
-            flops, end = design.chain(bit)
+            chained, end = design.chain(bit)
+            orders.append(chained)
             if end != f"{SCAN_OUT}[{bit}]":
                 problems.append(f"chain {bit} ends at {end}")
-            lengths.append(len(flops))
-            chained.update(flops)
-        if chained != set(design.flops):
-            problems.append(f"the chains hold {len(chained)} flops, the clock ports reach {len(design.flops)}")
+            lengths.append(len(chained))
+            for index, flop in enumerate(chained):
+                positions[flop] = (bit, index)
+        if set(positions) != set(design.flops):
+            problems.append(f"the chains hold {len(positions)} flops, the clock ports reach {len(design.flops)}")
         if problems:
             raise gatesim.CannotRun("\n  ".join(problems))
         order = sorted(design.gates)
@@ -816,38 +1234,72 @@ def main():
         depth = 1 + max(len(entry["gates"]) for entry in design.gates.values())
         shifts = max(lengths)
 
-        # the bench, its tables and the clock gate model with its flip
-        (out / "capture_bench.sv").write_text(bench(args.level, ports, design, order, flops, macros, chains, shifts, depth))
+        # macro port gates, flipped one at a time in sequences
+        sequential = sorted({gates[-1] for ports_here in design.macros.values() for gates in ports_here.values() if gates})
+
+        # random patterns, then the targeted ones
+        targeted = [Targeted(path, args.level, design, ports, positions, shifts) for path in sorted(args.targeted)]
+        copies = [entry for entry in targeted for _ in range(entry.repeat)]
+        total = args.patterns + len(copies)
+        programs = [program(args.level, number, args.single_edge) for number in range(args.patterns)] + \
+            [entry.edges for entry in copies]
+        overrides = [[] for _ in range(args.patterns)] + [entry.rows for entry in copies]
+        input_overrides = {args.patterns + index: entry.inputs for index, entry in enumerate(copies) if entry.inputs}
+
+        proved = {0: set(), 1: set()}
+        if args.proof:
+            proved, decided = read_proof(args.proof, netlists, design, blocks, args.level)
+
+        # the bench and its tables
+        listed = (args.round + SHARDS - 1) // SHARDS + (len(copies) + SHARDS - 1) // SHARDS
+        heads = [chained[start] for chained in orders for start in range(SEGMENT, len(chained), SEGMENT)]
+        (out / "capture_bench.sv").write_text(
+            bench(args.level, ports, design, order, flops, macros, chains, shifts, depth, total,
+                  sum(len(rows) for rows in overrides), sequential, input_overrides, listed, heads))
         (out / "gate_flip.v").write_text(gate_model())
-        tables(design, order, flops, depth, out)
-        files = [models, out / "gate_flip.v", *gatesim.SRAM_MODELS, *netlists, out / "capture_bench.sv"]
-        # flattened, the top simulates about 1.5 times faster
-        binary = gatesim.verilate(files, out / "obj", out / "build.log", top="capture_bench", extra=["--flatten"])
+        serial = [0] * args.patterns + [int(entry.serial) for entry in copies]
+        tables(design, args.level, order, flops, depth, sequential, programs, serial, overrides, orders, shifts, proved,
+               out)
+        files = [*kit_cells(out), out / "gate_flip.v", *gatesim.SRAM_MODELS, *netlists, out / "capture_bench.sv"]
         built = time.time()
 
-        # rounds of patterns until every gate is seen at both values, or the cap
+        # rounds of patterns until every gate is seen or proved at both values, or the cap
         first_seen = {}
         held = {}
         runs = 0
+        skipped = 0
+        unknown_flips = 0
         unexplained = []
         unexplained_total = 0
         loaded = 0
+        index = {gate: number for number, gate in enumerate(order)}
+        wanted = {(index[gate], value) for gate in order for value in (0, 1) if gate not in proved[value]}
+        rounds = 0
         while loaded < args.patterns:
             last = min(args.patterns, loaded + args.round)
-            for log, patterns in simulate(binary, out, args.seed, loaded, last, threads):
-                found_here = read_log(log, patterns)
+            # sequences take several times as long as single edges, so each list gets its share of them
+            numbers = sorted(range(loaded, last), key=lambda number: (len(programs[number]) == 1, number))
+            lists = [sorted(numbers[shard::SHARDS]) for shard in range(SHARDS)]
+            if rounds == 0:
+                for number, _ in enumerate(copies):
+                    lists[number % SHARDS].append(args.patterns + number)
+            lists = [numbers + [-1] * (listed - len(numbers)) if numbers else [] for numbers in lists]
+            for log, count in simulate(files, out, args.seed, lists, threads):
+                found_here = read_log(log, count)
                 for key, number in found_here["seen"].items():
                     first_seen[key] = min(number, first_seen.get(key, number))
-                for key, (count, running) in found_here["held"].items():
-                    before = held.get(key, (0, 0))
-                    held[key] = (before[0] + count, before[1] + running)
+                for key, count in found_here["held"].items():
+                    held[key] = held.get(key, 0) + count
                 runs += found_here["runs"]
+                skipped += found_here["skipped"]
+                unknown_flips += found_here["unknown"]
                 unexplained_total += found_here["total"]
                 unexplained += found_here["unexplained"]
             loaded = last
+            rounds += 1
             if args.expect_none and first_seen:
                 break
-            if not args.expect_none and len(first_seen) == 2 * len(order):
+            if not args.expect_none and wanted <= set(first_seen):
                 break
     except gatesim.CannotRun as error:
         print(f"FAIL capture {args.level}: {error}")
@@ -855,70 +1307,90 @@ def main():
     finished = time.time()
 
     # the figures
-    instances = {}
-    for gate in order:
+    def level_of(gate):
         block = gate.split(".", 1)[0]
-        instances.setdefault(block if block in blocks else "top" if blocks else args.level, []).append(gate)
-    split = ", ".join(f"{name} {len(gates)}" for name, gates in instances.items())
-    print(f"{args.level}: {present} clock gates in the netlists ({split}), {len(design.flops)} scan flops "
-          f"in {chains} chains (longest {shifts}), {len(design.macros)} macros")
+        return blocks[block] if block in blocks else args.level
+
+    print(f"{args.level}: {present} clock gates in the netlists "
+          f"({', '.join(f'{name} {sum(1 for gate in order if level_of(gate) == name)}' for name in sorted({level_of(gate) for gate in order}))}), "
+          f"{len(design.flops)} scan flops in {chains} chains (longest {shifts}), {len(design.macros)} macros, "
+          f"{len(sequential)} macro port gates")
     nesting = [sum(1 for entry in design.gates.values() if len(entry["gates"]) == level) for level in range(depth)]
-    print(f"nesting: {', '.join(f'{count} gates at depth {level}' for level, count in enumerate(nesting))}, "
-          f"flipped together one depth per run, since a difference after one edge lies below a flipped gate only")
-    print(f"capture: one edge on {', '.join(settings['clocks'])} together, scan_en low, test_mode high, and every run "
-          f"reloads the chains and sets the macros from the pattern's seed")
-    print(f"patterns: {loaded} loaded (seed {args.seed}, cap {args.patterns}), last new sighting in pattern "
-          f"{max(first_seen.values()) if first_seen else 'none'}; {runs} captures on {threads} threads")
-    print(f"time: {built - start:.0f} s to build, {finished - built:.0f} s to simulate")
-    seen_at = [{gate for index, gate in enumerate(order) if (index, value) in first_seen} for value in (0, 1)]
-    print(f"gates seen at 0: {len(seen_at[0])} of {present}, at 1: {len(seen_at[1])} of {present}")
-    for name, gates in instances.items():
-        print(f"  {name}: at 0 {sum(gate in seen_at[0] for gate in gates)} of {len(gates)}, "
-              f"at 1 {sum(gate in seen_at[1] for gate in gates)} of {len(gates)}")
+    print(f"nesting: {', '.join(f'{count} gates at depth {level}' for level, count in enumerate(nesting))}")
+    turns = [edges for edges in CLOCK_PROGRAMS[args.level] if len(edges) == 1 or not args.single_edge]
+    print(f"capture: each edge pulses one clock; random programs in turn: "
+          f"{', '.join('+'.join(edges) for edges in turns)}; scan_en low, test_mode high")
+    print(f"patterns: {loaded} random (seed {args.seed}, cap {args.patterns}) and {len(copies)} targeted "
+          f"({len(targeted)} files), "
+          f"last new sighting in pattern {max(first_seen.values()) if first_seen else 'none'}; "
+          f"{runs} captures in {rounds} rounds of {SHARDS} lists on {threads} threads, every list from power-up; "
+          f"{skipped} sequences left out once every macro port gate was seen or proved")
+    print(f"time: {built - start:.0f} s to prepare, {finished - built:.0f} s to simulate")
+    seen_at = [{gate for number, gate in enumerate(order) if (number, value) in first_seen} for value in (0, 1)]
+    for entry in targeted:
+        shown = [f"{gate} at {value}: " + ("seen" if gate in seen_at[value] else "not seen") for gate, value in entry.aims]
+        print(f"targeted {entry.name} ({'+'.join(entry.edges)}, {entry.repeat} loads): {'; '.join(shown)}")
+
+    failed = unexplained_total > 0 or unknown_flips > 0
     if unexplained_total:
         print(f"differences below no flipped gate: {unexplained_total}")
         for number, level, *where in unexplained[:20]:
-            if where[0] == "flop":
-                where = [flops[int(where[1])]]
-            print(f"  pattern {number} depth {level}: {' '.join(where)}")
+            print(f"  pattern {number} depth {level}: {flops[int(where[1])] if where[0] == 'flop' else ' '.join(where)}")
+    if unknown_flips:
+        print(f"enables that a flip changed in front of the edge: {unknown_flips}")
 
-    failed = unexplained_total > 0
     if args.expect_none:
         shown = len(seen_at[0] | seen_at[1])
         for value in (0, 1):
             print(f"not seen at {value}: {present - len(seen_at[value])}" + (" (every gate)" if not seen_at[value] else ""))
-            for gate in sorted(seen_at[value]):
+            for gate in sorted(seen_at[value])[:50]:
                 print(f"  seen at {value}: {gate}")
         failed = failed or shown > 0
         verdict = "FAIL" if failed else "PASS"
         print(f"{verdict} capture {args.level}: {shown} of {present} gates show a difference at either value "
               f"in {loaded} patterns, where none may")
-    else:
+        return 1 if failed else 0
+
+    print("classes per level and value (instances; a partition gate counts once for each copy):")
+    print(f"  {'level':10} {'value':>5} {'gates':>6} {'seen':>6} {'proved':>7} {'neither':>8}")
+    neither = {0: [], 1: []}
+    contradicted = []
+    for name in sorted({level_of(gate) for gate in order}):
+        members = [gate for gate in order if level_of(gate) == name]
         for value in (0, 1):
-            missed = [gate for gate in order if gate not in seen_at[value]]
-            print(f"not seen at {value}: {len(missed)}")
-            for gate in missed:
-                print(f"  {gate}: {note(design, gate, value, held.get((order.index(gate), 1 - value), (0, 0)))}")
-            failed = failed or bool(missed)
-        verdict = "FAIL" if failed else "PASS"
-        print(f"{verdict} capture {args.level}: {len(seen_at[0])} of {present} gates seen at 0, "
-              f"{len(seen_at[1])} of {present} at 1, in {loaded} patterns")
+            seen_here = [gate for gate in members if gate in seen_at[value]]
+            proved_here = [gate for gate in members if gate in proved[value] and gate not in seen_at[value]]
+            missed = [gate for gate in members if gate not in seen_at[value] and gate not in proved[value]]
+            contradicted += [(gate, value) for gate in members if gate in seen_at[value] and gate in proved[value]]
+            neither[value] += missed
+            print(f"  {name:10} {value:>5} {len(members):>6} {len(seen_here):>6} {len(proved_here):>7} {len(missed):>8}")
+    for value in (0, 1):
+        print(f"neither seen nor proved at {value}: {len(neither[value])}")
+        for gate in neither[value]:
+            print(f"  {gate}: {note(design, gate, value, held.get((index[gate], 1 - value), 0))}")
+    if contradicted:
+        print(f"seen and also proved redundant: {len(contradicted)}")
+        for gate, value in contradicted[:20]:
+            print(f"  {gate} at {value}")
+    failed = failed or bool(neither[0] or neither[1] or contradicted)
+    verdict = "FAIL" if failed else "PASS"
+    print(f"{verdict} capture {args.level}: at 0 {len(seen_at[0])} seen, "
+          f"{sum(1 for gate in order if gate in proved[0] and gate not in seen_at[0])} proved, {len(neither[0])} neither; "
+          f"at 1 {len(seen_at[1])} seen, {sum(1 for gate in order if gate in proved[1] and gate not in seen_at[1])} proved, "
+          f"{len(neither[1])} neither; of {present} gates, {loaded} random and {len(copies)} targeted patterns")
     return 1 if failed else 0
 
 
 def note(design, gate, value, held):
     """What the plain runs showed of a gate that no flip showed at a value."""
     other = 1 - value
-    count, running = held
-    if count == 0:
-        return f"enable never at {other} in a plain capture"
-    if running == 0:
-        return f"enable at {other} in {count} plain captures, each time behind a closed gate above it"
-    text = f"enable at {other} with its clock running in {running} plain captures, and no state below it changed"
+    if held == 0:
+        return f"enable never at {other} with its clock pulsed and the gates above it open"
+    text = f"enable at {other} with its clock running in {held} plain captures, and no known captured value changed"
     ports = design.macro_ports(gate)
-    if value == 1 and ports and all(design.enables_port(gate, macro, port) for macro, port in ports):
-        text += (f"; it clocks only the {' and '.join(sorted({port for _, port in ports}))} port of "
-                 f"{len({macro for macro, _ in ports})} macros, whose enable pin hangs on this gate's enable net")
+    if ports:
+        text += f"; it clocks only the {' and '.join(sorted({port for _, port in ports}))} port of " \
+                f"{len({macro for macro, _ in ports})} macros"
     return text
 
 
