@@ -187,6 +187,42 @@ The top's clock gates (Specification, section Clock gates of the top) were then 
      - Open. Listed as the capture test's miss with each gate's class (``runs/018``). ``tests/proofs/gate_redundancy.py`` proves 219 of the 221 distinct gates redundant at 1, 849 of the 852 instances. The other three, ``clockgate$_45`` in two partitions and the top's frame gate ``u_cg_up``, are refuted: the loaded patterns missed them.
      - capture test and ``make eco1-gate-redundancy``, ``runs/018``, both failing on the three instances
 
+   * - G15
+     - medium
+     - The bank write sequence writes and reads one address at its first edge, and the rules take only the read data of such a collision as unknown. The macros' datasheet says only that the two ports have no conflict handling, and gives no outcome for the word being written. Where the collision disturbs the write, the second edge reads a wrong word, the third loads it into ``rd_data``, and a good die fails the pattern. Every word that a shift edge writes on one port while the other port reads it, in the banks and in the merge FIFO, is taken as known in the same way.
+     - Closed. The Specification (section Clock gates in scan, table Rules of a scan test) takes both the read data and the stored word of a conflict as unknown. The bank write sequence keeps port B off at its first edge, and the busy reader issues the read of the written address for the second edge.
+     - capture test: the testbench makes the word and the read data unknown on every conflict, and the targeted patterns ``bank0_write`` and ``bank1_write`` see every bank write gate at 0 without one (``runs/019``)
+   * - G16
+     - medium
+     - The documents require a four-state simulation of the test program from power-up but do not name the model of the macros in it, and the kit's behavioural model of the two-port macros is optimistic where the rules call a word unknown. It skips a write whose enable or address is unknown and returns a known word on a collision. After a capture edge loads unknown read data into ``rd_data``, the next shift moves that unknown along its chain through every flop after it, the bank's write enable and address registers included where they lie further down. The rules then make the written word unknown, and for an unknown address every word of the macro, but the kit's model keeps them all, so a later pattern that reads one of them expects a value that a good die need not give. The rule's wording, every word whose last write had an unknown address, does not say that such a write may reach any word.
+     - Closed. The Specification states the rules for unknown accesses and conflicts and that the kit's behavioural model is optimistic there. The capture test applies the rules to that model from the testbench at every edge of every macro port: a write with an unknown enable or data makes its word unknown, one with an unknown address every word, and a read with an unknown enable or address its data.
+     - capture test (``runs/019``)
+   * - G17
+     - medium
+     - The rules put the capture edges in turn but give no time between them, nor between the last shift edge and the first capture edge, nor between the last capture edge and the next shift edge. A tester that places the ``clk_core`` edge and the first ``clk_up`` edge of the merge FIFO write sequence 5 ns apart keeps every rule. The write pointer launched at the ``clk_core`` edge reaches the first stage of ``g_wr_sync`` as late as 2.8 ns (clock insertion at the top, slow corner) plus the 8.0 ns bound after that edge, while ``clk_up`` reaches the stage about 6.2 ns after it, so the stage takes the old or the new pointer by the skew between the trees, as in G12. Port B also reads the entry 5 ns after port A wrote it, and the datasheet gives no time between a write on one port and a read of the same word on the other.
+     - Closed. The Specification and the Interface require every capture edge to come at least 40 ns after the last rising edge of any clock, the last shift edge included, and the next shift at least 40 ns after the last capture edge.
+     - rule; the capture test applies its edges 40 ns apart (``runs/019``), and no test varies the spacing
+   * - G18
+     - medium
+     - The ``scan_en`` rule names a falling edge of the shift clock, but three clocks shift, and the documents give neither their phase nor their duty cycle. A tester that runs ``clk_up`` 20 ns behind ``clk_core`` in shift, as testers do to spread the shift current, lowers ``scan_en`` at a falling edge of ``clk_core``, which is a rising edge of ``clk_up``. Chain 18 and the ``clk_up`` gates then see ``scan_en`` change within their setup and hold window, the failure of G11. The rule also puts the change exactly 20 ns before the next rising edge, which a pattern that changes a reset pin after ``scan_en`` has fallen cannot keep, since that change needs 40 ns with no edge.
+     - Closed. The three clocks shift in phase on one 40 ns cycle, rising at its start, and ``scan_en`` changes only while every clock is low, at least 20 ns from any rising edge (Specification and Interface).
+     - rule; the capture test shifts the three clocks in phase and moves ``scan_en`` at the middle of a cycle
+   * - G19
+     - medium
+     - The integration notes tell the chip that the three clocks need no phase or frequency relation, and say nothing of how the tester reaches them in scan. A chip that feeds all three clock pins from one test clock pad through its clock multiplexers, a common way to save pads, pulses every clock at every capture edge. That is the race of G12 that the rules now forbid, and the merge FIFO sequences cannot be applied at all.
+     - Closed. The integration notes (section Test program) require that each clock pin is driven by the tester on its own, can be held low while another pulses, and shifts in phase with the others.
+     - rule only
+   * - G20
+     - low
+     - The documents give the tester no drive or strobe time for the chains. The only figures are the budgets of 4.0 / 0 ns on ``scan_in`` and ``scan_out``, counted from the mean clock arrival at the top's registers. By them a ``clk_core`` chain's ``scan_out`` is valid from 38.7 ns after the rising edge at the block's clock pin at the slow corner (40 ns plus 2.68 ns of arrival less 4.0 ns) until 1.1 ns after the next edge at the fast corner, so a tester that strobes 20 ns after the rising edge has no figure that shows it reads the new bit. Nor do the documents say that the first bit of each unload is at ``scan_out`` before the first shift edge, or that the last pattern needs 1,447 more shift cycles to unload.
+     - Open. The block's side is given by the budgets of 4.0 / 0 ns at ``scan_in`` and ``scan_out``, which hold in shift at 40 ns. The tester's drive and strobe times follow from the chip's pads and clock distribution, which the block does not know, and the integration notes do not derive them.
+     - not covered
+   * - G21
+     - low
+     - The integration notes' port budgets say that a reset pin may be asserted and released at any time, which the scan rules forbid while ``test_mode`` is high. The Test program also has no end. When ``test_mode`` falls, each reset net moves from its pin to a synchronizer or copy that the last pattern loaded, and a domain whose synchronizer was loaded as released starts functional work from scan data, with the merge FIFO pointers and the framer in any state, so ``ul_valid`` can rise on a word of no frame. The program's last step is a rule rather than a step, and the program does not say where a pattern that tests a reset changes the pin, or that the pin is high again before ``scan_en`` rises.
+     - Closed. The integration notes allow a reset pin to change at any time only in functional use, place the reset change of a pattern after the fall of ``scan_en`` with every clock low, and end the test with the resets held low while ``test_mode`` falls, so that each domain leaves reset through its own synchronizer.
+     - rule only; no pattern of the capture test changes a reset
+
 The gating run was also seen to fail on copies of the RTL with one wake term dropped: ``trig_l1`` or ``trig_time_reset`` from the slot gate, and ``count_dl_error`` or ``cfg_pending`` from the command gate. Dropping ``count_timeout`` or the ``slot_closed`` input term from the slot gate was not caught by the bench, since the slot gate's ``busy`` term (a slot not free) already covers both cases. The free-clock assertions in ``meb_top`` fail on a dropped ``slot_busy``, ``trig_l1``, ``cmd_valid``, entry write, ``read_valid`` or registered ``has_data`` term. A dropped reset term of the command gate was not caught, since the asynchronous reset clears the registers behind it anyway.
 
-Rows G10 to G13 come from a review of release 1.1 made in the same way, and G14 from its capture test, in which the test enable of every clock gate moved from ``test_mode`` to ``scan_en`` (Specification, section Clock gates in scan).
+Rows G10 to G13 come from a review of release 1.1 made in the same way, and G14 from its capture test, in which the test enable of every clock gate moved from ``test_mode`` to ``scan_en`` (Specification, section Clock gates in scan). Rows from G15 come from a review of the scan test rules of release 1.2, made in the same way.

@@ -262,7 +262,7 @@ Each budget is the chip's share of the cycle at the block's pin. An input delay 
      -
      -
 
-The block's share is the period less the budget and the setup uncertainty. The scan budgets hold in both modes, at 40 ns in shift and at the functional periods otherwise. ``scan_en`` and ``test_mode`` are held at fixed values in both sign-off modes, so their budget is used only by layout, and there only for ``scan_en`` (see `Scan`_). A reset pin may be asserted and released at any time. Inside the block each reset pin reaches its own domain's synchronizer and the far-side copies within 8.0 ns, and every register that it clears in another domain is cleared through such a copy, in step with that domain's clock.
+The block's share is the period less the budget and the setup uncertainty. The scan budgets hold in both modes, at 40 ns in shift and at the functional periods otherwise. ``scan_en`` and ``test_mode`` are held at fixed values in both sign-off modes, so their budget is used only by layout, and there only for ``scan_en`` (see `Scan`_). In functional use a reset pin may be asserted and released at any time, and in a scan test only as section Test program allows. Inside the block each reset pin reaches its own domain's synchronizer and the far-side copies within 8.0 ns, and every register that it clears in another domain is cleared through such a copy, in step with that domain's clock.
 
 Resets
 ------
@@ -321,6 +321,22 @@ The block has 20 scan chains, each inside one clock domain, so shift needs no lo
 The chains hold all 24,767 scan flops. In shift, ``scan_en`` and ``test_mode`` are high and every clock runs at 25 MHz from the tester. The longest chain therefore loads in 1,447 cycles, 57.9 us. In release 1.1 ``scan_en`` opens every clock gate of both levels, so every flop shifts, and the tester lowers it for each capture edge, at which every gate follows its own enable as in functional use. ``test_mode`` is raised before the first shift and held high to the end of the test. It bypasses the reset synchronizers and copies, so the reset pins reach every register directly, and it has no other function. In functional use both pins are held low. In release 1.0 ``test_mode`` also opened every clock gate, in capture as well. Chains 16, 17 and 19 have a delay cell between the pin and their first flop, added for hold at the fast corner, so those inputs need nothing from the chip beyond the budget's minimum of 0 ns.
 
 Sign-off times the shift and the functional mode each with ``scan_en`` and ``test_mode`` held, so the switch of either pin is not timed at sign-off. The tester changes ``scan_en`` only at a falling edge of the shift clock, 20 ns after one rising edge and 20 ns before the next, and raises ``test_mode`` at least one shift period before the first shift edge. A change at the falling edge reaches every clock gate while the clock is low, so no clock pulse is shortened, and it comes long after the hold window of the edge before. In the ECO layouts the latest arrival of ``scan_en`` at any scan flop's scan enable or clock gate's test enable, from the block's pin with no input delay at the slow corner, is 11.642 ns (at a clock gate's test enable in ``u_part1``) over all 28,956 such pins, against the 20 ns window (``make eco1-scan-en-arrival``, release 1.1 layouts). In release 1.0 layout timed ``scan_en`` as an ordinary input of ``clk_core`` with 2.0 ns of input delay at the functional period, which gave it a buffer tree to every scan flop. In release 1.1 the same tree also reaches the clock gates, through the buffers that served ``test_mode``, and layout's report at the functional period misses there, which scan does not need. Layout disables timing from ``test_mode``, since sign-off times no path from it, so the switch of ``test_mode`` is timed nowhere.
+
+Test program
+~~~~~~~~~~~~
+
+A scan test of the block is applied in this order, and every step keeps to the rules of the Interface chapter, section Scan, whose reasons the Specification gives (section Clock gates in scan).
+
+#. With every clock low, raise ``test_mode`` and hold the three reset pins high, then wait at least 40 ns before the first clock edge.
+#. For each pattern, raise ``scan_en`` with every clock low, at least 20 ns from any rising edge, and shift 1,447 cycles with the three clocks in phase at 25 MHz, rising at the start of each 40 ns cycle. The response of the pattern before comes out while the next one loads, one bit for each rising edge, the first one already at ``scan_out`` before the first shift edge.
+#. Lower ``scan_en`` at the middle of a cycle, with every clock low.
+#. Apply one to three capture edges, each of a single clock with the other two low, each at least 40 ns after the last rising edge of any clock. The capture test's patterns use one ``clk_core``, ``clk_up`` or ``clk_dn`` edge, two or three ``clk_core`` edges, or a ``clk_core`` edge followed by two ``clk_up`` edges. A pattern that tests a reset changes the reset pin after ``scan_en`` has fallen, with every clock low and at least 40 ns before the next edge.
+#. Start the next shift at least 40 ns after the last capture edge.
+#. To end the test, stop every clock, lower the three reset pins, then lower ``test_mode`` and ``scan_en``. The reset nets then move from the pins to the synchronizers, which the last pattern loaded, and the resets must stay low for their minimum length (section Resets) with the clocks running, so that every domain leaves reset through its own synchronizer.
+
+The chip must let the tester drive each of the three clock pins on its own, hold any of them low while another pulses, and shift all three in phase. A chip that feeds the three pins from one test clock cannot apply a pattern of this program.
+
+The macros are in no chain, their BIST inputs are tied inactive, and the tester can neither set nor read their arrays. Every shift writes them, so the pattern generator must simulate the whole program in four states from power-up and take as unknown every word whose last write had an unknown enable, address or data, and the read data of any read whose address or enable was unknown or whose address the other port wrote at the same edge. The bank port gates and the merge FIFO's ports are observed only by the sequences of the Specification's table Sequential patterns for the macro ports. The targeted patterns of the capture test in ``tests/cases/capture`` give loaded states that reach the bank write and read gates, with the reasoning behind each.
 
 Power
 -----

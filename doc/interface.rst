@@ -590,6 +590,23 @@ Every register is a scan flop, and every clock gate has a test enable. A scan te
 
 The value of ``scan_en`` before a rising edge decides that edge, for the clock gates as for the scan flops. The tester changes ``scan_en`` only at a falling edge of the shift clock, 20 ns before the next rising edge, and a change there leaves every clock pulse whole. At a capture edge every clock gate acts as in functional use. A block whose gate does not pass the edge keeps its registers, and a macro port behind such a gate is neither written nor read. Every macro port is clocked while the chains shift, so a scan test does not keep the contents of the event buffer or the merge FIFO.
 
+A scan test keeps to these rules at the pins. Their reasons, the values taken at the ends of the paths between clocks and the sequences that reach the macro ports are given in the Specification, section Clock gates in scan.
+
+.. list-table:: Test program rules
+   :header-rows: 1
+   :widths: 22 78
+
+   * - pins
+     - rule
+   * - ``clk_core``, ``clk_up``, ``clk_dn``
+     - While the chains shift, all three run in phase at 25 MHz, rising at the start of each 40 ns cycle. A capture edge pulses exactly one clock and the other two stay low. A pattern applies one to three capture edges in turn, each at least 40 ns after the last rising edge of any clock, and the next shift starts at least 40 ns after the last capture edge.
+   * - ``scan_en``
+     - Changes only while every clock is low, at least 20 ns after the last rising edge of any clock and 20 ns before the next.
+   * - ``rst_core_n``, ``rst_up_n``, ``rst_dn_n``, ``test_mode``
+     - Change only while every clock is low, at least 40 ns before the next edge of any clock. ``test_mode`` is raised before the first shift and held high to the end of the test, and the resets are held high while the chains shift and at every capture edge that does not test a reset.
+
+The macros are in no chain and their BIST inputs are tied inactive. Their contents are unknown at power-up and every shift writes them, so a pattern generator knows a macro word only by simulating the test program from power-up, with the rules for unknown accesses and conflicts that the Specification gives. A port B read is seen one capture edge later at the scan flops that load the read data, and a write only through a later read, so the bank port gates need sequences of two and three ``clk_core`` edges.
+
 In release 1.0 ``test_mode`` also opened every clock gate, in capture as well, and ``scan_en`` went to the scan flops only.
 
 Timing rules at the ports

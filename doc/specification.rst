@@ -600,6 +600,71 @@ No gate relied on ``test_mode`` to open it at a capture edge. Every reset in the
 
 Every macro port's own enable is a term of the gate that clocks it. In the partition the bank port gates take exactly the port enables. At the top the FIFO's write enable opens the merge gate, and a read needs the FIFO's not-empty flag, which opens the frame gate. A macro is therefore written or read at a capture edge exactly where its port enable is high, as in release 1.0. While the chains shift, every port gate is open and the macros run with the enables and addresses that the shifting registers present, so a scan test can overwrite the event buffer and the merge FIFO, and can read an address that is written in the same cycle, which the macros do not handle. The read data of a macro are therefore not set by the scan load, and registers that load them at the capture edge (the port B capture registers of the event buffer and the merge FIFO's capture register) take a value that the pattern does not know.
 
+Scan test rules
+^^^^^^^^^^^^^^^
+
+A scan test follows the rules below, which the capture test applies to every pattern (Verification chapter, section Scan capture).
+
+.. list-table:: Rules of a scan test
+   :header-rows: 1
+   :widths: 45 55
+
+   * - rule
+     - reason
+   * - While the chains shift, the three clocks run in phase on one 40 ns cycle, rising at its start and falling at its middle.
+     - Every chain lies in one clock domain, so shift needs no relation between the clocks, but the other rules count from the edges of all three.
+   * - A capture edge pulses one clock, ``clk_core``, ``clk_up`` or ``clk_dn``, while the other two stay low. A pattern may apply up to three capture edges in turn, each of one clock. Every capture edge comes at least 40 ns after the last rising edge of any clock, the last shift edge included, and the first shift edge at least 40 ns after the last capture edge.
+     - The three clock trees are built and timed apart. With two clocks pulsed together, a register at the end of a path between them takes the old or the new value of the launching register, depending on the skew between the trees. A whole shift period between edges of different clocks leaves each path between them far more than its bound of 8.0 ns, the clock latencies included.
+   * - ``scan_en`` changes only while every clock is low, at least 20 ns after the last rising edge of any clock and at least 20 ns before the next.
+     - The change reaches every gate while its clock is low (see above).
+   * - A reset pin or ``test_mode`` changes only while every clock is low, and the next edge of any clock comes at least one shift period (40 ns) later.
+     - Under ``test_mode`` the reset pins reach every register directly. A change near an edge takes some registers out of reset one edge before others, which brings back the reset crossings that the copies remove in functional use. The reset pins reach every register within 8.0 ns in both modes, so recovery and removal hold at the next edge of each clock. The select of the bypass multiplexers (``test_mode``) is not timed, and the 40 ns leave it the time of a whole shift period.
+   * - The macros are in no chain, their BIST inputs stay inactive, and no pattern reads or sets their arrays directly.
+     - The macros are seen only through the scan flops that load their read data. Their contents are unknown at power-up and are never reset.
+   * - A pattern generator takes a macro word as unknown after a write whose enable, address or data was unknown (every word of the macro where the address was unknown), and after a read of the word by the other port at the same edge. It takes read data as unknown after a read whose enable or address was unknown, and after a read of the address that the other port wrote at the same edge.
+     - The macros have no conflict handling, and their datasheet gives no outcome for a read and a write of one address at one edge. The kit's behavioural model is optimistic here: it skips an access whose enable or address is unknown and returns the old word on a conflict. The capture test therefore applies these rules to the model from the testbench, at every edge of every macro port.
+
+With the launching clock stopped, every register at the start of a path between clocks keeps its loaded value through the edge, so the capturing end takes a value that the pattern knows, as on any path inside one domain. The table gives the ends of those paths for each clock.
+
+.. list-table:: Paths between clocks at a capture edge
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - what the capturing registers take
+   * - ``clk_core``
+     - ``cmd_word`` takes the loaded command FIFO entry that the loaded read pointer selects. The first stages of the command FIFO's write pointer synchronizer take the loaded ``clk_dn`` pointer, and those of the merge FIFO's read pointer synchronizer the loaded ``clk_up`` pointer. The reset copies in ``clk_core`` take the reset pins, which are high.
+   * - ``clk_up``
+     - The first stages of the merge FIFO's write pointer synchronizer take the loaded ``clk_core`` pointer. The capture register of the merge FIFO takes the word that port B read at the edge before (see below). The reset copy and ``core_ok`` take the pins and registers of their own inputs.
+   * - ``clk_dn``
+     - The first stages of the command FIFO's read pointer synchronizer take the loaded ``clk_core`` pointer, and the reset copy takes ``rst_core_n``.
+
+While the chains shift, every port gate is open and every clock pulses, so the macros are written and read with the enables, addresses and data that the shifting registers present. Port A of the merge FIFO writes in ``clk_core`` while port B reads in ``clk_up`` at the same edge, and a read of the address that the other port writes at that edge leaves both the read data and the word unknown. A macro word is therefore known to a pattern generator only where it simulates every shift and capture from power-up, and only where the last write to the word had a known enable, address and data. The capture test does so in four states.
+
+The macro ports are observed only by sequential patterns of several capture edges, since the macro outputs reach a scan flop only at the edge after a read.
+
+.. list-table:: Sequential patterns for the macro ports
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - gate or port
+     - edges
+     - sequence
+   * - bank read gate (``u_store.u_bankN.u_read_gate``), port B of a bank
+     - 2 of ``clk_core``
+     - Edge 1 reads ``bank_rd_addr`` with the bank's bit of ``bank_rd_en`` set. Edge 2, with the reader gate open, loads the word into the bank's ``rd_data``. The gate is seen at 0 where that word differs from the one that the last read before left at the macro's output.
+   * - bank write gate (``u_store.u_bankN.u_write_gate``), port A of a bank
+     - 3 of ``clk_core``
+     - Edge 1 writes ``bank_wr_addr`` with the bank's bit of ``bank_wr_en`` set, while the open writer gate clears the enable behind it. Port B is off at edge 1, and the busy reader issues at edge 1 the read of the same address (its trailer read at ``next_offset`` of its ``slot``), which port B makes at edge 2. Edge 3 loads the word into ``rd_data``. The gate is seen at 0 where the word differs from the one that the address held before.
+   * - merge FIFO write port (behind ``u_cg_merge``)
+     - 1 of ``clk_core``, 2 of ``clk_up``
+     - The ``clk_core`` edge writes the entry at the write pointer, the first ``clk_up`` edge reads it with the loaded read pointer equal and the FIFO not empty by the loaded synchronized pointer, and the second loads it into the FIFO's capture register.
+   * - merge FIFO read port (behind ``u_cg_up``)
+     - 2 of ``clk_up``
+     - The first edge reads, the second loads the word into the capture register.
+
+The merge and frame gates are also observed at a single edge through the registers that they clock. Every other gate is observed with one capture edge of its own clock.
+
 Power
 -----
 
