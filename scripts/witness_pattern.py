@@ -15,7 +15,8 @@ so they are kept as comments only: the simulation decides whether the loaded par
 def main():
     parser = argparse.ArgumentParser(description=DESCRIPTION, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("witness", help="a counterexample file of tests/proofs/gate_redundancy.py --witness")
-    parser.add_argument("--instance", help="the partition instance at the top (for a partition's gate)")
+    parser.add_argument("--instance", action="append", default=[],
+                        help="a partition instance at the top, for a partition's gate (repeatable)")
     parser.add_argument("--clock", default="clk_core", help="the clock of the gate (default clk_core)")
     parser.add_argument("--edges", type=int, default=1, help="capture edges of that clock (default 1)")
     parser.add_argument("--repeat", type=int, default=4, help="loads with other random bits (default 4)")
@@ -37,10 +38,32 @@ def main():
     if (level == "meb_part") != bool(args.instance):
         print("FAIL witness: give --instance for a partition's gate, and only then")
         return 1
-    prefix = f"{args.instance}." if args.instance else ""
     inputs = dict(entry.split("=", 1) for entry in args.input)
     outputs = dict(entry.split("=", 1) for entry in args.block_output)
+    blocks = []
+    for instance in args.instance or [""]:
+        block = convert(lines, f"{instance}." if instance else "", inputs, outputs, args.witness)
+        if block is None:
+            return 1
+        blocks.append((f"{instance}." if instance else "", block))
 
+    prefix = "" if len(blocks) > 1 else blocks[0][0]
+    text = [f"# {prefix}{gate} at {value}, from the redundancy proof's counterexample ({detail[:200]})",
+            f"# written by scripts/witness_pattern.py from {pathlib.Path(args.witness).name}",
+            "edges " + " ".join([args.clock] * args.edges),
+            f"repeat {args.repeat}"]
+    if args.serial:
+        text.append("load serial")
+    for prefix, (loaded, kept) in blocks:
+        text += ["", f"aims {prefix}{gate} {value}", *loaded, *kept]
+    pathlib.Path(args.output).write_text("\n".join(text) + "\n")
+    print(f"{args.output}: {sum(len(loaded) for _, (loaded, _) in blocks)} loaded bits, "
+          f"{sum(len(kept) for _, (_, kept) in blocks)} kept as comments")
+    return 0
+
+
+def convert(lines, prefix, inputs, outputs, witness):
+    """The loadable lines of a counterexample for one instance, and the rest as comments."""
     loaded, kept = [], []
     for number, line in enumerate(lines[1:], start=2):
         fields = line.split()
@@ -58,19 +81,9 @@ def main():
         elif fields and fields[0] in ("input", "macro", "block", "gate", "undriven"):
             kept.append(f"# not loaded: {line}")
         else:
-            print(f"FAIL witness: cannot read line {number} of {args.witness}: '{line}'")
-            return 1
-
-    text = [f"# {prefix}{gate} at {value}, from the redundancy proof's counterexample ({detail[:200]})",
-            f"# written by scripts/witness_pattern.py from {pathlib.Path(args.witness).name}",
-            "edges " + " ".join([args.clock] * args.edges),
-            f"repeat {args.repeat}"]
-    if args.serial:
-        text.append("load serial")
-    text += ["", f"aims {prefix}{gate} {value}", *loaded, *kept]
-    pathlib.Path(args.output).write_text("\n".join(text) + "\n")
-    print(f"{args.output}: {len(loaded)} loaded bits, {len(kept)} kept as comments")
-    return 0
+            print(f"FAIL witness: cannot read line {number} of {witness}: '{line}'")
+            return None
+    return loaded, kept
 
 
 if __name__ == "__main__":
