@@ -149,8 +149,8 @@ The top's clock gates (Specification, section Clock gates of the top) were then 
    * - G7
      - medium
      - ``test_mode`` opens every gate also in scan capture, so a gate whose enable is stuck at 0 cannot be found by a scan test.
-     - Closed. In release 1.1 the test enable of every clock gate, the gates inserted by synthesis included, is ``scan_en``, so each gate follows its own enable at a capture edge, and ``test_mode`` only bypasses the reset synchronizers and copies (Specification, section Clock gates in scan). The bank port gates are still not observable by a tester (G10).
-     - capture test, ``runs/018``: on release 1.1 every gate's enable is seen at 0 and 3,337 of 4,189 at 1 (G14), where on release 1.0 no gate shows any difference
+     - Closed. In release 1.1 the test enable of every clock gate, the gates inserted by synthesis included, is ``scan_en``, so each gate follows its own enable at a capture edge, and ``test_mode`` only bypasses the reset synchronizers and copies (Specification, section Clock gates in scan). Release 1.2 reaches the bank port gates with sequences of capture edges (G10).
+     - capture test, ``runs/019``: on release 1.1's layouts every gate is seen or proved redundant at both values, where on release 1.0 no gate shows any difference
    * - G8
      - low
      - The far-side reset copies asserted asynchronously into domains whose other registers they do not clear, so a reader could capture a register in the middle of its clear.
@@ -164,8 +164,8 @@ The top's clock gates (Specification, section Clock gates of the top) were then 
    * - G10
      - medium
      - A bank write gate of one partition whose enable is stuck at 0. No event is ever written to that bank, yet no pattern with one capture edge fails. The four bank port gates of a partition clock only macro ports, and the macros are in no chain. A write at the capture edge is seen only through a read at a later edge, and a read only by the port B capture registers at the edge after it, which is already a shift edge. The Specification's statement that scan observes the enable logic in front of each gate is therefore wrong for these 16 gates. The merge and frame gates are observed through their other registers, but the FIFO macro ports behind them are not.
-     - Open. The Specification should name the bank port gates as not observable by scan. A pattern needs three capture edges (write, read of the same address, capture of the read data) to reach them. The macros' BIST inputs are tied inactive, so only a functional test on the tester would find such a fault.
-     - not covered. The capture test can tell these gates apart only at the macro pins, since the chains unload the same values with the enable forced to 0 or 1.
+     - Closed. The Specification (section Clock gates in scan, table Sequential patterns for the macro ports) gives the sequences that reach the macro ports: two ``clk_core`` edges for a bank read gate (read, capture of the read data) and three for a bank write gate (write, read of the same address, capture), and for the merge FIFO's ports a ``clk_core`` edge and two ``clk_up`` edges. The macros stay out of the chains and their BIST inputs inactive. The bank port gates are proved redundant at 1, since their enable is the macro's port enable, and are seen at 0 by these sequences.
+     - capture test, ``runs/019``: the targeted patterns ``bank0_write``, ``bank1_write``, ``bank0_read`` and ``bank1_read`` and the random sequences see all 16 bank port gates at 0, with no macro array read or set
    * - G11
      - medium
      - The tester lowers ``scan_en`` one shift period before the capture edge, as the Specification's rule allows. On a free-running 25 MHz clock that instant is the last shift edge itself. Near the ``scan_en`` pin the change arrives within the hold window of that edge, so some flops load their functional input and some gate latches close on a changing test enable and pass a shortened pulse. The unloaded chains then do not match the load. Raising ``scan_en`` one period before the first shift edge hits the capture edge in the same way. The rule bounds only the late side, the Interface gives ``scan_en`` no timing, and neither mode sees ``scan_en`` change, because func holds it low and shift holds it high. A clock pulse stays whole only where the change misses the setup and hold window of the gate's latch at the rising edge.
@@ -174,18 +174,18 @@ The top's clock gates (Specification, section Clock gates of the top) were then 
    * - G12
      - low
      - A pattern loads the command FIFO's read and write pointers on entry 3, a push from the receiver and a synchronized write pointer that shows the FIFO not empty, and all three clocks pulse the capture edge together. Entry 3 loads at the ``clk_dn`` edge while ``cmd_word`` reads it at the ``clk_core`` edge, so ``cmd_word`` takes the old or the new entry, depending on the skew between two clock trees that are built and timed apart. The Gray pointers into the first synchronizer stages race in the same way. The documents do not say which clocks pulse at a capture edge, and the capture cycle (``scan_en`` low, ``test_mode`` high) belongs to neither mode.
-     - Open. The Specification should state that a capture edge pulses one clock, or that a pattern which pulses more than one takes the registers at the end of a path between clocks (the first synchronizer stages and ``cmd_word``) as unknown.
-     - not covered
+     - Closed. A capture edge pulses one clock while the other two stay low, and every capture edge comes at least 40 ns after the last rising edge of any clock (Specification, section Clock gates in scan, and Interface, section Scan). The Specification lists what each clock's edge takes at the ends of the paths between clocks with the launching clock stopped.
+     - capture test, ``runs/019``: every pattern pulses one clock at each edge, 40 ns apart
    * - G13
      - low
      - A pattern lowers ``rst_up_n`` and raises it again with ``test_mode`` high. With the copies bypassed, the pin clears and releases the ``clk_core`` write side of the merge FIFO at once, as it does the ``clk_up`` read side. A release close to a rising edge of either clock takes some registers out of reset one edge before others, which brings back the reset crossings that G8 removed. The documents only say that the resets are held high while the chains shift and at each capture edge that does not test a reset. They give no rule for when a reset pin may change against the clocks, and none for ``test_mode``, whose change moves every reset net between its pin and a synchronizer that the last pattern loaded.
-     - Open. The Interface should require that a reset pin or ``test_mode`` changes only while every clock is stopped, with recovery and removal met at the next edge of each clock.
-     - not covered
+     - Closed. A reset pin or ``test_mode`` changes only while every clock is low, at least 40 ns before the next edge of any clock, and the reset pins reach every register within 8.0 ns in both modes (Specification and Interface). The integration notes place a reset change of a pattern and end the test through the synchronizers.
+     - rule only; the capture test holds the resets and ``test_mode`` and tests no reset, and the select of the bypass multiplexers is not timed
    * - G14
      - low
      - The capture test of release 1.1 sees every clock gate's enable at 0 but 852 of the 4,189 gates never at 1. Most enables are the exact condition under which a register behind the gate changes, or repeat the enable of the gate above, so forcing one open at a capture edge changes nothing, and the bank port gates share their enable net with the macros' port enables. An enable stuck at 1 on such a gate costs power and no function, and no single capture edge can see it.
-     - Open. Listed as the capture test's miss with each gate's class (``runs/018``). ``tests/proofs/gate_redundancy.py`` proves 219 of the 221 distinct gates redundant at 1, 849 of the 852 instances. The other three, ``clockgate$_45`` in two partitions and the top's frame gate ``u_cg_up``, are refuted: the loaded patterns missed them.
-     - capture test and ``make eco1-gate-redundancy``, ``runs/018``, both failing on the three instances
+     - Closed. ``tests/proofs/gate_redundancy.py`` proves or refutes every gate at 0 and at 1 on the same netlists in the same ``make signoff`` as the capture test, which counts a gate as seen, proved redundant or neither and passes only with none in the third class. The gates that the random patterns missed have targeted patterns from the proof's counterexamples.
+     - ``make eco1-gate-redundancy`` and ``make eco1-capture-test`` in the clean run of release 1.2 (``runs/019``)
 
    * - G15
      - medium

@@ -372,8 +372,13 @@ The figures are standard-cell power at the typical corner, with the SRAMs and th
      - 45.331 mW
      - 12.0%
      - Runs, *Release 1.1*
+   * - whole design, release 1.2's simulator
+     - 5.436 mW
+     - 45.341 mW
+     - 12.0%
+     - Runs, *Release 1.2*
 
-The whole design meets the specification's idle limit of 15%. The top's own cells are only reported, at 15.6%, because the limit is applied to the design as a whole. The whole-design figure takes each partition instance, ``u_part0`` to ``u_part3``, at its own activity in the testbench: 5.426 of 45.331 mW, 12.0%, on the release 1.0 layouts and on the release 1.1 ECO alike (``make power-ratio`` and ``make eco1-power-ratio``). Sign-off's own power check of the workload, over the whole run and with the macros included, gives 8.85 mW for a partition. For the block, the four partitions and all macros included, it gives 47.01 mW (release run of ``top_j``).
+The whole design meets the specification's idle limit of 15%. Release 1.2 builds the activity in another simulator, which starts the flops that no reset reaches from other random values, and ``u_part1`` to ``u_part3`` move by up to 0.010 mW. The top's own cells are only reported, at 15.6%, because the limit is applied to the design as a whole. The whole-design figure takes each partition instance, ``u_part0`` to ``u_part3``, at its own activity in the testbench: 5.426 of 45.331 mW, 12.0%, on the release 1.0 layouts and on the release 1.1 ECO alike (``make power-ratio`` and ``make eco1-power-ratio``). Sign-off's own power check of the workload, over the whole run and with the macros included, gives 8.85 mW for a partition. For the block, the four partitions and all macros included, it gives 47.01 mW (release run of ``top_j``).
 
 Physical verification
 ---------------------

@@ -105,7 +105,7 @@ The estimate of the layout adds wires, a clock tree and port buffers to the netl
 Testbench on the netlists
 -------------------------
 
-``make ref-gatesim`` builds the netlists if they are out of date and runs ``scripts/ref_gatesim.sh``. The script builds the self-checking testbench ``meb_tb`` in Verilator around the top netlist, with the four partitions as the partition netlist, and runs every entry of the run list in ``tb/run.sh`` with the same plusargs and the same period of ``clk_core``. It prints one line per run with its wall time and ``PASS`` or the first error, then an overall verdict. A run passes only if its last line is ``BENCH PASS`` and no ``%Error`` or ``%Fatal`` appears, and a run is stopped after an hour and fails. The script exits 1 when a run fails and 2 when it cannot run: a missing tool, netlist, model or run name, a cell without a model, or a build that fails. Named runs can be given as arguments, as with ``tb/run.sh``.
+``make ref-gatesim`` builds the netlists if they are out of date and runs ``scripts/ref_gatesim.sh``. The script runs the self-checking testbench ``meb_tb`` around the top netlist in the four-state simulator (``tools/README.rst``), which compiles the bench at the start of each run, with the four partitions as the partition netlist, and runs every entry of the run list in ``tb/run.sh`` with the same plusargs and the same period of ``clk_core``. It prints one line per run with its wall time and ``PASS`` or the first error, then an overall verdict. A run passes only if its last line is ``BENCH PASS`` and no ``%Error`` or ``%Fatal`` appears, and a run is stopped after an hour and fails. The script exits 1 when a run fails and 2 when it cannot run: a missing tool, netlist, model or run name, a cell without a model, or a build that fails. Named runs can be given as arguments, as with ``tb/run.sh``.
 
 .. list-table::
    :header-rows: 1
@@ -117,8 +117,8 @@ Testbench on the netlists
      - builds the RTL with the sky130 wrappers and the same models in place of the netlists, to tell a synthesis fault from a model or testbench fault
    * - ``REF_PART_NETLIST``, ``REF_TOP_NETLIST``
      - other netlists, such as a copy with a fault
-   * - ``REF_CELL_MODELS=kit``
-     - the kit's Verilog cell models instead of the Liberty ones (see below)
+   * - ``REF_CELL_MODELS=liberty``
+     - the cell models made from the Liberty instead of the kit's own (see below)
    * - ``REF_GATESIM_BUILD``
      - build folder, ``build/ref/gatesim/netlist`` or ``build/ref/gatesim/rtl`` by default
    * - ``REF_GATESIM_TIMEOUT``
@@ -126,21 +126,19 @@ Testbench on the netlists
    * - ``TB_ARGS``
      - further plusargs for every run
 
-The bench is rebuilt when the hash of a source or an option changes. Every model is taken from the kit at run time, and copies are made under the build folder only.
+``THREADS`` runs go side by side, one thread each. Every model is taken from the kit at run time, and copies are made under the build folder only.
 
 Models
 ~~~~~~
 
-The cell models are made from the kit's typical Liberty by Yosys (``read_liberty``). Its flip-flops become ``always`` blocks with nonblocking assignments, as in RTL. ``read_liberty`` leaves out ``sdlclkp_1``, so the script writes a model of it: a latch that is open while ``CLK`` is low and holds ``GATE | SCE``, and ``GCLK = CLK & latch``.
-
-The kit's own Verilog models (``-DFUNCTIONAL -DUNIT_DELAY=``, with ``primitives.v``) build in Verilator 5.046 but cannot be used. Their flip-flops are user-defined primitives, which Verilator updates at once and in evaluation order, so a value can pass through two flip-flops at one clock edge. On the netlists of commit ``03f3043`` every run failed with them at 395.6 ns with "ul_valid rose before the reset release had passed the clk_up synchronizer", because both stages of the ``clk_up`` reset synchronizer rise at the first edge after the release. Two ``dfrtp_1`` in a chain show the same alone: after the first edge Icarus Verilog 13 gives the second flop 0 and Verilator gives 1, and ``-DUNIT_DELAY=#1`` changes nothing in Verilator.
+Since release 1.2 the cells are the kit's own Verilog models (``primitives.v`` and ``sky130_fd_sc_hd.v`` with ``FUNCTIONAL`` defined), run in four states. Their flip-flops are user-defined primitives, which Verilator updated at once and in evaluation order, so a value could pass through two flip-flops at one clock edge, and Verilator ran cell models made from the kit's typical Liberty by Yosys instead (``REF_CELL_MODELS=liberty``, with a written model of ``sdlclkp_1``, which ``read_liberty`` leaves out).
 
 The SRAM models are the kit's behavioural models from ``sky130_sram_macros/verilog``, copied with ``VERBOSE = 0`` so that they do not print every access. They register their inputs on the rising edge, write and read on the falling edge and give read data 3 ns after it, and set the outputs unknown 1 ns after every rising edge. The partition captures the bank output and the top captures the FIFO output at the next rising edge, inside that window.
 
 Results
 ~~~~~~~
 
-The netlists above and the RTL with the sky130 wrappers both ran the eleven runs of the bench of commit ``6f4747a``, with Verilator 5.046 and three threads. The netlists ran in ``make ref-gatesim``, the RTL in ``scripts/ref_gatesim.sh`` with ``REF_DESIGN=rtl``.
+The netlists above and the RTL with the sky130 wrappers both ran the eleven runs of the bench of commit ``6f4747a``, with Verilator 5.046 and three threads, and the Liberty-made cell models. In release 1.2 the netlists ran again in the four-state simulator with the kit's models: all eleven runs pass, in 32 s for the eleven side by side against 554 s to build and 61 s to run in Verilator, and their transcripts, with each simulator's own lines left out, equal Verilator's (``tools/README.rst``, section Simulation). The netlists ran in ``make ref-gatesim``, the RTL in ``scripts/ref_gatesim.sh`` with ``REF_DESIGN=rtl``.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +255,7 @@ What is not checked
 -------------------
 
 - Timing. The cell models have no delays and the runs use no SDF, so the check covers function only. The slack figures above are synthesis' estimates and are not checked against a layout.
-- Unknown values. The four-state simulator was not run on the reference netlists, and Verilator turns unknowns into fixed values.
+- Unknown values are simulated since release 1.2, but the bench's checks look only at the ports' values and no run looks for unknowns inside. With ``REF_DESIGN=rtl`` the four-state simulator also runs the RTL's assertions, and ``a_frame_gate_read`` fails in every run, because the sky130 SRAM model sets its read data unknown ``T_HOLD`` after every rising edge and the assertion compares the FIFO's captured word with the macro's output. A copy of the model without that assignment passed ``idle``. The netlist runs have no assertions.
 - The transcripts of the sky130 netlists were not compared with those of the IHP RTL in this run. An earlier comparison found seven runs equal and three whose stimulus parted from the IHP run's at an edge shared by ``clk_core`` and ``clk_up``, where the simulator's order of the bench's processes decides which process draws which random value.
 - No equivalence proof and no layout are made for the reference.
 - Scan is not exercised, as in every run of the testbench.

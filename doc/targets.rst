@@ -55,9 +55,12 @@ Scripts and limits
    * - ``ir_sources.py --check``
      - the partition's supply feed points in ``signoff/meb_part.sources.toml`` against the top's final DEF
      - the file holds exactly the points where the top's TopMetal2 straps join the partition's TopMetal1 pins
+   * - ``gate_redundancy.py`` (``tests/proofs``)
+     - for each clock gate of both levels and each value, whether an enable stuck at that value can change a flop or macro port below it at a capture edge, by the SAT solver on the gate's fan-in cone
+     - every (gate, value) proved or refuted, none undecided
    * - ``capture_test.py``
-     - clock gates whose enable, forced to the value it did not have at one capture edge after a scan load, changes the captured flops or macro contents, in the top's final netlist with the partition's below it
-     - every gate seen at 0 and at 1 on release 1.1; with ``--expect-none``, on release 1.0, no gate at either value
+     - clock gates whose enable, forced to the value it did not have at the first capture edge of a pattern that keeps the scan test rules, changes a known captured flop, in the top's final netlist with the partition's below it, in four states
+     - every gate at each value seen or proved redundant by ``gate_redundancy.py`` on the same netlists, none both; with ``--expect-none``, on release 1.0, no gate seen at either value
    * - ``scan_en_arrival.tcl``
      - the latest arrival of ``scan_en`` at any scan flop's scan enable or clock gate's test enable at the slow corner, from the pin with no input delay, the top with the partitions' netlists and parasitics below it
      - 20 ns, from the falling edge of the shift clock at which the tester changes ``scan_en`` to the next rising edge (Specification, section Clock gates in scan), with every such pin reached from ``scan_en``
@@ -128,7 +131,7 @@ Idle power
 Scan shift
 ----------
 
-``scan_shift.py`` simulates a netlist in Verilator with the same Liberty-made cells, in shift mode (``scan_en`` and ``test_mode`` high, resets released, every clock at 25 MHz and in phase, since each chain lies in one clock domain). Each chain first shifts zeros for one more cycle than the netlist has scan flops, then a 64-bit pattern of its own that opens with a one. A chain's length is the number of shifts until that one appears at its ``scan_out``, and the whole pattern must follow, with zeros after it. The lengths of all chains must add up to the number of scan flops. The top is simulated with the partition's netlist below it, so chains 0 to 15 are traced through the partitions. Capture cycles are not simulated, and the two-state simulation does not show unknown values. ``--cut`` first ties the scan input of one flop in the middle of a chain low, in a copy of the netlist.
+``scan_shift.py`` simulates a netlist in four states from unknown flops, with the kit's cell models, in shift mode (``scan_en`` and ``test_mode`` high, resets released, every clock at 25 MHz and in phase, since each chain lies in one clock domain). Each chain first shifts zeros for one more cycle than the netlist has scan flops, then a 64-bit pattern of its own that opens with a one. A chain's length is the number of shifts until that one appears at its ``scan_out``, and the whole pattern must follow, with zeros after it. The lengths of all chains must add up to the number of scan flops. The top is simulated with the partition's netlist below it, so chains 0 to 15 are traced through the partitions. Capture cycles are not simulated. A chain whose ``scan_out`` is still unknown after the flush fails. ``--cut`` first ties the scan input of one flop in the middle of a chain low, in a copy of the netlist.
 
 Values after reset
 ------------------
@@ -214,8 +217,14 @@ Each script was run once on an input that breaks its limit. The inputs are in ``
      - the partition's ``power.log`` of the release 1.1 layout, with ``targets_power_design_bad_top.log``, a top at 8 of 10 mW (the case ``targets_power_design_top.log``, a top at 0.5 of 10 mW, passes at 10.0%)
      - ``FAIL idle power of the design 12.286 mW is 25.6% of the workload's 48.031 mW (at most 15%)``
    * - ``capture_test.py``
-     - release 1.0's final netlists without ``--expect-none``, whose gates are all open in capture
-     - ``FAIL capture meb_top: 0 of 4189 gates seen at 0, 0 of 4189 at 1, in 2048 patterns``
+     - release 1.0's final netlists without ``--expect-none``, with release 1.0's proof result and 48 patterns, whose gates are all open in capture
+     - ``FAIL capture meb_top: at 0 0 seen, 0 proved, 4189 neither; at 1 0 seen, 25 proved, 4164 neither; of 4189 gates, 48 random and 0 targeted patterns``
+   * - ``gate_redundancy.py``
+     - a gate name that the netlists do not hold (``--gate 'u_part0.clockgate$_99999'``)
+     - ``FAIL redundancy: no clock gate u_part0.clockgate$_99999 in the netlists``
+   * - ``witness_pattern.py``
+     - a counterexample file without the proof's header line
+     - ``FAIL witness: ... does not open with the proof's header line``
    * - ``scan_en_arrival.tcl``
      - the final layout of ``part_f`` (release 1.0), whose clock gates take ``test_mode``, and the ECO partition with a window of 5 ns (``SCAN_EN_WINDOW=5``)
      - ``FAIL scan_en arrival: meb_part: 1044 of 6829 pins have no arrival from scan_en`` on ``part_f``, and ``FAIL scan_en arrival meb_part slow: latest 9.997 ns at clockgate$_859/SCE, 6829 of 6829 pins reached (window 5 ns from a falling to the next rising edge)`` on the ECO
@@ -250,6 +259,9 @@ The commands for the cases:
    python3 scripts/ir_sources.py build/meb_top/final/meb_top.def build/meb_part/final/meb_part.def \
        --out tests/cases/targets_ir_sources.toml --check
    python3 scripts/power_design.py build/targets_eco1/power/meb_part/power.log tests/cases/targets_power_design_bad_top.log
-   python3 scripts/capture_test.py meb_top build/meb_top/final/meb_top.v build/meb_part/final/meb_part.v
+   python3 tests/proofs/gate_redundancy.py build/meb_top/final/meb_top.v build/meb_part/final/meb_part.v --all --json build/targets/redundancy_release.json
+   python3 scripts/capture_test.py meb_top build/meb_top/final/meb_top.v build/meb_part/final/meb_part.v \
+       --proof build/targets/redundancy_release.json --patterns 48 --round 48
+   python3 tests/proofs/gate_redundancy.py build/meb_top_eco1/final/meb_top.v build/meb_part_eco1/final/meb_part.v --gate 'u_part0.clockgate$_99999'
    SCAN_EN_LEVEL=meb_part openroad -exit -no_init scripts/scan_en_arrival.tcl
    SCAN_EN_LEVEL=meb_part SCAN_EN_WINDOW=5 PART_BUILD=build/meb_part_eco1 openroad -exit -no_init scripts/scan_en_arrival.tcl

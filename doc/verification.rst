@@ -414,7 +414,9 @@ The branch of the slot manager in which an accepted slot closes in the cycle in 
 Scan capture
 ------------
 
-The testbench holds the scan pins low, so scan is verified on the final netlists. ``scripts/scan_shift.py`` shifts a pattern through every chain of each level (``doc/targets.rst``). ``scripts/capture_test.py`` checks that a capture edge observes each clock gate's enable. It runs the top's netlist with the partition's below it, loads the chains, drops ``scan_en`` with ``test_mode`` high, pulses one edge on every clock and compares the captured flops and the macros' contents with runs in which gates' enable pins are forced to the other value. On release 1.0's netlists no gate shows a difference, because ``test_mode`` opened every gate, and ``make eco1-capture-test-release`` requires exactly that. On release 1.1's netlists every gate is seen at 0 and 3,337 of 4,189 at 1 in 2,048 patterns, so ``make eco1-capture-test`` fails and stays in as a listed miss. The 852 gates not seen at 1 are listed with what the runs showed in ``runs/018-release-1.1.rst`` and in the design review (G14). Most enables are exact, so that forcing them open lets through an edge at which nothing changes. ``tests/proofs/gate_redundancy.py`` proves that with a SAT solver on each gate's fan-in cone for 849 of the 852 instances, and refutes it for three that the random patterns missed. The simulation has no delays and pulses all clocks together, and it reads the macros' contents directly, which a tester cannot.
+The testbench holds the scan pins low, so scan is verified on the final netlists. ``scripts/scan_shift.py`` shifts a pattern through every chain of each level (``doc/targets.rst``). ``scripts/capture_test.py`` checks that the capture edges of a test program that keeps the rules of the Specification (section Clock gates in scan) observe each clock gate's enable. It runs the top's netlist with the partition's below it in four states, with the kit's models of the cells and macros. Each pattern loads the chains, lowers ``scan_en`` with ``test_mode`` high, and applies one to three capture edges of single clocks. A gate is seen at a value where forcing its enable to that value at the first edge changes a known captured flop. The macros are in no chain and are neither set nor read, and the testbench makes the macro model take a word or read data as unknown wherever the Specification says a pattern generator must. Random patterns are followed by the targeted ones in ``tests/cases/capture``: sequences for the bank port gates, written from the RTL, and single patterns from the counterexamples of the redundancy proof for gates that the random patterns missed.
+
+``tests/proofs/gate_redundancy.py`` proves or refutes, with the SAT solver of Yosys on each gate's fan-in cone, that an enable stuck at 0 or at 1 changes nothing at a capture edge. Both run under ``make signoff`` (``make eco1-gate-redundancy``, ``make eco1-capture-test``), and the capture test reads the proof's result for the same netlists. It puts each gate at each value in one of three classes, seen, proved redundant, or neither, and passes only with none in the third. On release 1.0's netlists no gate shows any difference, because ``test_mode`` opened every gate (``make eco1-capture-test-release``), so the test fails there. The figures before and after are in ``runs/019-release-1.2.rst``. The simulation has no delays, so it shows what the patterns observe and not whether the capture edges meet timing, which sign-off checks in both modes.
 
 What is not checked
 -------------------

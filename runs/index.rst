@@ -400,5 +400,9 @@ Sign-off runs
      - release 1.0 rebuilt by ``make -k signoff``, then the ECO
      - all four runs, with ``record`` compared
      - SIGNOFF PASS at all four (29, 30, 30 and 31 checks), release 1.0 rebuilt byte for byte, every target script passed but the capture test's listed miss, ``make handoff`` passed at ``df40ffb`` (018)
+   * - clean, ``f44da7e``
+     - release 1.0 rebuilt by ``make -k signoff``, then the ECO of release 1.1, handed off as release 1.2
+     - all four runs, with ``record`` compared
+     - SIGNOFF PASS at all four (29, 30, 30 and 31 checks), both releases rebuilt byte for byte, every target script passed, the redundancy proof and the capture test included, ``make handoff`` passed at ``f44da7e`` (019)
 
 The sign-off folders are ``build/signoff_runs/RUN``. ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the whole runs on ``part_f`` and ``top_j`` and on their ECO. A run of the timing and layout groups took 5 to 10 minutes on the shared machine. The flow itself took about 90 s for the partition and 90 s for the top, from the floorplan to the GDS and views, with four to eight threads.
