@@ -635,7 +635,7 @@ With the launching clock stopped, every register at the start of a path between 
    * - ``clk_core``
      - ``cmd_word`` takes the loaded command FIFO entry that the loaded read pointer selects. The first stages of the command FIFO's write pointer synchronizer take the loaded ``clk_dn`` pointer, and those of the merge FIFO's read pointer synchronizer the loaded ``clk_up`` pointer. The reset copies in ``clk_core`` take the reset pins, which are high.
    * - ``clk_up``
-     - The first stages of the merge FIFO's write pointer synchronizer take the loaded ``clk_core`` pointer. The capture register of the merge FIFO takes the word that port B read at the edge before (see below). The reset copy and ``core_ok`` take the pins and registers of their own inputs.
+     - The first stages of the merge FIFO's write pointer synchronizer take the loaded ``clk_core`` pointer. The capture register of the merge FIFO takes the word that port B read at the edge before (see below). The reset copy of ``rst_core_n`` takes the pin, which is high.
    * - ``clk_dn``
      - The first stages of the command FIFO's read pointer synchronizer take the loaded ``clk_core`` pointer, and the reset copy takes ``rst_core_n``.
 
