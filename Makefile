@@ -85,7 +85,8 @@ synth-ref: $(BUILD)/ref/meb_part/synth/meb_part.v $(BUILD)/ref/meb_top/synth/meb
 
 # partition views for the top, one corner a session, from constraints without a driving cell
 ABSTRACT := $(BUILD)/meb_part/abstract
-ABSTRACT_VIEWS := $(ABSTRACT)/meb_part.lef $(ABSTRACT)/meb_part_slow.lib $(ABSTRACT)/meb_part_fast.lib $(ABSTRACT)/meb_part_typical.lib
+ABSTRACT_VIEWS := $(ABSTRACT)/meb_part.lef $(ABSTRACT)/meb_part_slow.lib $(ABSTRACT)/meb_part_fast.lib $(ABSTRACT)/meb_part_typical.lib \
+	$(ABSTRACT)/meb_part_slow.insertion $(ABSTRACT)/meb_part_fast.insertion
 
 $(ABSTRACT)/meb_part.sdc: $(SDC_meb_part)
 	mkdir -p $(@D)
@@ -100,13 +101,17 @@ $(ABSTRACT)/meb_part_%.lib: $(ABSTRACT)/inputs.stamp
 $(ABSTRACT)/meb_part.lef: $(ABSTRACT)/meb_part_slow.lib
 	@test -f $@
 
+$(ABSTRACT)/meb_part_%.insertion: $(ABSTRACT)/meb_part_%.lib
+	@test -f $@
+
 $(ABSTRACT)/inputs.stamp: flow/abstract.tcl flow/common.tcl $(ABSTRACT)/meb_part.sdc $(wildcard tools/hooks/*.tcl) \
 		$(BUILD)/meb_part/final/meb_part.odb $(BUILD)/meb_part/final/meb_part.spef $(KIT_FILES_ihp) FORCE
 	@$(call stamp,$@,$^)
 
 # layout of a level, a database and a DEF after each stage
 BLOCK_ENV_meb_top = FLOW_BLOCK_LEFS=$(ABSTRACT)/meb_part.lef \
-	FLOW_BLOCK_LIBS_slow=$(ABSTRACT)/meb_part_slow.lib FLOW_BLOCK_LIBS_fast=$(ABSTRACT)/meb_part_fast.lib
+	FLOW_BLOCK_LIBS_slow=$(ABSTRACT)/meb_part_slow.lib FLOW_BLOCK_LIBS_fast=$(ABSTRACT)/meb_part_fast.lib \
+	FLOW_BLOCK_INSERTION_slow=$(ABSTRACT)/meb_part_slow.insertion FLOW_BLOCK_INSERTION_fast=$(ABSTRACT)/meb_part_fast.insertion
 BLOCK_VIEWS_meb_top = $(ABSTRACT_VIEWS)
 BLOCK_LEF_meb_top = $(ABSTRACT)/meb_part.lef
 BLOCK_GDS_meb_top = $(BUILD)/meb_part/final/meb_part.gds
@@ -264,7 +269,7 @@ TARGET_SCRIPTS := check-utilization check-channels check-tm2 check-ir reader-tur
 	scan-shift-meb_part scan-shift-meb_top xprop-meb_part xprop-meb_top clock-report-meb_part clock-report-meb_top \
 	flat-timing check-antenna-strict check-ir-sources check-reset-crossings ref-gatesim \
 	gate-redundancy capture-test scan-en-arrival test-gate-model test-macro-pessimism check-gate-nesting \
-	buffer-groups power-split
+	buffer-groups power-split trunk-offset
 .PHONY: signoff signoff-meb_part signoff-meb_top $(TARGET_SCRIPTS)
 
 signoff: signoff-meb_part signoff-meb_top $(TARGET_SCRIPTS)
@@ -319,6 +324,10 @@ clock-report-meb_top: gds-meb_top
 
 flat-timing: gds-meb_top
 	openroad -exit -no_init scripts/flat_timing.tcl
+
+# the clk_core offset between the partitions' registers and the top's own, flat at both corners
+trunk-offset: gds-meb_top
+	openroad -exit -no_init scripts/trunk_offset.tcl
 
 # reset crossings in the final netlists, which sign-off's crossing check does not judge
 check-reset-crossings: gds-meb_part gds-meb_top

@@ -46,6 +46,9 @@ Scripts and limits
    * - ``flat_timing.tcl``
      - setup and hold of the top with the netlists and parasitics of all four partition copies
      - no negative slack at the slow and fast corners, in ``func`` and ``shift``
+   * - ``trunk_offset.tcl``
+     - the mean ``clk_core`` arrival at the partitions' registers against that at the top's own registers, flat with the netlists and parasitics of both levels, latest arrivals at the slow corner and earliest at the fast corner; the worst setup and hold of the paths between the two groups are reported
+     - at most 0.15 ns either way at both corners (Specification, section Top clock trunk)
    * - ``check_reset_crossings.py``
      - paths from a register that one domain's reset clears into a register or clock gate of another clock that the reset does not clear, in the final netlists
      - every such path ends in a synchronizer's first stage or a qualified entry of ``scripts/reset_crossings.toml``
@@ -103,6 +106,7 @@ The Python scripts run with ``python3`` from the project's root, and ``check_tm2
    scripts/xprop_reset.sh meb_top build/meb_top/final/meb_top.v build/meb_part/final/meb_part.v
    CLOCK_LEVEL=meb_part openroad -exit -no_init scripts/clock_report.tcl
    openroad -exit -no_init scripts/flat_timing.tcl
+   openroad -exit -no_init scripts/trunk_offset.tcl
    python3 scripts/check_antenna_strict.py build/meb_top/final/meb_top.gds --top meb_top --out build/targets/antenna
    python3 scripts/ir_sources.py build/meb_top/final/meb_top.def build/meb_part/final/meb_part.def \
        --out signoff/meb_part.sources.toml --check
@@ -162,6 +166,11 @@ Flat timing
 -----------
 
 ``flat_timing.tcl`` reads the final netlists of both levels, links the top with its hierarchy kept, reads the top's SPEF and then the partition's SPEF once for each of ``u_part0`` to ``u_part3`` with ``read_spef -path``. It reads the top's SDC in each mode, on the built tree, with the clocks propagated, at the slow and the fast corner in sessions of their own. It prints the setup and hold WNS and TNS of each, and up to three failing endpoints of each path group. Crosstalk is not analysed. ``FLAT_NO_PARASITICS=1`` runs it before there are parasitics, and says so. ``FLAT_PART_NETLIST``, ``FLAT_TOP_NETLIST``, the two ``_SPEF`` variables and ``FLAT_SDC`` replace the default inputs.
+
+Trunk offset
+------------
+
+``trunk_offset.tcl`` reads both levels as ``flat_timing.tcl`` does, in ``func``, at the slow and the fast corner in sessions of their own. It takes every register clock pin of ``clk_core`` that OpenSTA finds, the SRAMs' included, splits them into those below ``u_part0`` to ``u_part3`` and the rest, and averages the latest arrival at the slow corner and the earliest at the fast corner in each group. The offset is the partitions' mean less the top's, and a magnitude over ``TRUNK_OFFSET_BOUND`` (0.15 ns by default) fails. It also prints each partition's mean and the worst setup and hold slack of the paths from the partitions' registers to the top's and back, which are the paths that the offset moves. ``PART_BUILD`` and ``TOP_BUILD`` name other layouts.
 
 Supply feed points of the partition
 -----------------------------------
@@ -225,6 +234,9 @@ Each script was run once on an input that breaks its limit. The inputs are in ``
    * - ``flat_timing.tcl``
      - ``targets_flat_timing_top.v``, ``_part.v``, ``_top.spef``, ``_part.spef`` and ``.sdc``: a 0.3 ns clock through four partition copies
      - ``FAIL flat timing slow func: setup WNS -7.222 ns TNS -29.019 ns, hold WNS 0.047 ns TNS 0.000 ns``
+   * - ``trunk_offset.tcl``
+     - the final layouts of commit ``b01bfd7``, whose delay buffers were set from placement estimates only
+     - ``FAIL trunk offset slow: partitions' registers 2.824 ns (23172), own registers 3.164 ns (1002), offset -0.340 ns, bound 0.150 ns``
    * - ``check_antenna_strict.py``
      - ``targets_antenna_strict.py`` draws one gate whose poly joins a 20 by 20 um Metal1 plate
      - ``FAIL strict antenna: 7 violations in build/targets/antenna_bad.gds (38 rules run)``
@@ -259,7 +271,7 @@ Each script was run once on an input that breaks its limit. The inputs are in ``
      - ``targets_ir_sources.toml``: one feed point on each net, against the final layouts of ``part_e`` and ``top_f``
      - ``FAIL ir sources: tests/cases/targets_ir_sources.toml differs from the feed points of build/meb_top/final/meb_top.def (VDD 320, VSS 320)``
 
-The commands for the cases follow. Those that name release 1.0's or 1.1's layouts (``part_f``, ``build/*_eco1``, ``build/targets_eco1``) or release 1.2's netlists were run at commit ``f44da7e``, which builds them.
+The commands for the cases follow. Those that name release 1.0's or 1.1's layouts (``part_f``, ``build/*_eco1``, ``build/targets_eco1``) or release 1.2's netlists were run at commit ``f44da7e``, which builds them. ``trunk_offset.tcl`` was run on the layouts that commit ``b01bfd7`` builds.
 
 .. code-block:: sh
 
@@ -281,6 +293,7 @@ The commands for the cases follow. Those that name release 1.0's or 1.1's layout
    FLAT_PART_NETLIST=tests/cases/targets_flat_timing_part.v FLAT_TOP_NETLIST=tests/cases/targets_flat_timing_top.v \
        FLAT_PART_SPEF=tests/cases/targets_flat_timing_part.spef FLAT_TOP_SPEF=tests/cases/targets_flat_timing_top.spef \
        FLAT_SDC=tests/cases/targets_flat_timing.sdc openroad -exit -no_init scripts/flat_timing.tcl
+   openroad -exit -no_init scripts/trunk_offset.tcl
    $PYTHON_EXE tests/cases/targets_antenna_strict.py build/targets/antenna_bad.gds
    python3 scripts/check_antenna_strict.py build/targets/antenna_bad.gds --top antenna_plate --out build/targets/antenna_bad
    python3 scripts/ir_sources.py build/meb_top/final/meb_top.def build/meb_part/final/meb_part.def \

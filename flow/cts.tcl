@@ -42,7 +42,7 @@ check_placement
 set ::clock_tree_built 1
 read_constraints
 if {[info exists clock_trunk]} {
-    balance_trunk [list [lindex $::env(FLOW_BLOCK_LIBS_slow) 0] [lindex $::env(FLOW_BLOCK_LIBS_fast) 0]]
+    balance_trunk
     detailed_placement
     check_placement
 }

@@ -4,38 +4,40 @@ set ::clock_tree_built 1
 open_stage
 set block [ord::get_db_block]
 
-# Placement and the tree are repaired on estimated wires, and detailed routing can take
-# the last few picoseconds of hold into the SRAMs. The routed database is extracted as
-# at the final stage, and any endpoint under the margin gets hold cells in an ECO round.
-extract_parasitics -ext_model_file $platform(rcx_rules)
-write_spef $out/13_eco.spef
-set file [open $out/13_eco.spef]
-set nominal [read $file]
-close $file
-regexp {\*C_UNIT\s+(\S+)\s+(\S+)} $nominal -> unit_value unit
-foreach {corner scale} $wire_scales {
-    set file [open $out/13_eco_$corner.spef w]
-    puts -nonewline $file [regsub {\*C_UNIT[^\n]*} $nominal "*C_UNIT [expr {$unit_value * $scale}] $unit"]
+# the routed database extracted as at the final stage, each corner at its own scale
+proc extract_corners {} {
+    global platform out wire_scales
+    extract_parasitics -ext_model_file $platform(rcx_rules)
+    write_spef $out/13_eco.spef
+    set file [open $out/13_eco.spef]
+    set nominal [read $file]
     close $file
-    read_spef -corner $corner $out/13_eco_$corner.spef
+    regexp {\*C_UNIT\s+(\S+)\s+(\S+)} $nominal -> unit_value unit
+    foreach {corner scale} $wire_scales {
+        set file [open $out/13_eco_$corner.spef w]
+        puts -nonewline $file [regsub {\*C_UNIT[^\n]*} $nominal "*C_UNIT [expr {$unit_value * $scale}] $unit"]
+        close $file
+        read_spef -corner $corner $out/13_eco_$corner.spef
+    }
 }
-set hold [worst_slack -min -corner fast]
-set setup [worst_slack -max -corner slow]
-puts [format "eco: routed hold %.3f ns at the fast corner, setup %.3f ns at the slow corner, margin %.3f ns" $hold $setup $eco_hold_margin]
 
-if {$hold < $eco_hold_margin} {
-    set before {}
+proc eco_start {} {
+    global block eco_before
+    set eco_before {}
     foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        dict set eco_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     remove_fillers
     global_route -start_incremental
+}
 
-    # only the new cells move: the placed ones are locked while they are legalized
-    repair_timing -hold -hold_margin $eco_hold_margin
+# Only the new cells move: the placed ones are locked while they are legalized. Wires of
+# every net at a new, resized or moved cell, and of the nets named, are routed again.
+proc eco_finish {nets} {
+    global block eco_before out route_end_iterations fill_cells
     set locked {}
     foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        if {[dict exists $eco_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -45,13 +47,15 @@ if {$hold < $eco_hold_margin} {
         $inst setPlacementStatus PLACED
     }
 
-    # wires of every net at a new, resized or moved cell are routed again
     set touched {}
+    foreach net $nets {
+        dict set touched [$net getName] $net
+    }
     set added 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-        if {![dict exists $before $name]} {
+        if {[dict exists $eco_before $name] && [dict get $eco_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        if {![dict exists $eco_before $name]} {
             incr added
         }
         foreach iterm [$inst getITerms] {
@@ -72,7 +76,40 @@ if {$hold < $eco_hold_margin} {
     filler_placement $fill_cells
     global_connect
     check_placement
-    puts "eco: $added hold cells, [dict size $touched] nets routed again"
+    puts "eco: $added new cells, [dict size $touched] nets routed again"
+}
+
+# Placement and the tree are repaired on estimated wires, so the trunk's balance is read
+# again on the extracted database, and detailed routing can take the last few picoseconds
+# of hold into the SRAMs: any endpoint under the margin gets hold cells in an ECO round.
+extract_corners
+if {[info exists clock_trunk]} {
+    source [file join [file dirname [info script]] $clock_trunk]
+    for {set round 1} {$round <= 2} {incr round} {
+        set shift [routed_trunk_shift]
+        if {$shift == 0} break
+        eco_start
+        eco_finish [shift_trunk $shift]
+        extract_corners
+    }
+    lassign [trunk_sinks] block_pins own_pins
+    set offsets [trunk_offsets $block_pins $own_pins]
+    puts [format "trunk: routed after balance, partitions later than own registers by %.3f ns slow, %.3f ns fast" {*}$offsets]
+    if {[worst_offset $offsets] > $trunk_balance_limit} {
+        error [format "trunk: the routed balance leaves %.3f ns, over the limit of %.3f ns" [worst_offset $offsets] $trunk_balance_limit]
+    }
+}
+
+set hold [worst_slack -min -corner fast]
+set setup [worst_slack -max -corner slow]
+puts [format "eco: routed hold %.3f ns at the fast corner, setup %.3f ns at the slow corner, margin %.3f ns" $hold $setup $eco_hold_margin]
+if {$hold < $eco_hold_margin} {
+    eco_start
+    if {[info exists eco_hold_inputs] && !$eco_hold_inputs} {
+        set_false_path -hold -from [all_inputs]
+    }
+    repair_timing -hold -hold_margin $eco_hold_margin
+    eco_finish {}
 } else {
     puts "eco: no change"
 }

@@ -68,8 +68,7 @@ set trunk_block meb_part
 set trunk_buffer sg13g2_buf_16
 set trunk_delay_buffer sg13g2_buf_4
 set trunk_offset 24.0
-# the constraints' early derate, and the offset that the balance may leave at either corner
-set trunk_early_derate 0.95
+# the offset that the balance may leave at either corner, at the tree and on the routed top
 set trunk_balance_limit 0.15
 
 # repair after the tree; the FIFO macros ask up to 0.35 ns of hold at the fast corner
@@ -93,6 +92,10 @@ set route_end_iterations 64
 
 # ECO on the routed database: hold cells where extraction leaves less than this
 set eco_hold_margin 0.04
+# Paths from the input ports stay out of the ECO. On the routed top its repair put 256 hold
+# cells on them, 217 on the ADC inputs, whose hold the same session reads at 0.068 ns or more
+# at the fast corner; the tree stage repairs them, and sign-off judges them.
+set eco_hold_inputs 0
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

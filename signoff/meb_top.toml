@@ -3,11 +3,10 @@ design = "designs/meb_top.json"
 
 # goals of release 2.0, from the causes in release 1.2's figures (runs/020); the power is the
 # block's, the partitions' included; the cells' goal allows the hold cells of the routed ECO
-# and the trunk's delay buffers, which release 1.2 did not have (a first aim of 10,300 was
-# missed at ECO margins of 0.04, 0.025 and 0.02 ns, runs/021)
+# and the trunk's delay buffers, which release 1.2 did not have
 [[goal]]
 figure = "placed_cells"
-max = 10500
+max = 10300
 
 [[goal]]
 figure = "power_mw"
