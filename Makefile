@@ -235,8 +235,8 @@ FORCE:
 # landing checks, the README's test command; each sign-off run gets its own folder
 SIGNOFF_CI := $(BUILD)/signoff/ci
 
-.PHONY: test test-model test-bench test-assert test-early test-gate-model test-macro-pessimism
-test: test-model test-bench test-assert ci-flow test-early test-gate-model test-macro-pessimism
+.PHONY: test test-model test-bench test-assert test-early test-gate-model test-macro-pessimism test-lane-head test-scan-enable
+test: test-model test-bench test-assert ci-flow test-early test-gate-model test-macro-pessimism test-lane-head test-scan-enable
 
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -397,6 +397,14 @@ test-gate-model:
 
 test-macro-pessimism:
 	THREADS=$(THREADS) $(PYTHON) tests/macro_pessimism/macro_pessimism.py --out $(BUILD)/tests/macro_pessimism
+
+# one staging lane against its reference model, with bad copies that must fail
+test-lane-head:
+	THREADS=$(THREADS) $(PYTHON) tests/lane_head/lane_head.py --out $(BUILD)/tests/lane_head
+
+# every clock gate of the RTL under scan_en and under its own enable, with bad copies that must fail
+test-scan-enable:
+	THREADS=$(THREADS) $(PYTHON) tests/scan_enable/scan_enable.py --out $(BUILD)/tests/scan_enable
 
 HANDOFF_RELEASE := 2.0
 

@@ -192,6 +192,156 @@ On the RTL as it stands every run passes in Verilator, 13.0 s together, and in t
 
 ``+test=idle`` prints its window from 7,187 ns to 12,187 ns. In ``+test=resets`` the read in the first ``clk_dn`` cycle after ``rst_core_n`` was answered, and the frame in the first ``clk_core`` cycle after it was not accepted.
 
+Release 2.0 changes and the cases that reach them
+-------------------------------------------------
+
+Release 2.0 changed the RTL in six places, which the design review (rows G22 to G32) and the record of release 2.0 (section Changes and their causes) describe. The table gives for each change the cases that it adds to the logic that it changed, taken from the changes and the Specification, and the run or test that reaches each case. A case is a state, cycle or condition of the changed logic, for example a gate closed at an edge at which release 1.2 loaded its registers.
+
+The counts come from a coverage run of the RTL of commit ``fa318b4``, which equals release 2.0's (``e8cf0d5``), with a temporary counter for each case in a scratch copy, sampled at the edges of the changed block's own clock, under ``tb/run.sh`` (Verilator 5.046, assertions on). All eleven runs of the list passed with the counters in place, and the counters were not kept. A count is summed over the instances of the block (four partitions, 32 lanes, four merger inputs) and over the runs named, and "every run" means all eleven.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - change
+     - case
+     - reached by
+   * - ring entries without the repeated condition (``meb_ring``)
+     - An entry's gate passes its write cycle and the entry takes the sample with no condition of its own.
+     - Every run, 189,727 entry loads (648 in ``idle``, 63,196 in ``protocol_b``).
+   * -
+     - An entry's gate passes an edge outside its write cycle, so the entry takes the sample there. This needs ``scan_en`` high.
+     - No testbench run (0 edges). ``make test-scan-enable``, where all 48 entry gates pass every edge with ``scan_en`` high, about 1,490 of the 1,500 with their enable low. The scan shift of both levels (``make scan-shift-meb_part``, ``scan-shift-meb_top``), whose entry flops shift only through such edges, passed on release 2.0's netlists in its clean run.
+   * - lane gates (``meb_lane``, ``meb_part``)
+     - The window gate passes an edge and the lane's gate stays closed, so the lane holds.
+     - Every run but ``idle``, which opens no window, 4,571,860 lane edges.
+   * -
+     - The gate opens for a sample alone, for a word push, or for a close.
+     - Every run but ``idle``, 143,710, 54,888 and 28,063 lane edges.
+   * -
+     - The gate opens for the writer's pop alone, with no command to the lane.
+     - Every run but ``idle``, 81,635 lane edges.
+   * -
+     - A pop comes in the same cycle as a command to the lane.
+     - Seven runs, 503 in all (400 in ``workload``, 50 in ``review_a``, 47 in ``review_b``).
+   * -
+     - The gate opens for the window's discard, also while the lane holds closed clusters.
+     - ``random`` (both seeds), ``review_a``, ``protocol_a`` and ``protocol_b``, 4,112 lane edges. With closed clusters in the lane 112, in ``random`` seed 2 (1), ``protocol_a`` (78) and ``protocol_b`` (33).
+   * -
+     - A close into a lane that holds no closed cluster loads the head entry through the push bypass of ``current_entry``.
+     - Every run but ``idle``, 28,080 closes.
+   * -
+     - A close into a lane that already holds a closed cluster reloads the head entry with its own value.
+     - ``review_b`` only, 6 closes.
+   * -
+     - A trailer is popped with another closed cluster behind it, which becomes the head from the FIFO.
+     - ``review_b`` only, 6 pops.
+   * -
+     - The last closed cluster is popped and leaves the lane with none.
+     - Every run but ``idle``, 27,966 pops.
+   * -
+     - A trailer is popped in the cycle in which the former closes the next cluster, with one closed cluster in the lane, so the new head comes through the push bypass of ``following_entry`` (design review, G30).
+     - No testbench run (0). The directed test ``tests/lane_head`` (``make test-lane-head``).
+   * -
+     - The same cycle with more closed clusters in the lane.
+     - No testbench run (0). The directed test ``tests/lane_head`` (``make test-lane-head``).
+   * -
+     - The gate is open for a sample, a word push or the pop of a data word, and the head entry holds.
+     - Every run but ``idle``, 226,214 lane edges.
+   * -
+     - The lane shows no closed cluster and its head entry differs from the oldest FIFO entry, which release 1.2 reloaded at every edge. This follows a discard or a reset.
+     - ``random`` (both seeds), ``resets``, ``review_a``, ``review_c``, ``protocol_a``, ``protocol_b`` and ``gating``, 301,453 lane edges.
+   * -
+     - The former addresses another lane with a sample that is not zero, and this lane's word inputs stay at zero.
+     - Every run but ``idle``, 3,251,766 lane edges.
+   * - merger input gates (``meb_merger``, ``meb_top``)
+     - A partition's word is loaded at the edge after ``merge_enable`` and its ``rd_valid`` were high.
+     - ``a_merge_gate_data``, rewritten to check this load. The coverage run counted 70,755 loads in every run but ``idle`` (12,776 in ``workload``).
+   * -
+     - The merge gate passes an edge while a partition's ``rd_valid`` is low and its ``rd_data`` differs from the held word, which release 1.2 loaded.
+     - ``resets``, ``review_c`` and ``gating``, 5,510 edges.
+   * -
+     - A partition shows ``rd_valid`` while the merge gate is closed, or in the cycle in which it opens.
+     - Not reached (0 in every run), see below.
+   * - downlink decode gate (``meb_dl_rx``)
+     - An idle byte with no argument pending leaves the gate closed, and the operation code is kept where release 1.2 cleared it.
+     - Every run, 184,835 bytes, 183,575 of them with a code other than zero kept.
+   * -
+     - An argument byte of zero holds the gate open through the argument count.
+     - As the address of a write, ``random`` only (5, both seeds). As the high data byte, every run but ``idle`` (288). As the last byte, six runs (41).
+   * -
+     - The byte that completes a command with arguments loads ``cmd_word`` behind the gate, and ``cmd_push`` rises on the ungated tree at the same edge.
+     - Every run, 5,233 commands, 1,003 of them writes.
+   * -
+     - The byte after a completing byte is idle, so the gate closes while ``cmd_push`` falls, or it is the next command and the gate stays open.
+     - Every run, 2,515 and 2,712 times.
+   * -
+     - A command of one byte (a time reset or an unknown byte) is completed by its command byte.
+     - ``random`` (both seeds), ``review_c`` and ``gating``, 10 commands, 5 of them unknown bytes (``review_c`` and ``gating``).
+   * -
+     - A byte other than idle arrives before the alignment, and the gate stays closed.
+     - ``review_c`` only, 5 bytes.
+   * - phase counter without a hold arm (``meb_capture``)
+     - The counter stands at 13 with no frame and loads its own value.
+     - Every run, 1,381 cycles, mostly before the first frame after a reset.
+   * -
+     - The counter runs from 12 to 13 past a missing frame.
+     - ``review_b`` only, 4 times.
+   * -
+     - A frame is accepted at 12 and the counter starts again at 1.
+     - Every run, 189,676 frames.
+   * -
+     - A frame is accepted at 13, the first after a reset, or a late one that raises ``adc_error``.
+     - Every run, 180 frames. Late frames only in ``review_b``, 4.
+   * -
+     - An ``adc_valid`` before 12 is ignored and the counter goes on.
+     - ``review_b`` only, 2 times.
+   * - test enables on ``scan_en`` (every clock gate)
+     - ``scan_en`` opens a gate whose enable is low, as in shift.
+     - No testbench run (``scan_en`` and ``test_mode`` high in 0 cycles). ``make test-scan-enable``, all 138 gate instances of the top and its partitions. The scan shift of both levels reaches every gate with a scan flop below it, but not the bank port gates, which clock only macros.
+   * -
+     - With ``scan_en`` low and ``test_mode`` high, as at a capture edge, a gate follows its own enable.
+     - ``make test-scan-enable``, all 138 instances. ``make capture-test`` on the netlists, which saw or proved every gate at both values in release 2.0's clean run (read, not run again for this table).
+
+``tests/scan_enable/scan_enable.py`` (``make test-scan-enable``, part of ``make test``) runs ``meb_top`` with its four partitions in the four-state simulator, with the kit's SRAM models and the project's clock gate model. After power-up it runs two phases of 1,500 rounds with the same traffic over a full-occupancy ADC signal: a register write and three reads, three windows of 8 frames in three slots so that both banks are written, their L2 accepts and readout, and a time reset. In the first phase ``scan_en`` and ``test_mode`` are high and the three clocks rise together every 40 ns. In the second ``scan_en`` is low and each round pulses ``clk_core``, ``clk_up`` and ``clk_dn`` alone, 40 ns apart. At each edge of a gate's clock pin the bench records the enable that the gate's latch holds, and it counts the edges of the gated clock. A gate must pass every edge in the first phase, with its enable low at one or more of them, and in the second exactly the edges at which its enable was high, with its enable never unknown and seen at both values. The script fails if the RTL holds a gate that the bench does not watch, or if no uplink word arrives in a phase. The bench turns off ``a_frame_gate_read``, because in four states that assertion compares the merge FIFO macros' unknown output with the capture register's unknown word until the macros are first read.
+
+On the RTL of ``fa318b4`` all 138 gates pass. With ``scan_en`` high they see 207,000 edges, 196,248 of them with the enable low, and pass every one. With ``scan_en`` low they see 107,460 edges and pass the 10,752 at which the enable was high. The eight runs take about 1 s on four threads. The script writes seven bad copies of the RTL at every run, and each must fail.
+
+.. list-table:: Bad copies of ``make test-scan-enable``
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - copy
+     - change
+     - failing gates
+   * - ``ring_entries_tied_low``
+     - ring entry gates' test enable tied low
+     - 48, with ``scan_en`` high
+   * - ``bank_write_tied_low``
+     - bank write gates' test enable tied low
+     - 8, with ``scan_en`` high
+   * - ``lanes_on_test_mode``
+     - lanes' test enable on ``test_mode``
+     - 32, with ``scan_en`` low
+   * - ``part_roots_on_test_mode``
+     - the partition's four root gates on ``test_mode``, as in release 1.2's RTL
+     - 16, with ``scan_en`` low
+   * - ``merge_inputs_on_test_mode``
+     - merger input gates on ``test_mode``
+     - 4, with ``scan_en`` low
+   * - ``decode_always_open``
+     - decode gate's test enable tied high
+     - 1, with ``scan_en`` low
+   * - ``fifo_entries_tied_low``
+     - command FIFO entry gates' test enable tied low
+     - 8, with ``scan_en`` high
+
+``tests/lane_head/lane_head.py`` (``make test-lane-head``, part of ``make test``) runs ``meb_lane`` alone in the four-state simulator, driven as the cluster former and the writer drive it, and compares the lane's outputs and head entry at every cycle with a queue of closed clusters. Nine directed sections, each from a reset, and 5,000 random cycles (seed 1) reach 19 named cases, among them the trailer popped in the cycle of the next close with one closed cluster in the lane (41 times in the directed sections), two (38), three (38) and a full lane (69), the close one cycle before or after the pop, and the discard around closes and pops. On the RTL 9,423 cycles are checked without a mismatch, in under a second. The script writes five bad copies of the lane at every run, and each must fail: the copy without the push bypass of ``following_entry`` fails first at cycle 5 of the case with one closed cluster, and the others (no bypass of ``current_entry``, a head that loads only on a close, a trailer one word late, a discard that keeps the word count) fail too. A sixth run pops an empty lane and must be stopped by ``a_pop_closed``.
+
+No run shows a partition's ``rd_valid`` while the merge gate is closed, or in the cycle in which it opens. The merger holds ``merge_enable`` high through its busy flag from the take of a slot until three cycles after its fourth segment ends, and a partition shows ``rd_valid`` only after its ``rd_start``, so neither cycle can be reached from the ports. This rests on reading the merger and was not proved. The two lane cases of a trailer popped in the cycle of the next close are reached by no testbench run, and the directed test ``tests/lane_head`` reaches them.
+
+Several cases are reached by one run alone: the missing, late and early frames, the close and the pop beside a second closed cluster (``review_b``), a byte before the alignment (``review_c``) and an address byte of zero (``random``). A change of timing or stimulus in that run can lose them, and nothing would show it, since the counters are not kept. In the RTL the test enables are exercised by ``make test-scan-enable`` alone, because the testbench holds ``scan_en`` and ``test_mode`` low.
+
 Faults the bench catches
 ------------------------
 
