@@ -260,13 +260,18 @@ The top's clock gates (Specification, section Clock gates of the top) were then 
    * - G29
      - low
      - In its release 2.0 form ``a_merge_gate_data`` checks only a cycle in which the merge gate is closed while a partition shows ``rd_valid``, and no run of the testbench reaches that cycle, so the assertion that replaced the old one checks nothing. A copy of the RTL whose input gates load one cycle late fails the workload run through ``a_last_at_count`` and the bench, not through it.
-     - Open. An assertion that a partition's word is in the merger's register at the edge after ``merge_enable`` and its ``rd_valid`` were high was run by the reviewer in the testbench (12,776 times in the workload run, none failed, and it failed on the late copy), and is not yet in the RTL.
-     - the testbench through other checks; the reviewer's comparison of the merger with release 1.2's over 600,000 cycles
+     - Closed. ``a_merge_gate_data`` now checks, for each partition, that the word shown at an edge where ``merge_enable`` and the partition's ``rd_valid`` were high is in the merger's input register at the next edge. Every run of ``tb/run.sh`` passes (12,776 such edges in ``workload``), and on the copy whose input gates load one cycle late it fails in 10 of the 11 runs, first at 17,278 ns in ``workload`` (``idle`` reads no segment). The changed RTL synthesizes to a netlist equal byte for byte to the one before.
+     - ``make test-assert`` (``runs/022``)
    * - G30
      - low
      - A lane's head entry now loads only with a close or a pop. When the writer pops a lane's last closed cluster in the cycle in which the former closes the next, the new head comes only through the push bypass of ``following_entry``. The RTL has it, but no testbench run reaches that cycle, and a copy without the bypass passes every run that was tried.
-     - Open. The testbench is held equal to a locked copy, so the directed case (a trailer popped in the cycle of the next close, with one and with more closed clusters in the lane) cannot be added to it.
-     - the reviewer's comparison of the lane with release 1.2's over 1.2 million cycles, which fails on the copy without the bypass; ``a_head_entry``
+     - Closed. The directed test ``tests/lane_head`` drives ``meb_lane`` alone against a reference model, with the trailer popped in the cycle of the next close at one, two, three and four closed clusters in the lane, and the other orders of close and pop around it. It passes on the RTL and fails on the copy without the bypass, first at cycle 5 of the case with one closed cluster, and on four other bad copies.
+     - ``make test-lane-head``, part of ``make test`` (``runs/022``)
+   * - G33
+     - medium
+     - The trunk's delay buffers were set from placement estimates only. On the final layouts of commit ``b01bfd7`` the top's own registers saw ``clk_core`` 0.340 ns after the partitions' registers at the slow corner, flat with both levels' parasitics, over the 0.15 ns that the clock tree stage holds, and nothing checked the final layout. The estimates read the trunk's long wires 0.15 ns slower than extraction, and the view's insertion (the mean of its shortest and longest branch) lay 0.07 ns under the registers' own mean.
+     - Closed. The hold ECO stage reads the offset on the extracted top and moves delay buffers (two left the own side), each partition's views carry the registers' mean insertion, and ``trunk_offset.tcl`` judges the final layout flat at both corners against the Specification's 0.15 ns.
+     - ``make trunk-offset`` (``runs/022``)
    * - G31
      - low
      - The Specification's section Clock gates of the top said that every gate is held open in reset and that each gated block behaves cycle for cycle as on a free clock, and its table and section Clock structure did not know the downlink decode gate and the four merge input gates, which are closed in reset and differ from the free clock where nothing reads.

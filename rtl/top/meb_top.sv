@@ -628,9 +628,11 @@ module meb_top (
       && u_merger.ready_d1 == part_rd_ready && u_merger.ready_d2 == u_merger.ready_d1
     : u_merger.in_valid == 4'h0 && u_merger.in_last == 4'h0 && u_merger.ready_d1 == 4'h0 && u_merger.ready_d2 == 4'h0));
 
-  a_merge_gate_data: assert property (@(posedge clk_core) merge_enable
-    || ((!part_rd_valid[0] || u_merger.in_data[0] == part_rd_data[0]) && (!part_rd_valid[1] || u_merger.in_data[1] == part_rd_data[1])
-        && (!part_rd_valid[2] || u_merger.in_data[2] == part_rd_data[2]) && (!part_rd_valid[3] || u_merger.in_data[3] == part_rd_data[3])));
+  // the input registers have no reset and take a partition's word at every edge that both gates pass
+  for (genvar p = 0; p < 4; p++) begin : g_merge_check
+    a_merge_gate_data: assert property (@(posedge clk_core) merge_enable && part_rd_valid[p]
+      |=> u_merger.in_data[p] == $past(part_rd_data[p]));
+  end
 
   a_merge_gate_sequence: assert property (@(posedge clk_core) merge_enable || (!merge_push && (rst_core_core_n
     ? u_merger.state == u_merger.IDLE && !read_valid && !u_merger.send_readback
