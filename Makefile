@@ -20,7 +20,7 @@ help:
 	@echo "place            placement with scan stitching and timing repair of both levels"
 	@echo "route            clock tree, repair, routing and fill of both levels, to the final database"
 	@echo "gds              the final layout of both levels as GDS"
-	@echo "views            the partition's LEF and Liberty at the slow, typical and fast corners"
+	@echo "views            the partition's LEF and Liberty at the slow, typical and fast corners, and its registers' mean clock insertion"
 	@echo "pictures         pictures of the routed levels"
 	@echo "ci-flow          meb_part through placement, its layout checks and the equivalence proof"
 	@echo "check-floorplan  the placed meb_part held to its floorplan and scan targets"
@@ -406,7 +406,7 @@ test-lane-head:
 test-scan-enable:
 	THREADS=$(THREADS) $(PYTHON) tests/scan_enable/scan_enable.py --out $(BUILD)/tests/scan_enable
 
-HANDOFF_RELEASE := 2.0
+HANDOFF_RELEASE := 2.1
 
 # hand-off views, read last since its rules use the variables above
 include handoff.mk

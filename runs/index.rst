@@ -142,6 +142,16 @@ Partition ``meb_part``
      - 0
      - 524,766
      - 51.66%
+   * - 022
+     - release 2.1: tie cells' supply connected at placement
+     - hold ECO, final
+     - +0.999 / 0
+     - +0.081
+     - +1.002 / +0.068
+     - -
+     - 0
+     - 524,841
+     - 51.66%
 
 
 Top ``meb_top``
@@ -291,6 +301,16 @@ Top ``meb_top``
      - 0
      - 179,813
      - 87.70%
+   * - 022
+     - release 2.1 on its partition: trunk balanced on the extracted routing, input ports out of the hold ECO
+     - hold ECO, final
+     - +0.784 / 0
+     - +0.068
+     - +0.859 / +0.067
+     - -
+     - 0
+     - 175,667
+     - 87.65%
 
 
 The top's utilization counts the four partitions as macros, so it is only reported.
@@ -434,6 +454,10 @@ Sign-off runs
      - release 2.0 rebuilt by ``make -k signoff``
      - all, with ``record`` compared
      - rebuilt equal to the project's build; after the recorded figures and four targeted patterns (``d3161e7``), SIGNOFF PASS at both levels (29 and 30 checks, ``record`` and ``levels`` included), every target script passed (021)
+   * - ``meb_part`` and ``meb_top``, release 2.1
+     - the layouts of ``runs/022``, built in the project's build folder
+     - all, ``--record``, the top's run started after the partition's had ended
+     - SIGNOFF PASS at both levels (29 and 30 checks, ``levels`` included at the top) (022)
 
 
-The sign-off folders are ``build/signoff_runs/RUN``. ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the whole runs on release 2.0's layouts. A run of the timing and layout groups took 5 to 10 minutes on the shared machine. The flow itself took about 90 s for the partition and 90 s for the top, from the floorplan to the GDS and views, with four to eight threads.
+The sign-off folders are ``build/signoff_runs/RUN``. ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the whole runs on release 2.1's layouts. A run of the timing and layout groups took 5 to 10 minutes on the shared machine. The flow itself took about 90 s for the partition and 90 s for the top, from the floorplan to the GDS and views, with four to eight threads.
