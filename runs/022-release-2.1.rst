@@ -162,4 +162,6 @@ Not done and weaknesses
 - ``a_merge_gate_data`` does not see a merger input gate that never closes (a power fault only), and in the workload run 3,136 of its 12,776 checked edges carry the word that the register already held.
 - The lane test drives the lane more densely than the former and writer do, and it checks the head entry by its internal name.
 - Several cases of the release 2.0 changes are reached by one testbench run alone, and the coverage counters are not kept (``doc/verification.rst``).
+- In the flat sessions of ``trunk_offset.tcl`` and ``flat_timing.tcl``, the nets that cross a partition's edge (747 drivers, the four trunk leaf nets among them) get no parasitics, since each level's SPEF holds only its own part of them. On the trunk that leaves out about 60 um of wire; on the data paths that cross the edges it is a weakness of every flat figure since release 1.0.
+- ``clock_insertion.tcl`` and ``clock_report.tcl`` read the nominal extraction at every corner, not the one scaled for the corner, so their means at the slow corner sit 0.06 to 0.10 ns under ``trunk_offset.tcl``'s.
 - G20 stays open, and ``reset_crossings`` stays in ``signoff/pending``: signoff 1.6d's help still lists reset-domain crossings as not judged.
