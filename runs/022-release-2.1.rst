@@ -152,6 +152,13 @@ Checks seen to fail
 - ``make test-lane-head``: the copy of ``meb_lane.sv`` without the push bypass of ``following_entry`` fails at cycle 5 of the case with one closed cluster, as do four other bad copies; the test fails unless all five do.
 - ``make test-scan-enable``: seven bad copies of the test enables fail, 1 to 48 gates each.
 
+Landing check, clean run and hand-off
+-------------------------------------
+
+Release 2.1 is commit ``81af7a8``. The landing check (``.ci/run``, the README's ``make test``) passed on a clean export of that commit with an empty home folder, in 25 minutes (exit 0). It ran beside the first half of the clean run.
+
+``make -k -j3 signoff THREADS=8`` in a fresh clone of ``81af7a8`` took 66 minutes and ended with exit 0. Both final DEF files equal those of the project's build byte for byte. The partition's sign-off gave SIGNOFF PASS (29 checks, ``record`` 19 of 19), and the top's, which ``make`` started after the partition's had ended, SIGNOFF PASS (30 checks, ``record`` and ``levels`` included). ``lock`` was not applicable in the clone, which has no locked copy beside it, and passed in the project's build. Every target script passed: ``trunk-offset`` (-0.040 and +0.047 ns), flat timing (setup +0.785 ns, hold +0.074 ns), the idle shares (14.8% to 14.9% a partition, 14.9% the design), the IR sums (0.052% and 0.058%), strict antennas (0 violations), scan shift, X after reset, reset crossings, ``scan_en`` arrival (5.209 and 8.510 ns), the nesting check, the redundancy proof (1,802 of 1,802 decided), the capture test (every gate seen or proved at both values, none in neither class, with the committed targeted patterns), the two model tests and the sky130 reference netlists (11 of 11). ``make handoff`` in the clone then delivered release 2.1: 30 files, with a manifest that names release 2.1, commit ``81af7a8`` and the clone's sign-off runs of both levels.
+
 Not done and weaknesses
 -----------------------
 

@@ -458,6 +458,10 @@ Sign-off runs
      - the layouts of ``runs/022``, built in the project's build folder
      - all, ``--record``, the top's run started after the partition's had ended
      - SIGNOFF PASS at both levels (29 and 30 checks, ``levels`` included at the top) (022)
+   * - clean, ``81af7a8``
+     - release 2.1 rebuilt by ``make -k signoff``, equal to the project's build
+     - all, with ``record`` compared
+     - SIGNOFF PASS at both levels (29 and 30 checks, ``record`` and ``levels`` included), every target script passed, ``make handoff`` passed at ``81af7a8`` (022)
 
 
 The sign-off folders are ``build/signoff_runs/RUN``. ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the whole runs on release 2.1's layouts. A run of the timing and layout groups took 5 to 10 minutes on the shared machine. The flow itself took about 90 s for the partition and 90 s for the top, from the floorplan to the GDS and views, with four to eight threads.
