@@ -375,6 +375,40 @@ A partition was estimated at about 15,000 placed cells, of which about 3,700 are
 
 The partition synthesizes to 15,329 cells with ``PRETRIG_DEPTH`` at 12, which meets its estimate. The top synthesizes to 6,462 cells with every function that the requirements give it: the downlink receiver with its configuration packets, the command FIFO, the configuration queue and top registers, the slot manager, the four-way merger, the uplink framer with its merge FIFO and the in-band readback. Its storage is in the two FIFO macros and its queues are a few entries deep, so the estimate of 11,000 was high, and the top's planned size is corrected to about 6,500 synthesized cells. The planned design is then about 68,000 synthesized cells. Layout adds buffers for the kit's fanout limit of 8 and for timing, the clock trees, port buffers, hold cells and antenna diodes, so the placed design holds about 95,000 cells (release 2.0). The README gives each level's placed cells by class against the planned sizes.
 
+Design rules
+~~~~~~~~~~~~
+
+Both levels' constraints limit transition and capacitance in every mode. The limits are set for the slow corner, where slews are largest, and are derived from the ``clk_core`` period of 8.68 ns, the clock tree's target and the range of the kit's cell tables (``sg13g2_stdcell_slow_1p08V_125C``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - rule
+     - limit
+     - applies to
+   * - maximum transition, data
+     - 1.0 ns
+     - every pin of both levels (``set_max_transition`` on the design)
+   * - maximum transition, clock
+     - 0.25 ns
+     - every pin of every clock network (``set_max_transition -clock_path``)
+   * - maximum capacitance, inputs
+     - 0.6 pF
+     - each input port other than a clock
+   * - maximum capacitance, clock inputs
+     - 0.15 pF
+     - the clock ports
+   * - maximum capacitance, cells
+     - the kit's own
+     - each cell output (0.3 pF for the x1 cells to 4.8 pF for ``sg13g2_buf_16``)
+
+The kit characterizes delays and output slews for input transitions from 0.0186 to 2.507 ns, with table points at 0.641, 1.263 and 2.507 ns, and the flops' setup and hold for 0.0186, 0.516, 1.263 and 2.507 ns. Above 1.263 ns a delay or a setup time is read from the last interval, which is 1.24 ns wide. The data limit of 1.0 ns keeps every pin below 1.263 ns with a margin of about 20% for the difference between the layout's extraction and sign-off's, and it is 11.5% of the ``clk_core`` period. At that slew a cell's delay grows by about 0.23 ns per ns of input transition (``sg13g2_buf_4``), so an edge at the limit adds about 0.23 ns to the next stage.
+
+The clock tree is built to a sink slew of 0.22 ns on placement estimates, and sign-off reads the extracted capacitance 12% higher at the slow corner. The clock limit of 0.25 ns is that target with this scale (0.22 x 1.12 = 0.246 ns). It lies inside the first interval of the flops' constraint tables and under 3% of the period. It holds at every pin of the clock networks: the ports, the trunk, the tree's buffers, the clock gates and the clock pins of registers and macros, at every corner and mode. ``scripts/clock_report.tcl`` measures it on the final layout of each level, at the top with both levels' netlists and joined parasitics, so that the partitions' trees are measured where the trunk drives them, and ``make signoff`` fails where a pin is over.
+
+The kit's maximum capacitance of each cell is the last load of that cell's own tables, so no delay is read beyond a table. These limits stay. The transition limit binds first on every data net: ``sg13g2_buf_1`` reaches 1.0 ns at about 0.16 pF at the slow corner, against its own limit of 0.3 pF. The cell library says nothing about the levels' input ports, which the constraints drive with ``sg13g2_buf_4``. That cell reaches the data limit at 0.63 pF and the clock limit at 0.15 pF (its rise transition table at an input slew of 0.1 ns), so the data inputs are limited to 0.6 pF and the clock inputs to 0.15 pF.
+
 Floorplan
 ---------
 

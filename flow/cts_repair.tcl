@@ -43,7 +43,8 @@ if {[info exists scan_in_delay_cell]} {
     puts "scan input delay cells: [llength $delayed] ([join $delayed {, }])"
 }
 
-# setup first, then hold with a margin for the SRAMs' long hold times
+# design rules on the built tree, then setup, then hold with a margin for the SRAMs' long hold times
+repair_design
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 detailed_placement

@@ -100,16 +100,30 @@ if {[info exists clock_trunk]} {
     }
 }
 
+# Routing lengthens some nets beyond the estimates that repair read, so the design
+# rules of the constraints are repaired again on the extracted wires, in the same round.
+proc rule_misses {} {
+    list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]
+}
 set hold [worst_slack -min -corner fast]
 set setup [worst_slack -max -corner slow]
+lassign [rule_misses] slew_misses capacitance_misses
 puts [format "eco: routed hold %.3f ns at the fast corner, setup %.3f ns at the slow corner, margin %.3f ns" $hold $setup $eco_hold_margin]
-if {$hold < $eco_hold_margin} {
+puts "eco: routed design rules, $slew_misses slew and $capacitance_misses capacitance misses"
+if {$hold < $eco_hold_margin || $slew_misses || $capacitance_misses} {
     eco_start
+    if {$slew_misses || $capacitance_misses} {
+        repair_design
+    }
     if {[info exists eco_hold_inputs] && !$eco_hold_inputs} {
         set_false_path -hold -from [all_inputs]
     }
     repair_timing -hold -hold_margin $eco_hold_margin
     eco_finish {}
+    extract_corners
+    lassign [rule_misses] slew_misses capacitance_misses
+    puts [format "eco: after the round, hold %.3f ns, setup %.3f ns, $slew_misses slew and $capacitance_misses capacitance misses" \
+        [worst_slack -min -corner fast] [worst_slack -max -corner slow]]
 } else {
     puts "eco: no change"
 }

@@ -44,6 +44,9 @@ set scan_not_last {*stage1*}
 # placement
 set signal_layers Metal1-TopMetal1
 set placement_density 0.60
+# The strip's long nets route on the upper layers, which the platform's single signal
+# value reads three times too resistive, so repair estimates wires from the extraction rules.
+set estimate_from_extraction_rules 1
 # constant loads in groups of the kit's fanout limit, each with its own tie cell nearby
 set tie_fanout 8
 set tie_tile 40.0

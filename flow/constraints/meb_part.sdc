@@ -32,6 +32,12 @@ if {$partition_mode eq "func"} {
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# design rules, derived in the specification (section Design rules)
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.25 [all_clocks]
+set_max_capacitance 0.6 [all_inputs -no_clocks]
+set_max_capacitance 0.15 [get_ports {clk_core}]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
