@@ -316,17 +316,26 @@ xprop-meb_part:
 xprop-meb_top:
 	scripts/xprop_reset.sh meb_top $(BUILD)/meb_top/final/meb_top.v $(BUILD)/meb_part/final/meb_part.v
 
+# parasitics of both levels joined into one flat design, one file a corner; the final stage writes
+# the corner files together with the nominal one
+FLAT_SPEF := $(BUILD)/flat/meb_top_flat.spef $(BUILD)/flat/meb_top_flat_slow.spef $(BUILD)/flat/meb_top_flat_fast.spef
+
+$(FLAT_SPEF): $(BUILD)/flat/meb_top_flat%: $(BUILD)/meb_top/final/meb_top.spef $(BUILD)/meb_part/final/meb_part.spef \
+		$(BUILD)/meb_top/final/meb_top.v scripts/join_spef.py
+	$(PYTHON) scripts/join_spef.py $(BUILD)/meb_top/final/meb_top$* $(BUILD)/meb_part/final/meb_part$* \
+		--netlist $(BUILD)/meb_top/final/meb_top.v --out $@
+
 clock-report-meb_part: gds-meb_part
 	CLOCK_LEVEL=meb_part openroad -exit -no_init scripts/clock_report.tcl
 
-clock-report-meb_top: gds-meb_top
+clock-report-meb_top: gds-meb_top $(FLAT_SPEF)
 	CLOCK_LEVEL=meb_top openroad -exit -no_init scripts/clock_report.tcl
 
-flat-timing: gds-meb_top
+flat-timing: gds-meb_top $(FLAT_SPEF)
 	openroad -exit -no_init scripts/flat_timing.tcl
 
 # the clk_core offset between the partitions' registers and the top's own, flat at both corners
-trunk-offset: gds-meb_top
+trunk-offset: gds-meb_top $(FLAT_SPEF)
 	openroad -exit -no_init scripts/trunk_offset.tcl
 
 # reset crossings in the final netlists, which sign-off's crossing check does not judge
@@ -336,7 +345,7 @@ check-reset-crossings: gds-meb_part gds-meb_top
 
 # generated tables of the integration notes
 .PHONY: integration-tables
-integration-tables: gds-meb_top
+integration-tables: gds-meb_top $(FLAT_SPEF)
 	$(PYTHON) scripts/pin_table.py $(BUILD)/meb_part/final/meb_part.def --out doc/integration_pins_meb_part.rst
 	$(PYTHON) scripts/pin_table.py $(BUILD)/meb_top/final/meb_top.def --block meb_part --out doc/integration_pins_meb_top.rst
 	openroad -exit -no_init scripts/clock_insertion.tcl
@@ -377,7 +386,7 @@ capture-test: gds-meb_part gds-meb_top gate-redundancy
 		status=$$?; grep -v '^  u_' $(TARGETS_OUT)/capture/run.log; exit $$status
 
 # the latest arrival of scan_en at a scan flop's or clock gate's test pin, at the slow corner
-scan-en-arrival: gds-meb_part gds-meb_top
+scan-en-arrival: gds-meb_part gds-meb_top $(FLAT_SPEF)
 	SCAN_EN_LEVEL=meb_part openroad -exit -no_init -threads $(THREADS) scripts/scan_en_arrival.tcl
 	SCAN_EN_LEVEL=meb_top openroad -exit -no_init -threads $(THREADS) scripts/scan_en_arrival.tcl
 

@@ -41,11 +41,14 @@ Scripts and limits
      - a four-state simulation of a netlist through reset
      - no unknown value on ``slot_closed``, ``rd_valid``, ``rd_last`` and ``cfg_ack`` (partition) or ``ul_valid`` and ``ul_data`` (top) after reset
    * - ``clock_report.tcl``
-     - insertion delay, skew and the slew at every clock-network pin of a level
+     - insertion delay, skew and the slew at every clock-network pin of a level, the top read flat with the partitions
      - the constraints' ``set_max_transition -clock_path``, where they set one
    * - ``flat_timing.tcl``
-     - setup and hold of the top with the netlists and parasitics of all four partition copies
+     - setup and hold of the top, flat with the netlists of all four partition copies and the parasitics joined across their pins
      - no negative slack at the slow and fast corners, in ``func`` and ``shift``
+   * - ``flat_design.tcl``, in each flat session
+     - drivers that ``report_parasitic_annotation`` finds unannotated or partially annotated in the flat design
+     - none whose net has a load (a cell input or an output port)
    * - ``trunk_offset.tcl``
      - the mean ``clk_core`` arrival at the partitions' registers against that at the top's own registers, flat with the netlists and parasitics of both levels, latest arrivals at the slow corner and earliest at the fast corner; the worst setup and hold of the paths between the two groups are reported
      - at most 0.15 ns either way at both corners (Specification, section Top clock trunk)
@@ -65,7 +68,7 @@ Scripts and limits
      - clock gates whose enable, forced to the value it did not have at the first capture edge of a pattern that keeps the scan test rules, changes a known captured flop, in the top's final netlist with the partition's below it, in four states
      - every gate at each value seen or proved redundant by ``gate_redundancy.py`` on the same netlists, none both; with ``--expect-none``, on release 1.0, no gate seen at either value
    * - ``scan_en_arrival.tcl``
-     - the latest arrival of ``scan_en`` at any scan flop's scan enable or clock gate's test enable at the slow corner, from the pin with no input delay, the top with the partitions' netlists and parasitics below it
+     - the latest arrival of ``scan_en`` at any scan flop's scan enable or clock gate's test enable at the slow corner, from the pin with no input delay, the top flat with the partitions' netlists and the joined parasitics
      - 20 ns, from the falling edge of the shift clock at which the tester changes ``scan_en`` to the next rising edge (Specification, section Clock gates in scan), with every such pin reached from ``scan_en``
    * - ``check_gate_nesting.py``
      - for each clock gate below another on its clock path, whether the upper gate's enable implies the lower one's over every state of the flops, macro outputs and inputs with ``scan_en`` low, by the SAT solver on both cones
@@ -88,7 +91,7 @@ The partition's height is derived by the floorplan script for the planned utiliz
 Running the scripts
 -------------------
 
-The Python scripts run with ``python3`` from the project's root, and ``check_tm2_spacing.py`` needs the ``klayout`` Python module. The Tcl scripts run in OpenROAD, and take their inputs from the environment. They read the flow's run-time kit views in ``build/platform/ihp`` and, by default, the final layout of a level in ``build/LEVEL/final``. ``PART_BUILD`` and ``TOP_BUILD`` name other folders of the two levels, and ``TARGETS_OUT`` another folder for the work files.
+The Python scripts run with ``python3`` from the project's root, and ``check_tm2_spacing.py`` needs the ``klayout`` Python module. The Tcl scripts run in OpenROAD, and take their inputs from the environment. They read the flow's run-time kit views in ``build/platform/ihp`` and, by default, the final layout of a level in ``build/LEVEL/final``. ``PART_BUILD`` and ``TOP_BUILD`` name other folders of the two levels, and ``TARGETS_OUT`` another folder for the work files. The flat sessions read the joined parasitics in ``build/flat``, which ``make`` writes before it runs them, and ``FLAT_BUILD`` names another folder of them.
 
 .. code-block:: sh
 
@@ -105,6 +108,11 @@ The Python scripts run with ``python3`` from the project's root, and ``check_tm2
    scripts/xprop_reset.sh meb_part build/meb_part/final/meb_part.v
    scripts/xprop_reset.sh meb_top build/meb_top/final/meb_top.v build/meb_part/final/meb_part.v
    CLOCK_LEVEL=meb_part openroad -exit -no_init scripts/clock_report.tcl
+   for corner in "" _slow _fast; do
+       python3 scripts/join_spef.py build/meb_top/final/meb_top$corner.spef build/meb_part/final/meb_part$corner.spef \
+           --netlist build/meb_top/final/meb_top.v --out build/flat/meb_top_flat$corner.spef
+   done
+   CLOCK_LEVEL=meb_top openroad -exit -no_init scripts/clock_report.tcl
    openroad -exit -no_init scripts/flat_timing.tcl
    openroad -exit -no_init scripts/trunk_offset.tcl
    python3 scripts/check_antenna_strict.py build/meb_top/final/meb_top.gds --top meb_top --out build/targets/antenna
@@ -160,12 +168,46 @@ Values after reset
 Clock report
 ------------
 
-``clock_report.tcl`` runs one OpenROAD session for each corner (slow, typical, fast) and mode (``func``, ``shift``), because a session with several corners mixes their clock latencies. It reads the level's DEF and SPEF (one file, or one a corner named ``LEVEL_CORNER.spef``), then the SDC with the clocks propagated. For each clock it reports the earliest, latest and mean arrival at the register and macro clock pins, which is the insertion delay, and their spread, which is the skew. It then reads the larger of the rising and falling slew at every pin of every clock network, the clock ports included. Each ``set_max_transition -clock_path`` in the SDC is noted as it is read, and a pin of a clock that it names (or of any clock, where it names none) over that value fails. Without such a limit the slews are reported and nothing is judged. ``CLOCK_DEF``, ``CLOCK_SPEF`` and ``CLOCK_SDC`` replace the default inputs.
+``clock_report.tcl`` runs one OpenROAD session for each corner (slow, typical, fast) and mode (``func``, ``shift``), because a session with several corners mixes their clock latencies. At ``meb_part`` it reads the partition's DEF and SPEF (one file, or one a corner named ``meb_part_CORNER.spef``). At ``meb_top`` it reads both levels flat with the joined parasitics of the corner (see Flat design), so that the trunk and the partitions' trees are timed together and every register clock pin in the partitions is a sink of the top. It then reads the SDC with the clocks propagated. For each clock it reports the earliest, latest and mean arrival at the register and macro clock pins, which is the insertion delay, and their spread, which is the skew. It then reads the larger of the rising and falling slew at every pin of every clock network, the clock ports included. Each ``set_max_transition -clock_path`` in the SDC is noted as it is read, and a pin of a clock that it names (or of any clock, where it names none) over that value fails. Without such a limit the slews are reported and nothing is judged. ``CLOCK_DEF`` and ``CLOCK_SPEF`` replace the partition's layout and are refused at ``meb_top``, and ``CLOCK_SDC`` replaces the constraints.
+
+Flat design
+-----------
+
+The scripts that time both levels together (``flat_timing.tcl``, ``trunk_offset.tcl``, ``clock_insertion.tcl``, and ``scan_en_arrival.tcl`` and ``clock_report.tcl`` at ``meb_top``) read the design with ``read_flat_design`` from ``scripts/flat_design.tcl``. It reads the technology, cell and macro LEF, the corner's Liberty and both final netlists, links ``meb_top`` flat and reads the joined SPEF of the corner. That is ``build/flat/meb_top_flat_slow.spef`` or ``meb_top_flat_fast.spef``, whose capacitance is scaled for the corner as sign-off scales it, and ``meb_top_flat.spef`` from the nominal extraction at the typical corner. In the flat netlist the partitions' instances are named ``u_part0/...`` to ``u_part3/...``, and a net that crosses a partition's edge takes the top's name.
+
+Each level's extraction stops at the partition's edge. The top's SPEF holds the outer part of a net that crosses it, up to the partition pin, and the partition's SPEF the inner part, up to the port. ``join_spef.py`` writes one SPEF of the flat design from the two files of a corner. A net that crosses an edge becomes one net under the top's name, made of the top's part and the inner part of each copy on it. The top's node on the partition pin and the copy's node on the port become one internal node, whose ground capacitance is the sum of the two. The pin and the port leave the connections, every resistor and capacitor of both parts is kept, and the net's total is the sum of its parts. Internal nodes are renumbered where parts share a net, and coupling capacitors that name a moved node are renamed with it. Every other net of the partition is written once for each copy, with its net, instance and node names under the copy's name. The name map is kept, and the indices of each copy are offset by a power of ten above the largest index of either file (100000 for ``u_part0``, 200000 for ``u_part1`` and so on).
+
+The top's netlist names the net on each partition pin. It places the parts that the top's SPEF leaves out: ``rd_last`` of each copy drives a top net with no wire and no load, so its inner part is written under that net's name (``_00067_`` for ``u_part0``). A port that the top leaves open would stay a net of the copy, with its port node made internal. The script checks that the netlist and the top's SPEF name the same net on every pin. It stops on units or name delimiters that differ between the two files, a partition net with two or more ports, a partition pin that the top connects but the partition's SPEF has no net for, and any line that it cannot read. It prints the nets written, the nets joined and the copies. ``make`` writes the three files before the flat scripts run. On the final layouts of release 2.1 each file holds 94,350 nets, 746 of them joined, and took 9 to 13 s to write, two at a time.
+
+After the parasitics are read, the report of ``report_parasitic_annotation -report_unannotated`` is read in full. A driver whose net has a load (a cell input or an output port) and that is unannotated or partially annotated fails the session, and up to ten of them are listed. Drivers without a load are counted and not judged. On the final layouts of release 2.1 they are the 479 unused ``A_DOUT`` outputs of the two-port SRAMs, which have no net in either SPEF. A report line that the script cannot read fails too. The check prints ``annotation LABEL: N drivers, N unannotated with a load, N partial, N without a load (passed)``, or the same figures in the script's ``FAIL`` line.
+
+``FLAT_PARASITICS=levels`` reads the parasitics as release 2.1 did, with the hierarchy kept, the top's SPEF and then the partition's once for each copy with ``read_spef -path``. That reading leaves each net across an edge with no parasitics or with part of them, and it fails the check. Both readings of the final layouts of release 2.1 are compared below.
+
+.. list-table:: Annotation at the slow corner in ``func``, final layouts of release 2.1 (``flat_timing.tcl``)
+   :header-rows: 1
+
+   * - reading
+     - drivers
+     - unannotated with a load
+     - partial
+     - without a load
+   * - joined
+     - 94,829
+     - 0
+     - 0
+     - 479
+   * - ``FLAT_PARASITICS=levels``
+     - 94,829
+     - 264
+     - 478
+     - 483
+
+In the reading by levels the 264 are the partitions' output buffers and hold cells, whose nets reach the top, and the partial drivers are the top's drivers into the partitions' inputs, the four trunk leaf nets among them. The four ``rd_last`` buffers have no load in either reading.
 
 Flat timing
 -----------
 
-``flat_timing.tcl`` reads the final netlists of both levels, links the top with its hierarchy kept, reads the top's SPEF and then the partition's SPEF once for each of ``u_part0`` to ``u_part3`` with ``read_spef -path``. It reads the top's SDC in each mode, on the built tree, with the clocks propagated, at the slow and the fast corner in sessions of their own. It prints the setup and hold WNS and TNS of each, and up to three failing endpoints of each path group. Crosstalk is not analysed. ``FLAT_NO_PARASITICS=1`` runs it before there are parasitics, and says so. ``FLAT_PART_NETLIST``, ``FLAT_TOP_NETLIST``, the two ``_SPEF`` variables and ``FLAT_SDC`` replace the default inputs.
+``flat_timing.tcl`` reads both levels flat (see Flat design), then the top's SDC in each mode, on the built tree, with the clocks propagated, at the slow and the fast corner in sessions of their own. It prints the setup and hold WNS and TNS of each, and up to three failing endpoints of each path group. Crosstalk is not analysed. ``FLAT_NO_PARASITICS=1`` runs it before there are parasitics, says so and checks no annotation. ``FLAT_PART_NETLIST``, ``FLAT_TOP_NETLIST`` and ``FLAT_SDC`` replace the default inputs.
 
 Trunk offset
 ------------
@@ -234,6 +276,12 @@ Each script was run once on an input that breaks its limit. The inputs are in ``
    * - ``flat_timing.tcl``
      - ``targets_flat_timing_top.v``, ``_part.v``, ``_top.spef``, ``_part.spef`` and ``.sdc``: a 0.3 ns clock through four partition copies
      - ``FAIL flat timing slow func: setup WNS -7.222 ns TNS -29.019 ns, hold WNS 0.047 ns TNS 0.000 ns``
+   * - ``flat_design.tcl`` in ``flat_timing.tcl``
+     - the final layouts of release 2.1 read by levels (``FLAT_PARASITICS=levels``), as release 2.1 read them
+     - ``FAIL flat timing: annotation slow func: 94829 drivers, 264 unannotated with a load, 478 partial, 483 without a load``, and the same figures at each corner and mode
+   * - ``join_spef.py``
+     - the top's SPEF of the slow corner with the partition's nominal SPEF
+     - ``FAIL join spef: *C_UNIT differs: '1.12 PF' in build/meb_top/final/meb_top_slow.spef, '1 PF' in build/meb_part/final/meb_part.spef``
    * - ``trunk_offset.tcl``
      - the final layouts of commit ``b01bfd7``, whose delay buffers were set from placement estimates only
      - ``FAIL trunk offset slow: partitions' registers 2.824 ns (23172), own registers 3.164 ns (1002), offset -0.340 ns, bound 0.150 ns``
@@ -271,7 +319,7 @@ Each script was run once on an input that breaks its limit. The inputs are in ``
      - ``targets_ir_sources.toml``: one feed point on each net, against the final layouts of ``part_e`` and ``top_f``
      - ``FAIL ir sources: tests/cases/targets_ir_sources.toml differs from the feed points of build/meb_top/final/meb_top.def (VDD 320, VSS 320)``
 
-The commands for the cases follow. Those that name release 1.0's or 1.1's layouts (``part_f``, ``build/*_eco1``, ``build/targets_eco1``) or release 1.2's netlists were run at commit ``f44da7e``, which builds them. ``trunk_offset.tcl`` was run on the layouts that commit ``b01bfd7`` builds.
+The commands for the cases follow. Those that name release 1.0's or 1.1's layouts (``part_f``, ``build/*_eco1``, ``build/targets_eco1``) or release 1.2's netlists were run at commit ``f44da7e``, which builds them. ``trunk_offset.tcl`` was run on the layouts that commit ``b01bfd7`` builds. The cases of ``flat_timing.tcl`` and ``trunk_offset.tcl`` were run with the reading by levels, before the flat sessions read the joined parasitics and checked their annotation, and the flat timing case named its two SPEF files in ``FLAT_PART_SPEF`` and ``FLAT_TOP_SPEF``, which are gone. That case now stops before timing. Its hand-written SPEF files name the partitions' cells from the top and hold no port nets, so ``join_spef.py`` stops on them, and read by levels they fail the annotation check with 13 of 21 drivers unannotated.
 
 .. code-block:: sh
 
@@ -294,6 +342,9 @@ The commands for the cases follow. Those that name release 1.0's or 1.1's layout
        FLAT_PART_SPEF=tests/cases/targets_flat_timing_part.spef FLAT_TOP_SPEF=tests/cases/targets_flat_timing_top.spef \
        FLAT_SDC=tests/cases/targets_flat_timing.sdc openroad -exit -no_init scripts/flat_timing.tcl
    openroad -exit -no_init scripts/trunk_offset.tcl
+   FLAT_PARASITICS=levels openroad -exit -no_init scripts/flat_timing.tcl
+   python3 scripts/join_spef.py build/meb_top/final/meb_top_slow.spef build/meb_part/final/meb_part.spef \
+       --netlist build/meb_top/final/meb_top.v --out build/targets/meb_top_flat_bad.spef
    $PYTHON_EXE tests/cases/targets_antenna_strict.py build/targets/antenna_bad.gds
    python3 scripts/check_antenna_strict.py build/targets/antenna_bad.gds --top antenna_plate --out build/targets/antenna_bad
    python3 scripts/ir_sources.py build/meb_top/final/meb_top.def build/meb_part/final/meb_part.def \

@@ -1,6 +1,5 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 set corners {slow typical fast}
-set partitions {u_part0 u_part1 u_part2 u_part3}
 
 proc fail {text} {
     puts "FAIL clock insertion: $text"
@@ -19,10 +18,9 @@ set part_build [file normalize [setting PART_BUILD [file join $build meb_part]]]
 set top_build [file normalize [setting TOP_BUILD [file join $build meb_top]]]
 set platform_file [setting INSERTION_PLATFORM [file join $build platform ihp platform.tcl]]
 set part_netlist [setting INSERTION_PART_NETLIST [file join $part_build final meb_part.v]]
-set part_spef [setting INSERTION_PART_SPEF [file join $part_build final meb_part.spef]]
 set top_netlist [setting INSERTION_TOP_NETLIST [file join $top_build final meb_top.v]]
-set top_spef [setting INSERTION_TOP_SPEF [file join $top_build final meb_top.spef]]
 set sdc_file [setting INSERTION_SDC [file join $root flow constraints meb_top.sdc]]
+source [file join $root scripts flat_design.tcl]
 
 # one session a corner, as in the clock report
 if {![info exists ::env(INSERTION_CORNER)]} {
@@ -32,9 +30,11 @@ if {![info exists ::env(INSERTION_CORNER)]} {
         catch {exec [info nameofexecutable] -exit -no_init -threads 4 [info script] 2>@1} text
         set lines 0
         foreach line [split $text \n] {
-            if {[regexp {^(insertion|FAIL)\M} $line word]} {
+            if {[regexp {^(insertion|annotation|FAIL)\M} $line word]} {
                 puts $line
-                incr lines
+                if {$word ne "annotation"} {
+                    incr lines
+                }
                 if {$word eq "FAIL"} {
                     set failed 1
                 }
@@ -50,29 +50,12 @@ if {![info exists ::env(INSERTION_CORNER)]} {
 }
 set corner $::env(INSERTION_CORNER)
 
-# both levels flat, with the parasitics of every partition copy
-foreach file [list $platform_file $part_netlist $top_netlist $sdc_file $part_spef $top_spef] {
-    if {![file exists $file]} {
-        fail "$corner: $file is missing"
-    }
+# both levels flat, with the parasitics joined across the partition pins
+if {![file exists $sdc_file]} {
+    fail "$corner: $sdc_file is missing"
 }
-source $platform_file
-foreach lef [concat [list $platform(tech_lef) $platform(cell_lef)] $platform(macro_lefs)] {
-    read_lef $lef
-}
-foreach lib $platform(libs_$corner) {
-    read_liberty $lib
-}
-read_verilog $part_netlist
-read_verilog $top_netlist
-link_design -hier meb_top
-read_spef $top_spef
-foreach partition $partitions {
-    if {[get_cells -quiet $partition/*] eq {}} {
-        fail "$corner: the top has no partition $partition"
-    }
-    read_spef -path $partition $part_spef
-}
+read_flat_design $corner $corner -platform $platform_file -part_netlist $part_netlist -top_netlist $top_netlist \
+    -part_build $part_build -top_build $top_build
 
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1

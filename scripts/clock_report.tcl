@@ -21,12 +21,14 @@ set level $::env(CLOCK_LEVEL)
 set build [file join $root build]
 set part_build [file normalize [setting PART_BUILD [file join $build meb_part]]]
 set top_build [file normalize [setting TOP_BUILD [file join $build meb_top]]]
-set level_build [expr {$level eq "meb_part" ? $part_build : $top_build}]
 set platform_file [setting CLOCK_PLATFORM [file join $build platform ihp platform.tcl]]
-set def_file [setting CLOCK_DEF [file join $level_build final $level.def]]
-set spef_file [setting CLOCK_SPEF [file join $level_build final $level.spef]]
+set def_file [setting CLOCK_DEF [file join $part_build final meb_part.def]]
+set spef_file [setting CLOCK_SPEF [file join $part_build final meb_part.spef]]
 set sdc_file [setting CLOCK_SDC [file join $root flow constraints $level.sdc]]
-set partition [file join $part_build abstract]
+if {$level eq "meb_top" && ([info exists ::env(CLOCK_DEF)] || [info exists ::env(CLOCK_SPEF)])} {
+    fail "CLOCK_DEF and CLOCK_SPEF name the partition's layout, and the top is read from its netlists"
+}
+source [file join $root scripts flat_design.tcl]
 
 # Each corner and mode gets a session of its own, since one session with several corners mixes their clock latencies.
 if {![info exists ::env(CLOCK_CORNER)]} {
@@ -38,7 +40,7 @@ if {![info exists ::env(CLOCK_CORNER)]} {
             catch {exec [info nameofexecutable] -exit -no_init -threads 4 [info script] 2>@1} text
             set verdicts 0
             foreach line [split $text \n] {
-                if {[regexp {^(PASS|FAIL|clock|slew|note)\M} $line word]} {
+                if {[regexp {^(PASS|FAIL|clock|slew|note|annotation)\M} $line word]} {
                     puts $line
                     if {$word eq "FAIL"} {
                         set failed 1
@@ -61,40 +63,38 @@ set corner $::env(CLOCK_CORNER)
 set mode $::env(CLOCK_MODE)
 set label "$level $corner $mode"
 
-# views
-foreach file [list $platform_file $def_file $sdc_file] {
-    if {![file exists $file]} {
-        fail "$label: $file is missing"
-    }
+# The top is read flat, both netlists with the parasitics joined across the partition pins, so that
+# the trunk and the partitions' trees are timed together. The partition is read from its layout.
+if {![file exists $sdc_file]} {
+    fail "$label: $sdc_file is missing"
 }
-source $platform_file
-set lefs [concat [list $platform(tech_lef) $platform(cell_lef)] $platform(macro_lefs)]
-set libs $platform(libs_$corner)
 if {$level eq "meb_top"} {
-    lappend lefs [file join $partition meb_part.lef]
-    lappend libs [file join $partition meb_part_$corner.lib]
-}
-foreach file [concat $lefs $libs] {
-    if {![file exists $file]} {
-        fail "$label: $file is missing"
-    }
-}
-foreach lef $lefs {
-    read_lef $lef
-}
-foreach lib $libs {
-    read_liberty $lib
-}
-read_def $def_file
-
-# parasitics, one file or one a corner
-set corner_spef [file rootname $spef_file]_$corner.spef
-if {[file exists $corner_spef]} {
-    read_spef $corner_spef
-} elseif {[file exists $spef_file]} {
-    read_spef $spef_file
+    read_flat_design $corner $label -platform $platform_file -part_netlist [file join $part_build final meb_part.v] \
+        -top_netlist [file join $top_build final meb_top.v] -part_build $part_build -top_build $top_build
 } else {
-    puts "note $label: no parasitics at $spef_file, so slews and delays are those of placed pins without wires"
+    foreach file [list $platform_file $def_file] {
+        if {![file exists $file]} {
+            fail "$label: $file is missing"
+        }
+    }
+    source $platform_file
+    foreach lef [concat [list $platform(tech_lef) $platform(cell_lef)] $platform(macro_lefs)] {
+        read_lef $lef
+    }
+    foreach lib $platform(libs_$corner) {
+        read_liberty $lib
+    }
+    read_def $def_file
+
+    # parasitics, one file or one a corner
+    set corner_spef [file rootname $spef_file]_$corner.spef
+    if {[file exists $corner_spef]} {
+        read_spef $corner_spef
+    } elseif {[file exists $spef_file]} {
+        read_spef $spef_file
+    } else {
+        puts "note $label: no parasitics at $spef_file, so slews and delays are those of placed pins without wires"
+    }
 }
 
 # constraints, noting every limit on clock-path slew

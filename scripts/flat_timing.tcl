@@ -1,7 +1,6 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
 set corners {slow fast}
 set modes {func shift}
-set partitions {u_part0 u_part1 u_part2 u_part3}
 
 proc fail {text} {
     puts "FAIL flat timing: $text"
@@ -20,11 +19,10 @@ set part_build [file normalize [setting PART_BUILD [file join $build meb_part]]]
 set top_build [file normalize [setting TOP_BUILD [file join $build meb_top]]]
 set platform_file [setting FLAT_PLATFORM [file join $build platform ihp platform.tcl]]
 set part_netlist [setting FLAT_PART_NETLIST [file join $part_build final meb_part.v]]
-set part_spef [setting FLAT_PART_SPEF [file join $part_build final meb_part.spef]]
 set top_netlist [setting FLAT_TOP_NETLIST [file join $top_build final meb_top.v]]
-set top_spef [setting FLAT_TOP_SPEF [file join $top_build final meb_top.spef]]
 set sdc_file [setting FLAT_SDC [file join $root flow constraints meb_top.sdc]]
 set parasitics [expr {[setting FLAT_NO_PARASITICS 0] ? 0 : 1}]
+source [file join $root scripts flat_design.tcl]
 
 # Each corner and mode gets a session of its own, since one session with several corners mixes their clock latencies.
 if {![info exists ::env(FLAT_CORNER)]} {
@@ -36,7 +34,7 @@ if {![info exists ::env(FLAT_CORNER)]} {
             catch {exec [info nameofexecutable] -exit -no_init -threads 4 [info script] 2>@1} text
             set verdicts 0
             foreach line [split $text \n] {
-                if {[regexp {^(PASS|FAIL|note|path)\M} $line word]} {
+                if {[regexp {^(PASS|FAIL|note|path|annotation)\M} $line word]} {
                     puts $line
                     if {$word eq "FAIL"} {
                         set failed 1
@@ -59,48 +57,12 @@ set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set label "$corner $mode"
 
-# the extraction at sign-off's capacitance scale of this corner, where the flow wrote one
-foreach name {part_spef top_spef} {
-    set scaled [file rootname [set $name]]_$corner.spef
-    if {$corner ne "typical" && [file exists $scaled]} {
-        set $name $scaled
-    }
+# views, netlists and parasitics of both levels
+if {![file exists $sdc_file]} {
+    fail "$label: $sdc_file is missing"
 }
-
-# views and netlists of both levels
-set files [list $platform_file $part_netlist $top_netlist $sdc_file]
-if {$parasitics} {
-    lappend files $part_spef $top_spef
-}
-foreach file $files {
-    if {![file exists $file]} {
-        fail "$label: $file is missing"
-    }
-}
-source $platform_file
-foreach lef [concat [list $platform(tech_lef) $platform(cell_lef)] $platform(macro_lefs)] {
-    read_lef $lef
-}
-foreach lib $platform(libs_$corner) {
-    read_liberty $lib
-}
-read_verilog $part_netlist
-read_verilog $top_netlist
-link_design -hier meb_top
-
-# parasitics of the top, then of each partition copy
-if {$parasitics} {
-    puts "note $label: parasitics $top_spef and $part_spef"
-    read_spef $top_spef
-    foreach partition $partitions {
-        if {[get_cells -quiet $partition/*] eq {}} {
-            fail "$label: the top has no partition $partition"
-        }
-        read_spef -path $partition $part_spef
-    }
-} else {
-    puts "note $label: parasitics left out (FLAT_NO_PARASITICS)"
-}
+read_flat_design $corner $label -platform $platform_file -part_netlist $part_netlist -top_netlist $top_netlist \
+    -part_build $part_build -top_build $top_build -parasitics $parasitics
 
 # constraints of the top, on the built tree
 set ::env(SIGNOFF_MODE) $mode

@@ -1,5 +1,4 @@
 set root [file normalize [file join [file dirname [info script]] ..]]
-set partitions {u_part0 u_part1 u_part2 u_part3}
 
 proc fail {text} {
     puts "FAIL scan_en arrival: $text"
@@ -24,7 +23,7 @@ set platform_file [setting SCAN_EN_PLATFORM [file join $build platform ihp platf
 set part_netlist [setting SCAN_EN_PART_NETLIST [file join $part_build final meb_part.v]]
 set part_spef [setting SCAN_EN_PART_SPEF [file join $part_build final meb_part_slow.spef]]
 set top_netlist [setting SCAN_EN_TOP_NETLIST [file join $top_build final meb_top.v]]
-set top_spef [setting SCAN_EN_TOP_SPEF [file join $top_build final meb_top_slow.spef]]
+source [file join $root scripts flat_design.tcl]
 
 # the tester changes scan_en at a falling edge of the 40 ns shift clock, half a period before the next rising edge
 set period [setting SCAN_EN_WINDOW 20.0]
@@ -32,39 +31,25 @@ if {![string is double -strict $period] || $period <= 0} {
     fail "$level: SCAN_EN_WINDOW must be a time in ns above 0, not '$period'"
 }
 
-# slow corner views, netlists and parasitics
-set files [list $platform_file $part_netlist $part_spef]
+# slow corner views, netlists and parasitics; the top flat with the parasitics joined across the partition pins
 if {$level eq "meb_top"} {
-    lappend files $top_netlist $top_spef
-}
-foreach file $files {
-    if {![file exists $file]} {
-        fail "$level: $file is missing"
-    }
-}
-source $platform_file
-foreach lef [concat [list $platform(tech_lef) $platform(cell_lef)] $platform(macro_lefs)] {
-    read_lef $lef
-}
-foreach lib $platform(libs_slow) {
-    read_liberty $lib
-}
-read_verilog $part_netlist
-if {$level eq "meb_top"} {
-    read_verilog $top_netlist
-}
-link_design -hier $level
-
-if {$level eq "meb_top"} {
-    puts "note $level: parasitics $top_spef, and $part_spef in each partition"
-    read_spef $top_spef
-    foreach partition $partitions {
-        if {[get_cells -quiet $partition/*] eq {}} {
-            fail "$level: the top has no partition $partition"
-        }
-        read_spef -path $partition $part_spef
-    }
+    read_flat_design slow $level -platform $platform_file -part_netlist $part_netlist -top_netlist $top_netlist \
+        -part_build $part_build -top_build $top_build
 } else {
+    foreach file [list $platform_file $part_netlist $part_spef] {
+        if {![file exists $file]} {
+            fail "$level: $file is missing"
+        }
+    }
+    source $platform_file
+    foreach lef [concat [list $platform(tech_lef) $platform(cell_lef)] $platform(macro_lefs)] {
+        read_lef $lef
+    }
+    foreach lib $platform(libs_slow) {
+        read_liberty $lib
+    }
+    read_verilog $part_netlist
+    link_design -hier $level
     puts "note $level: parasitics $part_spef"
     read_spef $part_spef
 }

@@ -23,10 +23,9 @@ set part_build [file normalize [setting PART_BUILD [file join $build meb_part]]]
 set top_build [file normalize [setting TOP_BUILD [file join $build meb_top]]]
 set platform_file [setting FLAT_PLATFORM [file join $build platform ihp platform.tcl]]
 set part_netlist [file join $part_build final meb_part.v]
-set part_spef [file join $part_build final meb_part.spef]
 set top_netlist [file join $top_build final meb_top.v]
-set top_spef [file join $top_build final meb_top.spef]
 set sdc_file [setting FLAT_SDC [file join $root flow constraints meb_top.sdc]]
+source [file join $root scripts flat_design.tcl]
 
 # one session a corner, since several corners in one session mix their clock latencies
 if {![info exists ::env(TRUNK_CORNER)]} {
@@ -36,7 +35,7 @@ if {![info exists ::env(TRUNK_CORNER)]} {
         catch {exec [info nameofexecutable] -exit -no_init -threads 4 [info script] 2>@1} text
         set verdicts 0
         foreach line [split $text \n] {
-            if {[regexp {^(PASS|FAIL|note)\M} $line word]} {
+            if {[regexp {^(PASS|FAIL|note|annotation)\M} $line word]} {
                 puts $line
                 if {$word eq "FAIL"} {
                     set failed 1
@@ -56,34 +55,12 @@ if {![info exists ::env(TRUNK_CORNER)]} {
 }
 set corner $::env(TRUNK_CORNER)
 
-# the extraction at sign-off's capacitance scale of this corner
-foreach name {part_spef top_spef} {
-    set $name [file rootname [set $name]]_$corner.spef
+# both levels flat, with the parasitics joined across the partition pins
+if {![file exists $sdc_file]} {
+    fail "$corner: $sdc_file is missing"
 }
-foreach file [list $platform_file $part_netlist $top_netlist $sdc_file $part_spef $top_spef] {
-    if {![file exists $file]} {
-        fail "$corner: $file is missing"
-    }
-}
-
-# both levels flat, each partition copy with its own parasitics
-source $platform_file
-foreach lef [concat [list $platform(tech_lef) $platform(cell_lef)] $platform(macro_lefs)] {
-    read_lef $lef
-}
-foreach lib $platform(libs_$corner) {
-    read_liberty $lib
-}
-read_verilog $part_netlist
-read_verilog $top_netlist
-link_design -hier meb_top
-read_spef $top_spef
-foreach partition $partitions {
-    if {[get_cells -quiet $partition/*] eq {}} {
-        fail "$corner: the top has no partition $partition"
-    }
-    read_spef -path $partition $part_spef
-}
+read_flat_design $corner $corner -platform $platform_file -part_netlist $part_netlist -top_netlist $top_netlist \
+    -part_build $part_build -top_build $top_build
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $sdc_file
