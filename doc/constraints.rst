@@ -58,6 +58,33 @@ The three clocks are asynchronous to one another in both modes. The uncertaintie
 
 No mode holds ``scan_en`` and ``test_mode`` at the values that they take between shift and capture, so the switch of ``scan_en`` is not timed at sign-off. Layout times both pins as ordinary inputs, which gives each a buffer tree.
 
+Design rules
+------------
+
+Both levels state the same design rules, in every mode. The Specification derives them (section Design rules).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - command
+     - value
+     - objects
+   * - ``set_max_transition``
+     - 1.0 ns
+     - the design
+   * - ``set_max_transition -clock_path``
+     - 0.25 ns
+     - every clock
+   * - ``set_max_capacitance``
+     - 0.6 pF
+     - inputs other than clocks
+   * - ``set_max_capacitance``
+     - 0.15 pF
+     - clock inputs
+
+Layout repairs to these limits after placement, after the clock tree and once more on the extracted routing in the hold ECO stage. Sign-off's slew and capacitance checks judge them at both corners, and ``scripts/clock_report.tcl`` judges the clock limit at every clock pin.
+
 Top port budgets
 ----------------
 

@@ -87,7 +87,6 @@ set global_route_adjustments {Metal1 0.5 Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5
 
 # antennas
 set antenna_cell sg13g2_antennanp
-set block_antenna_masters {meb_part}
 set antenna_margin 30
 
 # detailed route
