@@ -102,6 +102,20 @@ foreach partition $partitions {
         [llength $pins] $kind]
 }
 
+# Sign-off's mean, from which the top's port budgets count, lies midway between each register's
+# earliest and latest arrival and leaves out macros and clock gates, so it is printed beside the
+# latest or earliest mean above, which reads about 5% later or earlier.
+set budget_pins {}
+foreach pin $own_pins {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} continue
+    if {1 in [lmap output [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $output}]} continue
+    lappend budget_pins $pin
+}
+set budget_mean [expr {([mean_arrival $budget_pins arrival_min_rise] + [mean_arrival $budget_pins arrival_max_rise]) / 2}]
+puts [format "note %s: own registers at %.3f ns (%d), midway between earliest and latest, as the port budgets count" \
+    $corner $budget_mean [llength $budget_pins]]
+
 # margins of the paths between the partitions' registers and the top's own
 proc worst {from to delay} {
     set paths [find_timing_paths -from $from -to $to -path_delay $delay -group_path_count 1]
