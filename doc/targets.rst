@@ -177,7 +177,7 @@ The scripts that time both levels together (``flat_timing.tcl``, ``trunk_offset.
 
 Each level's extraction stops at the partition's edge. The top's SPEF holds the outer part of a net that crosses it, up to the partition pin, and the partition's SPEF the inner part, up to the port. ``join_spef.py`` writes one SPEF of the flat design from the two files of a corner. A net that crosses an edge becomes one net under the top's name, made of the top's part and the inner part of each copy on it. The top's node on the partition pin and the copy's node on the port become one internal node, whose ground capacitance is the sum of the two. The pin and the port leave the connections, every resistor and capacitor of both parts is kept, and the net's total is the sum of its parts. Internal nodes are renumbered where parts share a net, and coupling capacitors that name a moved node are renamed with it. Every other net of the partition is written once for each copy, with its net, instance and node names under the copy's name. The name map is kept, and the indices of each copy are offset by a power of ten above the largest index of either file (100000 for ``u_part0``, 200000 for ``u_part1`` and so on).
 
-The top's netlist names the net on each partition pin. It places the parts that the top's SPEF leaves out: ``rd_last`` of each copy drives a top net with no wire and no load, so its inner part is written under that net's name (``_00067_`` for ``u_part0``). A port that the top leaves open would stay a net of the copy, with its port node made internal. The script checks that the netlist and the top's SPEF name the same net on every pin. It stops on units or name delimiters that differ between the two files, a partition net with two or more ports, a partition pin that the top connects but the partition's SPEF has no net for, and any line that it cannot read. It prints the nets written, the nets joined and the copies. ``make`` writes the three files before the flat scripts run. On the final layouts of release 2.1 each file holds 94,350 nets, 746 of them joined, and took 9 to 13 s to write, two at a time.
+The top's netlist names the net on each partition pin. It places the parts that the top's SPEF leaves out: ``rd_last`` of each copy drives a top net with no wire and no load, so its inner part is written under that net's name (``_00067_`` for ``u_part0``). A port that the top leaves open would stay a net of the copy, with its port node made internal. The script checks that the netlist and the top's SPEF name the same net on every pin. It stops on units or name delimiters that differ between the two files, a partition net with two or more ports, and any line that it cannot read. A port that the partition's SPEF has no net for has no wire inside (sign-off's extraction of the partition writes none for ``test_mode``, which drives nothing there), so the top's part of that net is written with the port's node alone from the partition, and the script says so. It prints the nets written, the nets joined and the copies. ``make`` writes the three files before the flat scripts run. On the final layouts of release 2.1 each file holds 94,350 nets, 746 of them joined, and took 9 to 13 s to write, two at a time.
 
 After the parasitics are read, the report of ``report_parasitic_annotation -report_unannotated`` is read in full. A driver whose net has a load (a cell input or an output port) and that is unannotated or partially annotated fails the session, and up to ten of them are listed. Drivers without a load are counted and not judged. On the final layouts of release 2.1 they are the 479 unused ``A_DOUT`` outputs of the two-port SRAMs, which have no net in either SPEF. A report line that the script cannot read fails too. The check prints ``annotation LABEL: N drivers, N unannotated with a load, N partial, N without a load (passed)``, or the same figures in the script's ``FAIL`` line.
 
@@ -222,7 +222,7 @@ Sign-off feeds a block's supply nets over all of their pins unless it is given f
 Antennas through the partitions' edges
 --------------------------------------
 
-The abstract of a hardened partition carries no antenna values, so the layout tool's own antenna check cannot see a top net that ends on a partition's input, and the kit's deck passes most such nets because it takes a gate as protected wherever a diode shares its net, even one that only a higher metal joins. ``check_antenna_strict.py`` writes a copy of the kit's ``antenna.drc`` under the work folder in which no diode protects any gate, runs it on the merged GDS in KLayout and fails on any marker. The copy is made by three substitutions in the kit's text, and the script fails if any of them does not apply exactly once, so a changed deck is never run half-edited. It took ten minutes on the GDS of ``top_e`` with 15 threads.
+The kit's deck passes most nets that reach a gate through a higher metal, because it takes a gate as protected wherever a diode shares its net, even one that only the higher metal joins. The partition's abstract carries the gate, diffusion and metal areas of each pin, and since release 2.2 the top relies on the router's check and repair for the nets across the partitions' edges, with no diode of its own beside every partition pin, so this check is the one that would show a gate that those areas leave unprotected. ``check_antenna_strict.py`` writes a copy of the kit's ``antenna.drc`` under the work folder in which no diode protects any gate, runs it on the merged GDS in KLayout and fails on any marker. The copy is made by three substitutions in the kit's text, and the script fails if any of them does not apply exactly once, so a changed deck is never run half-edited. It took ten minutes on the GDS of ``top_e`` with 15 threads.
 
 Reset crossings
 ---------------

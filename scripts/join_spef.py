@@ -205,6 +205,25 @@ def read_netlist(path, module, ports):
     return copies
 
 
+def empty_port_net(part, port):
+    # An extractor writes no net for a port with no wire inside, such as an input that drives
+    # nothing; the top's part then joins a net that holds only the port's node.
+    named = [number for number, name in part.names.items() if plain(name) == plain(port) and number not in part.by_index]
+    index = named[0] if named else max(list(part.names) + list(part.by_index) + [0]) + 1
+    first = len(part.lines)
+    part.lines += [f"*D_NET *{index} 0", "*CONN", f"*P {port} I", "*CAP", f"1 {port} 0", "*RES", "*END"]
+    net = Net(index, 0.0, first)
+    net.conn = [first + 2]
+    net.cap = [first + 4]
+    net.last = first + 6
+    net.ports = [port]
+    part.names[index] = port
+    part.ports.add(port)
+    part.nets.append(net)
+    part.by_index[index] = net
+    return index
+
+
 def join(top, part, netlist, program):
     for key in MATCHED_KEYS:
         if top.values.get(key) != part.values.get(key):
@@ -255,8 +274,9 @@ def join(top, part, netlist, program):
         for instance, port in pins:
             copy = copy_of[instance]
             if port not in port_net:
-                raise Unplaced(f"{top.path}: net {top.names.get(index, index)} connects {copy_names[copies[copy]]}/{port}, "
-                               f"which {part.path} has no net for")
+                port_net[port] = empty_port_net(part, port)
+                port_nets.add(port_net[port])
+                print(f"note join spef: {port} has no net in {part.path}, so nothing of the partition joins it")
             key = (copy, port_net[port])
             if key in placement:
                 raise Unplaced(f"{top.path}: {copy_names[copies[copy]]}/{port} is on two nets")
