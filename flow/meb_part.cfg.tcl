@@ -54,9 +54,6 @@ set scan_not_last {*stage1*}
 # placement
 set signal_layers Metal1-TopMetal1
 set placement_density 0.60
-# Repair estimates wires from the kit's extraction rules, as at the top. With the platform's
-# single values, repair for the transition rule took 670 cells more than release 2.1 had.
-set estimate_from_extraction_rules 1
 # constant loads in groups of the kit's fanout limit, each with its own tie cell nearby
 set tie_fanout 8
 set tie_tile 40.0
@@ -68,9 +65,6 @@ set ungated_sink_inset 60.0
 set cts_cluster_size 8
 set cts_max_skew 0.15
 set cts_max_sink_slew 0.22
-# After the leaner placement that those estimates give, the leaves' aim of 4/5 of the sink
-# slew (0.176 ns) took 1,294 leaf buffers where 738 had served; at 0.20 ns 464 meet the sink slew.
-set cts_leaf_slew 0.20
 set clock_gate_buffer sg13g2_buf_8
 
 # repair after the tree; the SRAMs ask up to 0.35 ns of hold at the fast corner
@@ -84,6 +78,7 @@ set global_route_adjustments {Metal2 0.5 Metal3 0.5 Metal4 0.1 Metal5 0.15 TopMe
 
 # antennas
 set antenna_cell sg13g2_antennanp
+set block_antenna_masters {}
 set antenna_margin 30
 
 # detailed route

@@ -87,6 +87,11 @@ set global_route_adjustments {Metal1 0.5 Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5
 
 # antennas
 set antenna_cell sg13g2_antennanp
+set block_antenna_masters {meb_part}
+# The kit's cumulative limit of 200 over a partition input's gate area (0.18 um2) is 36 um2 of
+# metal, about 180 um of minimum-width wire: nets spanning under half that (80 um bounding
+# box, against routes of up to twice their span) need no diode.
+set block_antenna_span 80.0
 set antenna_margin 30
 
 # detailed route
