@@ -1,5 +1,4 @@
 # skew and slew bounds, and no copies of clock gates, so that the root gates stay beside the clock port;
-# the leaves aim at 4/5 of the sink slew limit, or at the settings' own aim, since the libraries'
-# own aim (84 ps) doubles the leaf buffers
+# the leaves aim at 4/5 of the sink slew limit, since the libraries' own aim (84 ps) doubles the leaf buffers
 set ::clock_tree_options [list -max_skew $::cts_max_skew -max_sink_slew $::cts_max_sink_slew \
-    -max_slew [expr {[info exists ::cts_leaf_slew] ? $::cts_leaf_slew : 0.8 * $::cts_max_sink_slew}] -no_gate_clones]
+    -max_slew [expr {0.8 * $::cts_max_sink_slew}] -no_gate_clones]
