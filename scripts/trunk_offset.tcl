@@ -105,10 +105,11 @@ foreach partition $partitions {
 # Sign-off's mean, from which the top's port budgets count, lies midway between each register's
 # earliest and latest arrival and leaves out macros and clock gates, so it is printed beside the
 # latest or earliest mean above, which reads about 5% later or earlier.
+# The kit's SRAM views do not mark the macros as such, so the database's master class decides.
 set budget_pins {}
 foreach pin $own_pins {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro]} continue
+    if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
     if {1 in [lmap output [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $output}]} continue
     lappend budget_pins $pin
 }
