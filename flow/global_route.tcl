@@ -5,7 +5,7 @@ open_stage
 set block [ord::get_db_block]
 
 # The layout tool's antenna check passes nets into a hardened block that sign-off's fails on
-# the cumulative ratio (four cfg_wdata nets at 209 to 244 against 200), so a block input gets
+# the cumulative ratio (four cfg_wdata nets at 204 to 244 against 200), so a block input gets
 # a diode beside its pin before the nets are routed where its net spans more than the length
 # in the settings. The gates that a block drives are covered by the driver's diffusion that
 # its abstract states.

@@ -392,8 +392,9 @@ def read_run(level, run, signed):
     report = json.loads(Path(report_path).read_text())
     if report.get("top") != level:
         raise Failed(f"{report_path}: a run of {report.get('top')}, not {level}")
-    if report.get("verdict") != "PASS":
-        raise Failed(f"{report_path}: verdict {report.get('verdict')}, not PASS")
+    # an open run hands off too, with what stays open in the manifest, as the pending list allows
+    if report.get("verdict") not in ("PASS", "OPEN"):
+        raise Failed(f"{report_path}: verdict {report.get('verdict')}, not PASS or OPEN")
     inputs = report.get("inputs", {})
     matched = {}
     for path in signed:
@@ -408,8 +409,12 @@ def read_run(level, run, signed):
     statuses = {}
     for check in report.get("checks", {}).values():
         statuses[check.get("status")] = statuses.get(check.get("status"), 0) + 1
+    open_checks = sorted(name for name, check in report.get("checks", {}).items()
+                         if str(check.get("status", "")).lower() not in ("pass", "n/a"))
+    if report["verdict"] == "OPEN" and not open_checks:
+        raise Failed(f"{report_path}: verdict OPEN with no check open")
     return {"level": level, "run": run, "verdict": report["verdict"], "signoff_version": report.get("version"),
-            "checks": statuses, "not_run": report.get("not_run", []), "signed": matched}
+            "checks": statuses, "open": open_checks, "not_run": report.get("not_run", []), "signed": matched}
 
 
 def describe(name, levels):
@@ -452,7 +457,8 @@ def write_manifest(args):
     for level, (run,) in runs.items():
         entry = read_run(level, run, signed.get(level, []))
         signoff.append(entry)
-        print(f"{level}: {run} gives {entry['verdict']} on {len(entry['signed'])} signed inputs of the hand-off")
+        held = f", open: {', '.join(entry['open'])}" if entry["open"] else ""
+        print(f"{level}: {run} gives {entry['verdict']} on {len(entry['signed'])} signed inputs of the hand-off{held}")
 
     status = git(args.root, "status", "--porcelain")
     manifest = {
