@@ -415,7 +415,7 @@ test-lane-head:
 test-scan-enable:
 	THREADS=$(THREADS) $(PYTHON) tests/scan_enable/scan_enable.py --out $(BUILD)/tests/scan_enable
 
-HANDOFF_RELEASE := 2.1
+HANDOFF_RELEASE := 2.2
 
 # hand-off views, read last since its rules use the variables above
 include handoff.mk

@@ -3,16 +3,16 @@ Integration
 
 Cunner-MEB enters the chip as one hard block, ``meb_top``, which holds the top logic, the two merge FIFO macros and four placed copies of the hardened partition ``meb_part``. The chip reaches it through signal pins on its north and south edges and feeds it through TopMetal2 straps that cross the whole block from the west edge to the east edge. Nothing of the chip may be routed over it.
 
-The figures in this chapter come from the layouts of release 2.1, which ``make`` builds from the release commit in ``build/meb_part`` and ``build/meb_top``, and from the whole sign-off runs on them in ``build/signoff/meb_part`` and ``build/signoff/meb_top`` (SIGNOFF PASS with 29 and 30 checks), recorded in ``runs/022``. Each table names the run or script behind it, and `Refreshing the figures`_ gives the commands that write them again after a rebuild.
+The figures in this chapter come from the layouts of release 2.2, which ``make`` builds from the release commit in ``build/meb_part`` and ``build/meb_top``, and from the whole sign-off runs on them in ``build/signoff/meb_part`` and ``build/signoff/meb_top`` (SIGNOFF OPEN, 27 checks passed and the goals open at the partition, 28 passed and ``levels`` open at the top), recorded in ``runs/023``. The block is therefore not signed off: the partition misses its placed-cell and cell-area goals, which stand in ``signoff/pending``, and every other check passed at both levels. Each table names the run or script behind it, and `Refreshing the figures`_ gives the commands that write them again after a rebuild.
 
-Release 2.1 is release 2.0's design laid out again, with the supply connections of the placed tie cells mended and the trunk balanced on the extracted routing (Specification, section Top clock trunk). Its boundary is that of release 2.0. The outline, the pins and the straps in the pin tables written from its final DEF files equal release 2.0's, and the constraints are unchanged.
+Release 2.2 is release 2.1's design laid out again to the design rules that both levels' constraints now state (Specification, section Design rules): at most 1.0 ns of transition on data, 0.25 ns on clock paths, 0.6 pF on the data inputs and 0.15 pF on the clock inputs, at every corner and mode. A chip-level run that reads the constraints of the block finds them there. Its boundary is that of release 2.1: the outline, the pins and the straps in the pin tables written from its final DEF files equal release 2.1's. Release 2.1 was release 2.0's design laid out again, with the supply connections of the placed tie cells mended and the trunk balanced on the extracted routing (Specification, section Top clock trunk).
 
 Release 2.0 laid out both levels again from a changed RTL and flow, where releases 1.1 and 1.2 kept the layouts of release 1.0 under a metal-only ECO. At the boundary of the block it differed from release 1.2 in its height, which is 30.24 um less and leaves one full VDD strap fewer, in the positions of its north pins, and in the partitions' clock, which the top's ``clk_core`` now reaches through a trunk of its own (Specification, section Top clock trunk). The test enable of every clock gate is ``scan_en`` in the RTL itself, as the ECO of release 1.1 made it (Specification, section Clock gates in scan). The constraints, the port budgets and the test program are those of release 1.2. Releases 1.0 to 1.2 are no longer built by this tree, and are built from commit ``f44da7e``.
 
 Deliverables
 ------------
 
-``make handoff`` gathers the views of both levels of release 2.1 from their layouts, once both have passed sign-off, into ``build/handoff`` and lists each file with its checksum, the release, the commit and the sign-off runs that passed on those layouts in ``MANIFEST.json``.
+``make handoff`` gathers the views of both levels of release 2.2 from their layouts, once both have been through sign-off, into ``build/handoff`` and lists each file with its checksum, the release, the commit and the sign-off runs on those layouts in ``MANIFEST.json``.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,9 @@ Deliverables
    * - ``meb_top_{func,shift}_{corner}.sdc``, ``meb_part_{func,shift}_{corner}.sdc``
      - constraints by mode and corner that read no other file, every budget as a number
 
-The timing views of both levels and the top's abstract are written by ``make handoff`` from the final databases with sign-off's parasitics. The partition's abstract is the one that the top was built and signed off with, and it must equal one written again from the partition's database. The layouts that ``make handoff`` delivers are ``build/meb_part`` and ``build/meb_top``, signed off in ``build/signoff/meb_part`` and ``build/signoff/meb_top``, and it refuses a run whose verdict is not PASS. Both runs of release 2.1 pass, and the top's run judges the partition's GDS inside the block through the partition's own run. The delivered constraints are plain SDC and read no other file. Each port budget is written as a number against the clock pin of one register of the level, the one whose arrival lies nearest the mean clock arrival at that corner (``-reference_pin``), which ``make handoff`` picks on the routed layout with the parasitics of the same corner, as sign-off does (see `Clocks`_). A chip-level timing run reads the timing views, which need no constraints of the block. Where the block itself is timed, the constraints of one mode and corner are read with the level's final netlist and the parasitics of that corner, and the top with the partition's timing view of the same corner, as ``make handoff`` checks each file. The DEF and the GDS share their origin at the lower-left corner of the die, and the GDS carries the die outline on the kit's boundary layer (189/4).
+The timing views of both levels and the top's abstract are written by ``make handoff`` from the final databases with sign-off's parasitics. The partition's abstract is the one that the top was built and signed off with, and it must equal one written again from the partition's database. The layouts that ``make handoff`` delivers are ``build/meb_part`` and ``build/meb_top``, signed off in ``build/signoff/meb_part`` and ``build/signoff/meb_top``, and it refuses a run whose verdict is neither PASS nor OPEN. An OPEN run, in which every failed check is on the pending list, is delivered with its open checks listed in ``MANIFEST.json``. On release 2.2's layouts both runs are SIGNOFF OPEN: the partition's on its goals, and the top's on ``levels``, which reads the partition's run. The top's run judges the partition's GDS inside the block through the partition's own run. The delivered constraints are plain SDC and read no other file. Each port budget is written as a number against the clock pin of one register of the level, the one whose arrival lies nearest the mean clock arrival at that corner (``-reference_pin``), which ``make handoff`` picks on the routed layout with the parasitics of the same corner, as sign-off does (see `Clocks`_). A chip-level timing run reads the timing views, which need no constraints of the block. Where the block itself is timed, the constraints of one mode and corner are read with the level's final netlist and the parasitics of that corner, and the top with the partition's timing view of the same corner, as ``make handoff`` checks each file. The DEF and the GDS share their origin at the lower-left corner of the die, and the GDS carries the die outline on the kit's boundary layer (189/4).
+
+Each level's SPEF stops at the partitions' edges. The top's file holds the outer part of every net that enters or leaves a partition, up to the partition pin, which it names as a pin of the copy (``u_part0:rd_data[0]``), and the partition's file holds the inner part from its port. A chip-level run on the timing views needs nothing more, because each view holds the inside of its level. A flat run of the block, with the partition's netlist linked into each copy, needs each such net as one network, and a timer that reads the two files by hierarchy (``read_spef -path`` for each copy) keeps neither part of it: on release 2.1's layouts 264 of the partitions' output drivers and 478 of the top's drivers into the partitions were left with no or partial parasitics. ``scripts/join_spef.py`` joins the two files of one corner: the top's node on the partition pin and the copy's node on the port become one internal node, whose ground capacitance is the sum of the two, the pin and the port leave the connections, and every other net of the partition is written once for each copy under its name. It reads the top's netlist for the net on each partition pin and joins the hand-off's files as well as the layout's own. The project's flat scripts read the joined files in ``build/flat`` and fail when a driver with a load has no parasitics (``doc/targets.rst``, section Flat design).
 
 Outline and pins
 ----------------
@@ -60,7 +62,7 @@ The chip's grid must join each of the 37 full straps, 18 of VDD and 19 of VSS, a
 
 The specification limits the static drop of each rail to 3%, shared as 1.5% in the partition and 1.5% in the top. Both levels measure their drop with the TopMetal2 straps held at the supply over their whole length, so the drop along the straps and in the chip's grid lies outside both shares, and the specification keeps no share for it. The chip's feed may take what the two levels leave of 3%.
 
-.. list-table:: Static IR drop, sign-off of release 2.1 (``build/signoff/meb_part`` and ``build/signoff/meb_top``, summed by ``scripts/check_ir_sum.py``)
+.. list-table:: Static IR drop, sign-off of release 2.2 (``build/signoff/meb_part`` and ``build/signoff/meb_top``, summed by ``scripts/check_ir_sum.py``)
    :header-rows: 1
    :widths: 12 20 20 16 32
 
@@ -70,15 +72,15 @@ The specification limits the static drop of each rail to 3%, shared as 1.5% in t
      - sum
      - left of 3% for the chip's feed
    * - VDD
-     - 0.021% (0.257 mV)
-     - 0.030% (0.365 mV)
-     - 0.052%
-     - 2.948% (35.4 mV)
+     - 0.016% (0.186 mV)
+     - 0.040% (0.474 mV)
+     - 0.055%
+     - 2.945% (35.3 mV)
    * - VSS
-     - 0.033% (0.394 mV)
-     - 0.025% (0.301 mV)
-     - 0.058%
-     - 2.942% (35.3 mV)
+     - 0.029% (0.344 mV)
+     - 0.025% (0.304 mV)
+     - 0.054%
+     - 2.946% (35.4 mV)
 
 The sums are of the unrounded drops. A later layout may use more of each level's 1.5%, so the chip's share is taken again from the sum of each rebuild. The drop along one strap can be estimated from the kit's sheet resistance of TopMetal2 (0.0145 ohm per square). A strap is 502 squares long, 7.3 ohm. The block draws 34.19 mW in sign-off's workload at the typical corner, the partitions at the power of their own run included (see `Power`_), and spread over the 18 VDD straps that gives 1.6 mA a strap. Fed from both ends, its middle sits about 1.4 mV (0.12%) below the ends, and fed from one end, its far end sits about 5.8 mV (0.48%) below. This is an estimate from the figures named and was not measured.
 
@@ -112,9 +114,9 @@ The three clocks are asynchronous to one another. Every path between them ends o
      - 0.05 ns
      - 40 ns
 
-Cell and net delays are derated by 5% early and late. The block's timing was signed off with these uncertainties, so the jitter of the chip's clocks at the block's pins must fit within them. The insertion delay below runs from the block's clock pin to the clock pins of its registers and macros, timed flat with the netlists and parasitics of the top and of all four partition copies. Every corner reads the nominal extraction (``meb_top.spef`` and ``meb_part.spef``) rather than sign-off's extraction of that corner, so at the slow corner the means of this table lie under those of ``scripts/trunk_offset.tcl`` by about 0.06 ns (top) and 0.10 ns (partitions).
+Cell and net delays are derated by 5% early and late. The block's timing was signed off with these uncertainties, so the jitter of the chip's clocks at the block's pins must fit within them. The insertion delay below runs from the block's clock pin to the clock pins of its registers and macros, timed flat with the netlists of the top and of all four partition copies and the parasitics of both levels joined at the partition pins, each corner with its own scaled extraction (the nominal one at the typical corner). The FIFO macros' column holds their clock pins on that clock.
 
-.. list-table:: Insertion delay in ns, final layouts of release 2.1 (``scripts/clock_insertion.tcl``)
+.. list-table:: Insertion delay in ns, final layouts of release 2.2 (``scripts/clock_insertion.tcl``)
    :header-rows: 1
    :widths: 14 12 26 22 26
 
@@ -125,57 +127,57 @@ Cell and net delays are derated by 5% early and late. The block's timing was sig
      - partition registers and SRAMs
    * - ``clk_core``
      - slow
-     - 2.704 to 2.857
-     - 2.684 to 2.704
-     - 2.573 to 2.935
+     - 2.698 to 2.842
+     - 2.636 to 2.757
+     - 2.609 to 2.999
    * - ``clk_core``
      - typical
-     - 1.733 to 1.831
-     - 1.729 to 1.731
-     - 1.716 to 1.922
+     - 1.668 to 1.814
+     - 1.665 to 1.720
+     - 1.690 to 1.911
    * - ``clk_core``
      - fast
-     - 1.175 to 1.263
-     - 1.187 to 1.195
-     - 1.211 to 1.358
+     - 1.103 to 1.242
+     - 1.133 to 1.155
+     - 1.154 to 1.279
    * - ``clk_up``
      - slow
-     - 1.181 to 1.214
-     - 1.166 to 1.198
+     - 1.136 to 1.227
+     - 1.131 to 1.156
      -
    * - ``clk_up``
      - typical
-     - 0.762 to 0.822
-     - 0.769 to 0.803
+     - 0.705 to 0.801
+     - 0.722 to 0.745
      -
    * - ``clk_up``
      - fast
-     - 0.512 to 0.590
-     - 0.539 to 0.572
+     - 0.465 to 0.557
+     - 0.495 to 0.517
      -
    * - ``clk_dn``
      - slow
-     - 0.546 to 0.734
+     - 0.655 to 0.750
      -
      -
    * - ``clk_dn``
      - typical
-     - 0.350 to 0.470
+     - 0.403 to 0.475
      -
      -
    * - ``clk_dn``
      - fast
-     - 0.231 to 0.320
+     - 0.259 to 0.320
      -
      -
 
-The slow corner is 1.08 V and 125 C, typical 1.2 V and 25 C, and fast 1.32 V and -40 C. The partitions take ``clk_core`` from the trunk (Specification, section Top clock trunk). Timed flat with the extraction of each corner, as ``scripts/trunk_offset.tcl`` reads the layouts, it reaches the clock pins of the four partitions at 0.980 to 0.986 ns at the slow corner and 0.409 to 0.418 ns at the fast corner. No script of the project prints these arrivals. In that session the nets that cross a partition's edge carry no parasitics, which on the trunk leaves out about 60 um of wire from each leaf buffer to the partition's first clock buffer. Timed alone, each partition's own tree gives 1.717 to 2.081 ns at the slow corner and 0.716 to 0.854 ns at the fast corner (``scripts/clock_report.tcl`` on the partition, nominal extraction).
+The slow corner is 1.08 V and 125 C, typical 1.2 V and 25 C, and fast 1.32 V and -40 C. The partitions take ``clk_core`` from the trunk (Specification, section Top clock trunk). Timed flat with the joined parasitics of each corner, it reaches the first clock buffer inside each partition (``u_partN/clkbuf_0_clk_core/A``) at 1.000 to 1.019 ns at the slow corner and 0.472 to 0.488 ns at the fast corner, latest arrivals, and at ``u_part0`` 4.4 ps after the leaf buffer's output. Timed alone, each partition's own tree gives 1.642 to 2.016 ns at the slow corner and 0.696 to 0.805 ns at the fast corner from an ideal edge at its pin (``scripts/clock_report.tcl`` on the partition, the extraction of each corner).
 
-The top's own tree starts behind 9 delay buffers (``sg13g2_buf_4``) at the clock port. The clock tree stage placed 11 of them on placement estimates, which read the partitions' clock pins at 1.128 to 1.132 ns at the slow corner (``build/meb_top/layout/7_cts.log``), and the hold ECO stage removed two after it had read the offset between the partitions' and the top's registers on the extracted routing. On the final layouts the partitions' registers see the clock 0.040 ns before the top's own registers on average at the slow corner (2.826 against 2.866 ns, latest arrivals) and 0.047 ns after them at the fast corner (1.121 against 1.074 ns, earliest arrivals), within the Specification's bound of 0.15 ns (``make trunk-offset``). One buffer moves the offset by 0.140 ns at the slow corner but only 0.052 ns at the fast corner (``build/meb_top/layout/13_eco.log``), so no whole number of buffers brings both offsets to zero.
+The top's own tree starts behind 9 delay buffers (``sg13g2_buf_4``) at the clock port. The clock tree stage placed 10 of them on placement estimates, which read the partitions' clock pins at 1.000 to 1.010 ns at the slow corner (``build/meb_top/layout/7_cts.log``), and the hold ECO stage removed one after it had read the offset between the partitions' and the top's registers on the extracted routing. On the final layouts the partitions' registers see the clock 0.036 ns before the top's own registers on average at the slow corner (2.745 against 2.781 ns, latest arrivals) and 0.051 ns after them at the fast corner (1.110 against 1.060 ns, earliest arrivals), within the Specification's bound of 0.15 ns (``make trunk-offset``). One buffer moves the offset by 0.135 ns at the slow corner but only 0.051 ns at the fast corner (``build/meb_top/layout/13_eco.log``), so no whole number of buffers brings both offsets to zero.
 
-Port budgets count from the clock edge at the block's own registers, at the mean of their arrivals, which sign-off reports for release 2.1's top as follows.
+Port budgets count from the clock edge at the block's own registers, at the mean of their arrivals, which sign-off reports for release 2.2's top as follows (the mean of its ``sink`` lines in ``build/signoff/meb_top/timing/func/CORNER/sta.tsv``).
 
-.. list-table:: Mean clock arrival at the top's registers in ns, ``func``, sign-off of release 2.1 (``build/signoff/meb_top``)
+.. list-table:: Mean clock arrival at the top's registers in ns, ``func``, sign-off of release 2.2 (``build/signoff/meb_top``)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -184,17 +186,17 @@ Port budgets count from the clock edge at the block's own registers, at the mean
      - typical
      - fast
    * - ``clk_core``
-     - 2.712
-     - 1.690
-     - 1.126
+     - 2.635
+     - 1.651
+     - 1.111
    * - ``clk_up``
-     - 1.174
-     - 0.765
-     - 0.527
+     - 1.143
+     - 0.741
+     - 0.512
    * - ``clk_dn``
-     - 0.654
-     - 0.411
-     - 0.274
+     - 0.674
+     - 0.424
+     - 0.283
 
 Port budgets
 ------------
@@ -297,7 +299,7 @@ Scan
 
 The block has 20 scan chains, each inside one clock domain, so shift needs no lockup latch. ``scan_in[n]`` and ``scan_out[n]`` are the ends of chain n.
 
-.. list-table:: Scan chains of release 2.1 (``scripts/scan_shift.py``)
+.. list-table:: Scan chains of release 2.2 (``scripts/scan_shift.py``)
    :header-rows: 1
    :widths: 22 26 16 36
 
@@ -324,7 +326,7 @@ The block has 20 scan chains, each inside one clock domain, so shift needs no lo
 
 The chains hold all 24,767 scan flops. In shift, ``scan_en`` and ``test_mode`` are high and every clock runs at 25 MHz from the tester. The longest chain therefore loads in 1,447 cycles, 57.9 us. ``scan_en`` opens every clock gate of both levels, so every flop shifts, and the tester lowers it for each capture edge, at which every gate follows its own enable as in functional use. ``test_mode`` is raised before the first shift and held high to the end of the test. It bypasses the reset synchronizers and copies, so the reset pins reach every register directly, and it has no other function. In functional use both pins are held low. Chains 16, 17 and 19 have a delay cell between the pin and their first flop, added for hold at the fast corner, so those inputs need nothing from the chip beyond the budget's minimum of 0 ns.
 
-Sign-off times the shift and the functional mode each with ``scan_en`` and ``test_mode`` held, so the switch of either pin is not timed at sign-off. The tester changes ``scan_en`` only at a falling edge of the shift clock, 20 ns after one rising edge and 20 ns before the next, and raises ``test_mode`` at least one shift period before the first shift edge. A change at the falling edge reaches every clock gate while the clock is low, so no clock pulse is shortened, and it comes long after the hold window of the edge before. In the release 2.1 layouts the latest arrival of ``scan_en`` at any scan flop's scan enable or clock gate's test enable, from the block's pin with no input delay at the slow corner, is 8.510 ns over all 28,317 such pins (24,767 scan enables and 3,550 test enables), against the 20 ns window (``scripts/scan_en_arrival.tcl`` on the top, as ``make scan-en-arrival`` runs it). A scan flop in a staging lane of ``u_part1`` and a clock gate of ``u_part1`` are the latest, at 8.510 and 8.509 ns. The partition alone gives 5.209 ns over its 6,668 pins. Layout times ``scan_en`` against that window, with a maximum delay of 14.0 ns from the pin, and not at the functional period of ``clk_core``, which sign-off never applies to this pin. Layout disables timing from ``test_mode``, since sign-off times no path from it, so the switch of ``test_mode`` is timed nowhere.
+Sign-off times the shift and the functional mode each with ``scan_en`` and ``test_mode`` held, so the switch of either pin is not timed at sign-off. The tester changes ``scan_en`` only at a falling edge of the shift clock, 20 ns after one rising edge and 20 ns before the next, and raises ``test_mode`` at least one shift period before the first shift edge. A change at the falling edge reaches every clock gate while the clock is low, so no clock pulse is shortened, and it comes long after the hold window of the edge before. In the release 2.2 layouts the latest arrival of ``scan_en`` at any scan flop's scan enable or clock gate's test enable, from the block's pin with no input delay at the slow corner, is 8.061 ns over all 28,317 such pins (24,767 scan enables and 3,550 test enables), against the 20 ns window (``scripts/scan_en_arrival.tcl`` on the top, flat with the joined parasitics, as ``make scan-en-arrival`` runs it). The capture gate of ``u_part1`` (``u_gate_capture.u_cell/SCE``) is the latest. The partition alone gives 5.606 ns over its 6,668 pins. Layout times ``scan_en`` against that window, with a maximum delay of 14.0 ns from the pin, and not at the functional period of ``clk_core``, which sign-off never applies to this pin. Layout disables timing from ``test_mode``, since sign-off times no path from it, so the switch of ``test_mode`` is timed nowhere.
 
 Test program
 ~~~~~~~~~~~~
@@ -347,7 +349,7 @@ Power
 
 The figures are standard-cell power at the typical corner, with the SRAMs and the FIFO macros left out, from the bench's ``idle`` run (ADCs running, no triggers) and its ``workload`` run over the sustained span of its throughput figure.
 
-.. list-table:: Standard-cell power of release 2.1 (``scripts/power_ratio.py``, ``scripts/power_design.py``)
+.. list-table:: Standard-cell power of release 2.2 (``scripts/power_ratio.py``, ``scripts/power_design.py``)
    :header-rows: 1
    :widths: 34 14 16 12 24
 
@@ -357,32 +359,32 @@ The figures are standard-cell power at the typical corner, with the SRAMs and th
      - idle share
      - run
    * - ``meb_part``, ``u_part0``
-     - 0.916 mW
-     - 6.183 mW
-     - 14.8%
-     - Runs, *Release 2.1, release 2.0's design signed off as main builds it*
+     - 0.910 mW
+     - 6.180 mW
+     - 14.7%
+     - Runs, *Release 2.2, every net's parasitics across the hierarchy and design rules in the constraints*
    * - ``meb_top``, its own cells
-     - 0.996 mW
+     - 0.988 mW
      - 6.500 mW
-     - 15.3%
+     - 15.2%
      - the same
    * - ``meb_part``, ``u_part1`` to ``u_part3``
-     - 0.916 to 0.921 mW
-     - 6.193 to 6.203 mW
-     - 14.8 to 14.9%
+     - 0.909 to 0.914 mW
+     - 6.193 to 6.208 mW
+     - 14.7 to 14.8%
      - the same
    * - whole design, four partitions and the top
-     - 4.670 mW
-     - 31.281 mW
-     - 14.9%
+     - 4.635 mW
+     - 31.283 mW
+     - 14.8%
      - the same
 
-The whole design meets the specification's idle limit of 15%, with little margin, and so does each partition instance. The top's own cells are only reported, at 15.3%, because the limit is applied to the design as a whole. The whole-design figure takes each partition instance, ``u_part0`` to ``u_part3``, at its own activity in the testbench: 4.670 of 31.281 mW, 14.9%, on the final layouts of release 2.1 (``make power-ratio``, logs in ``build/targets/power``). Sign-off's own power check of the workload, over the whole run and with the macros included, gives 5.808 mW for a partition and 34.19 mW for the block, the four partitions at the power of their own run and all macros included (``build/signoff/meb_part`` and ``build/signoff/meb_top``).
+The whole design meets the specification's idle limit of 15%, with little margin, and so does each partition instance. The top's own cells are only reported, at 15.2%, because the limit is applied to the design as a whole. The whole-design figure takes each partition instance, ``u_part0`` to ``u_part3``, at its own activity in the testbench: 4.635 of 31.283 mW, 14.8%, on the final layouts of release 2.2 (``make power-ratio``, logs in ``build/targets/power``). Sign-off's own power check of the workload, over the whole run and with the macros included, gives 5.809 mW for a partition and 34.21 mW for the block, the four partitions at the power of their own run and all macros included (``build/signoff/meb_part`` and ``build/signoff/meb_top``).
 
 Physical verification
 ---------------------
 
-.. list-table:: State of the delivered GDS, sign-off of release 2.1 (``build/signoff/meb_part`` and ``build/signoff/meb_top``)
+.. list-table:: State of the delivered GDS, sign-off of release 2.2 (``build/signoff/meb_part`` and ``build/signoff/meb_top``)
    :header-rows: 1
    :widths: 24 22 22 32
 
@@ -401,7 +403,7 @@ Physical verification
    * - antennas, sign-off's check
      - 0 nets
      - 0 nets
-     - diodes inserted by layout after global routing, with a margin of 30% under the kit's ratios
+     - diodes inserted by layout after global routing, with a margin of 30% under the kit's ratios, and at the top beside each partition input whose net spans more than 80 um
    * - antennas, every diode left out (``scripts/check_antenna_strict.py`` on the final GDS)
      -
      - 0 violations
@@ -431,6 +433,7 @@ After a rebuild the pin tables and the measured figures are written again from t
 
    python3 scripts/pin_table.py build/meb_part/final/meb_part.def --out doc/integration_pins_meb_part.rst
    python3 scripts/pin_table.py build/meb_top/final/meb_top.def --block meb_part --out doc/integration_pins_meb_top.rst
+   make build/flat/meb_top_flat.spef build/flat/meb_top_flat_slow.spef build/flat/meb_top_flat_fast.spef
    openroad -exit -no_init scripts/clock_insertion.tcl
    CLOCK_LEVEL=meb_part openroad -exit -no_init scripts/clock_report.tcl
    python3 scripts/scan_shift.py meb_top build/meb_top/final/meb_top.v build/meb_part/final/meb_part.v
@@ -439,4 +442,4 @@ After a rebuild the pin tables and the measured figures are written again from t
    python3 scripts/check_ir_sum.py build/signoff/meb_part/report.json build/signoff/meb_top/report.json
    make power-ratio
 
-The first three commands are also ``make integration-tables``. ``clock_insertion.tcl`` runs one session a corner and ``clock_report.tcl`` one for each corner and mode, each with four threads, and both read the final layouts under ``build``. ``clock_insertion.tcl`` prints one line for each clock and group of sinks, and ``make integration-tables`` took 215 s on the final layouts of release 2.1. The IR drops, the mean clock arrivals, the block's power and the physical checks are read from the two sign-off reports (``report.json``, figures ``ir_drop_pct``, ``clock_arrival_CLOCK_func_CORNER_ns`` and ``power_mw``, and the checks ``ir``, ``drc``, ``lvs`` and ``antenna``), and the standard-cell power from ``make power-ratio``. The straps and their vias are counted in the ``SPECIALNETS`` of the top's final DEF.
+The first four commands are also ``make integration-tables``, which writes the joined parasitics first. ``clock_insertion.tcl`` runs one session a corner and ``clock_report.tcl`` one for each corner and mode, each with four threads, and both read the final layouts under ``build``. ``clock_insertion.tcl`` prints one line for each clock and group of sinks, and ``make integration-tables`` took about 4 minutes on the final layouts of release 2.2, with the joined parasitics. The IR drops, the mean clock arrivals, the block's power and the physical checks are read from the two sign-off reports (``report.json``, figures ``ir_drop_pct``, ``clock_arrival_CLOCK_func_CORNER_ns`` and ``power_mw``, and the checks ``ir``, ``drc``, ``lvs`` and ``antenna``), and the standard-cell power from ``make power-ratio``. The straps and their vias are counted in the ``SPECIALNETS`` of the top's final DEF.

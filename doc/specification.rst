@@ -437,7 +437,7 @@ Top clock trunk
 
 ``clk_core`` reaches the four partitions through a trunk of its own and the top's own registers through the tree builder's tree. The trunk is a balanced tree of eight ``sg13g2_buf_16`` along the strip, 24 um above the partitions' clock pins: a root buffer at the clock port, a centre buffer midway between the pins of ``u_part1`` and ``u_part2``, a branch buffer midway between each outer pair and a leaf buffer above each pin. Every partition pin is reached through the same cells and the same lengths of wire (1,251 um from the centre to a branch and 625 um from a branch to a leaf), so their skew does not move with the corner. The trunk is built by ``flow/meb_top.trunk.tcl``, which finds the pins by query after placement, before the tree builder takes the port's net.
 
-A partition's registers sit about 1.8 ns behind its pin at the slow corner and 0.7 ns at the fast corner. The mean ``clk_core`` arrival at the partitions' registers and the mean arrival at the top's own registers must differ by at most 0.15 ns in the final layout, at the slow corner (latest arrivals) and at the fast corner (earliest arrivals). The bound is the clock tree's skew target, and it keeps the crossing paths between the two groups of registers within the hold margins that each level keeps for itself. It is measured flat, with the netlists and parasitics of both levels, by ``scripts/trunk_offset.tcl`` (``make trunk-offset``).
+A partition's registers sit about 1.8 ns behind its pin at the slow corner and 0.7 ns at the fast corner. The mean ``clk_core`` arrival at the partitions' registers and the mean arrival at the top's own registers must differ by at most 0.15 ns in the final layout, at the slow corner (latest arrivals) and at the fast corner (earliest arrivals). The bound is the clock tree's skew target, and it keeps the crossing paths between the two groups of registers within the hold margins that each level keeps for itself. It is measured flat, with the netlists of both levels and their parasitics joined at the partition pins, by ``scripts/trunk_offset.tcl`` (``make trunk-offset``).
 
 The balance uses delay buffers (``sg13g2_buf_4``) at the clock port, ahead of the top's own tree or ahead of the trunk's root, so that the four partition pins stay alike. The clock tree stage sets them from placement estimates, and the hold ECO stage sets them again from the extracted routing, since the estimates read the trunk's long wires slower and the own tree faster than extraction does. Each partition's views carry the mean insertion of its registers (``meb_part_slow.insertion``, ``meb_part_fast.insertion``), which both stages read. Clock insertion and skew of the routed top are given in the README.
 

@@ -152,6 +152,26 @@ Partition ``meb_part``
      - 0
      - 524,841
      - 51.66%
+   * - 023
+     - release 2.2: design rules in the constraints, repaired after the tree and on the routing
+     - hold ECO, final
+     - +1.022 / 0
+     - +0.082
+     - +1.024 / +0.058
+     - -
+     - 0
+     - 529,313
+     - 51.89%
+   * - 023
+     - release 2.2's rules with wire estimates from the extraction rules and the tree's leaves aimed at 0.20 ns (not kept: idle share 15.6%)
+     - hold ECO, final
+     - +0.986 / 0
+     - +0.046
+     - not run
+     - -
+     - 0
+     - about 521,800
+     - -
 
 
 Top ``meb_top``
@@ -311,6 +331,26 @@ Top ``meb_top``
      - 0
      - 175,667
      - 87.65%
+   * - 023
+     - release 2.2 on its partition: design rules, wire estimates from the extraction rules, diodes only beside partition inputs on nets over 80 um
+     - hold ECO, final
+     - +1.673 / 0
+     - +0.082
+     - +1.689 / +0.071
+     - -
+     - 0
+     - 175,997
+     - 87.66%
+   * - 023
+     - the same without any diode beside the partition inputs (not kept: sign-off's antenna check failed 4 nets)
+     - hold ECO, final
+     - +1.832 / 0
+     - +0.089
+     - antenna failed, rest not judged
+     - -
+     - 0
+     - -
+     - -
 
 
 The top's utilization counts the four partitions as macros, so it is only reported.
@@ -463,5 +503,9 @@ Sign-off runs
      - all, with ``record`` compared
      - SIGNOFF PASS at both levels (29 and 30 checks, ``record`` and ``levels`` included), every target script passed, ``make handoff`` passed at ``81af7a8`` (022)
 
+   * - ``meb_part`` and ``meb_top``, release 2.2
+     - the layouts of ``runs/023``, built in the project's build folder
+     - all, ``--record``, the top's run started after the partition's had ended
+     - SIGNOFF OPEN at both levels: the partition's goals (placed cells, cell area) open and 27 checks passed, the top's ``levels`` open and 28 passed (023)
 
-The sign-off folders are ``build/signoff_runs/RUN``. ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the whole runs on release 2.1's layouts. A run of the timing and layout groups took 5 to 10 minutes on the shared machine. The flow itself took about 90 s for the partition and 90 s for the top, from the floorplan to the GDS and views, with four to eight threads.
+The sign-off folders are ``build/signoff_runs/RUN``. ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the whole runs on release 2.2's layouts. A run of the timing and layout groups took 5 to 10 minutes on the shared machine. The flow itself took about 90 s for the partition and 90 s for the top, from the floorplan to the GDS and views, with four to eight threads.
