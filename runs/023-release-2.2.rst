@@ -72,7 +72,7 @@ The leaf buffer's output is read alike in both sessions (0.3 ps apart). The flat
 The top's mean clock arrival
 ----------------------------
 
-Release 2.1's record compared two means of the ``clk_core`` arrival at the top's own registers: 2.712 ns from sign-off, on which the port budgets count, and 2.866 ns from ``trunk_offset.tcl``. They are not the same figure. ``trunk_offset.tcl`` takes each register's latest arrival at the slow corner, which carries the 5% late derate, because the offset compares the partitions' registers with the top's on the same footing. Sign-off's mean (``at_mean_arrival``) lies midway between each register's earliest and latest arrival and leaves out macros and registers that drive a clock. The rest comes from the extraction: sign-off extracts the layout itself, with its own via resistances, where the flat sessions read the layout's extraction. The joined parasitics change nothing here, because no net of the top's own tree crosses a partition's edge (the flat and the top-alone readings agree within 0.1 ps at every such register).
+Release 2.1's record compared two means of the ``clk_core`` arrival at the top's own registers: 2.712 ns from sign-off, on which the port budgets count, and 2.866 ns from ``trunk_offset.tcl``. They are not the same figure. ``trunk_offset.tcl`` takes each register's latest arrival at the slow corner, which carries the 5% late derate, because the offset compares the partitions' registers with the top's on the same footing. Sign-off's mean (``at_mean_arrival``) lies midway between each register's earliest and latest arrival and leaves out macros and registers that drive a clock. The rest comes from the extraction: sign-off extracts the layout itself, with its own via resistances, where the flat sessions read the layout's extraction. The joined parasitics change nothing here, because no net of the top's own tree crosses a partition's edge (on an intermediate build of this release the flat and the top-alone readings agreed within 0.1 ps at every such register).
 
 .. list-table:: Mean ``clk_core`` arrival at the top's own registers, slow corner, ``func``, release 2.1's layouts
    :header-rows: 1
@@ -97,7 +97,7 @@ Release 2.1's record compared two means of the ``clk_core`` arrival at the top's
      - 998
      - 2.712
 
-Of the 0.154 ns, 0.137 ns is the definition and 0.020 ns the extraction, with 3 ps left over between a mean that keeps the four SRAM clock pins and sign-off's, which leaves them out. ``trunk_offset.tcl`` now prints the mean as the port budgets take it beside its own: on release 2.2's layouts 2.652 ns over 998 pins against 2.781 ns latest over 1,002 (``note slow: own registers at 2.652 ns (998), midway between earliest and latest, as the port budgets count``). Sign-off reads 2.635 (the mean of the 998 ``sink`` lines in ``build/signoff/meb_top/timing/func/slow_1p08V_125C/sta.tsv``), 17 ps under the flat midway mean, which is the extraction ns on the same layouts. The kit's SRAM views do not mark the macros as such, so the script leaves them out by the database's master class.
+Of the 0.154 ns, 0.137 ns is the definition and 0.020 ns the extraction, with 3 ps left over between a mean that keeps the four SRAM clock pins and sign-off's, which leaves them out. ``trunk_offset.tcl`` now prints the mean as the port budgets take it beside its own: on release 2.2's layouts 2.652 ns over 998 pins against 2.781 ns latest over 1,002 (``note slow: own registers at 2.652 ns (998), midway between earliest and latest, as the port budgets count``). Sign-off reads 2.635 ns on the same layouts (the mean of the 998 ``sink`` lines in ``build/signoff/meb_top/timing/func/slow_1p08V_125C/sta.tsv``), 17 ps under the flat midway mean, which is the extraction's share. The kit's SRAM views do not mark the macros as such, so the script leaves them out by the database's master class.
 
 The top's port budgets (ADC 3.5 ns, downlink 12.5 ns, uplink 5.6 ns) rest on sign-off's reference register at each corner, the one nearest its own mean, with sign-off's extraction. Nothing in this release changes that reference or the budgets, and no port margin moves with the joined parasitics, because the ports' paths end at the top's own registers or, for the ADC inputs, at the partitions' input pins, whose timing the views give. The crossing paths between the partitions' registers and the top's do change with the joined reading, since their wires cross the edges (section Before and after).
 
