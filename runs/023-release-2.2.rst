@@ -300,6 +300,13 @@ Sign-off runs
 The partition's run with ``--record`` on the release layouts gave ``SIGNOFF OPEN meb_part (not signed off): 27 passed; open: goals``, the goals' rows of ``signoff/pending`` holding the two misses. The top's run, started after it had ended, gave ``SIGNOFF OPEN meb_top (not signed off): 28 passed; open: levels``: its ``levels`` check reads the partition's run (``build/signoff/meb_part/report.json says OPEN``), and its goals passed (10,005 placed cells against 10,300). The antenna, slew, capacitance and DRC checks of both levels passed. The partition's first recorded run on these layouts was made before its GDS was written again by a stray rebuild, and since the GDS is not byte for byte reproducible its checksum no longer matched, so both runs were made again on the files that stand in the build.
 
 
+Landing check, clean run and hand-off
+-------------------------------------
+
+Release 2.2 is commit ``672f323``. The landing check (``.ci/run``, the README's ``make test``) passed on a clean export of that commit with an empty home folder, in 24 minutes (exit 0). It ran beside the first half of the clean run.
+
+``make -k -j3 signoff THREADS=8`` in a fresh clone of ``672f323`` took 69 minutes and ended with exit 0. Both final DEF files equal those of the project's build byte for byte. The partition's sign-off gave SIGNOFF OPEN (28 checks passed, ``record`` included, ``goals`` open on the two rows of ``signoff/pending``), and the top's, which ``make`` started after the partition's had ended, SIGNOFF OPEN (29 passed, ``record`` and ``goals`` included, ``levels`` open because the partition's run is open). Every target script passed: the flat scripts with the joined parasitics (flat timing setup +1.022 ns and hold +0.082 ns, ``trunk-offset`` -0.036 and +0.051 ns, ``scan_en`` arrival 5.606 and 8.061 ns, the clock reports at every clock pin against 0.25 ns), the idle shares (14.7% to 14.8% a partition, 14.8% the design), the IR sums, strict antennas (0 violations), scan shift, X after reset, reset crossings, the nesting check, the redundancy proof (1,802 of 1,802 decided), the capture test (every gate seen or proved at both values, none in neither class), the model tests and the sky130 reference netlists. ``make handoff`` in the clone then delivered release 2.2: 30 files, with a manifest that names release 2.2, commit ``672f323`` and both levels' runs as OPEN with their open checks (``goals`` and ``levels``).
+
 Not done and weaknesses
 -----------------------
 
@@ -309,7 +316,7 @@ Not done and weaknesses
 - The layout tool's antenna check passed four nets into the partitions that sign-off's check failed, so the flow's own check is not enough at a block's pins.
 - ``trunk_offset.tcl`` counts the SRAMs' clock pins among the top's own registers in the offset itself (1,002 pins), where the budgets' mean leaves them out (998).
 - The hand check covers one data net and one trunk leaf net at the slow corner, latest arrivals, in ``func``. The fast corner and the earliest arrivals were not checked by hand.
-- The joined files are written from the layout's own extraction. The hand-off's files, from sign-off's extraction, were joined for release 2.1's layouts, not for release 2.2's.
+- The joined files of the flat scripts are written from the layout's own extraction, not from sign-off's. The hand-off's files of release 2.2, which are sign-off's, join too (97,454 nets, 762 joined) and pass the annotation check at the slow corner; the other corners of the hand-off were not joined.
 - Crosstalk is not analysed in the flat sessions, and OpenSTA grounds the coupling capacitance that the joined file keeps.
 - G20 stays open, and ``reset_crossings`` stays in ``signoff/pending``: signoff 1.6d's help still lists reset-domain crossings as not judged.
 

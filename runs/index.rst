@@ -507,5 +507,9 @@ Sign-off runs
      - the layouts of ``runs/023``, built in the project's build folder
      - all, ``--record``, the top's run started after the partition's had ended
      - SIGNOFF OPEN at both levels: the partition's goals (placed cells, cell area) open and 27 checks passed, the top's ``levels`` open and 28 passed (023)
+   * - clean, ``672f323``
+     - release 2.2 rebuilt by ``make -k signoff``, equal to the project's build
+     - all, with ``record`` compared
+     - SIGNOFF OPEN at both levels (28 and 29 checks passed, ``record`` included; the partition's goals and the top's ``levels`` open), every target script passed, ``make handoff`` passed at ``672f323`` (023)
 
 The sign-off folders are ``build/signoff_runs/RUN``. ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the whole runs on release 2.2's layouts. A run of the timing and layout groups took 5 to 10 minutes on the shared machine. The flow itself took about 90 s for the partition and 90 s for the top, from the floorplan to the GDS and views, with four to eight threads.
