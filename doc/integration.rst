@@ -284,7 +284,7 @@ Each clock domain has its own reset input, active low. The Interface chapter (se
      - a reset of this domain alone
    * - ``rst_core_n``
      - 100 ns (4 ``clk_dn`` cycles)
-     - The partitions, slots, configuration and merger are cleared, open slots and their data are lost, and ADC samples are ignored until the release. Commands in the command FIFO are lost, and so are commands whose first byte arrives before the FIFO's write side leaves reset, two ``clk_dn`` cycles after the release. ``ul_valid`` falls within three ``clk_up`` edges of the assertion, so up to three more words can move, and it stays low until the release has reached ``clk_up``. A frame on the uplink is then completed with filler words of reason 3. The downlink keeps its packet alignment.
+     - The partitions, slots, configuration and merger are cleared, open slots and their data are lost, and ADC samples are ignored until the release. Commands in the command FIFO are lost. A command is lost if its last byte is sampled before the first ``clk_dn`` edge after ``rst_core_n`` rises, and can be lost if its last byte is sampled at that edge, where the rise falls within the edge's setup window. An unknown command byte counts as a command of one byte here, and is counted in ``DL_ERRORS`` only when it is taken. ``ul_valid`` falls within three ``clk_up`` edges of the assertion, so up to three more words can move, and it stays low until the release has reached ``clk_up``. A frame on the uplink is then completed with filler words of reason 3. The downlink keeps its packet alignment.
    * - ``rst_up_n``
      - 50 ns (4 ``clk_up`` cycles)
      - ``ul_valid`` falls at once and the merge FIFO is emptied. After the release the framer sends 264 link idle words before it resumes at a frame header. Slots and events are kept, apart from the frame that was being sent and the entries dropped before the next header.

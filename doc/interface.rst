@@ -6,7 +6,7 @@ Cunner-MEB has three clocks, two levels and one data path. ADC samples enter eac
 Conventions
 -----------
 
-A cycle is a rising edge of the clock named for the port. A pulse is high for exactly one cycle. Bit 0 is the least significant. A value in a reserved field is written as zero and ignored on input. All resets are active low. A reset is asserted asynchronously in its own clock domain and released there through a two-stage synchronizer. Another domain that it reaches sees it through a synchronized copy, which asserts and releases at that domain's clock edges.
+A cycle is a rising edge of the clock named for the port. A pulse is high for exactly one cycle. Bit 0 is the least significant. Register bits that a table does not name are reserved. A value in a reserved field is written as zero and ignored on input. All resets are active low. A reset is asserted asynchronously in its own clock domain and released there through a two-stage synchronizer. Another domain that it reaches sees it through a synchronized copy, which asserts and releases at that domain's clock edges.
 
 Top ports
 ---------
@@ -141,7 +141,7 @@ Downlink
 
 After ``rst_dn_n`` is released, and after power-up, the receiver ignores every byte until it has received eight idle bytes in a row. It starts counting when its synchronized reset is released, two ``clk_dn`` cycles after ``rst_dn_n`` rises, so the sender must send at least ten idle bytes after each downlink reset before its first command. Because every command byte is non-zero and a command has at most three argument bytes, a non-zero byte that follows four or more idle bytes is always a command byte, so the receiver cannot start inside a packet.
 
-Commands cross from ``clk_dn`` to ``clk_core`` through an 8-entry command FIFO. The core side takes one command in each cycle, so the FIFO cannot fill: the downlink delivers at most one command per ``clk_dn`` cycle (back-to-back time resets), a third of the core's rate. Trigger commands (L1, L2, time reset) go to the slot manager at once. Configuration commands go to a configuration queue of four packets behind the command FIFO, so a trigger never waits for a configuration access or a readback. A configuration packet that finds the queue full is dropped and counted in ``CFG_DROPS``.
+Commands cross from ``clk_dn`` to ``clk_core`` through an 8-entry command FIFO. The core side takes one command in each cycle, so the FIFO cannot fill: the downlink delivers at most one command per ``clk_dn`` cycle (back-to-back time resets), a third of the core's rate. Trigger commands (L1, L2, time reset) go to the slot manager at once. Configuration commands go to a configuration queue of four packets behind the command FIFO, so a trigger never waits for a configuration access or a readback. A configuration packet that finds the queue full is dropped and counted in ``CFG_DROPS``. Every command is taken by the core side within 500 ns of its last byte on ``dl_data``, so a trigger command acts, and a configuration packet reaches its queue, within that time.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -165,7 +165,7 @@ The configuration address is one byte. Bits 7 to 5 select a target and bits 4 to
 
 A read of an address that holds no register returns 0, and a write to it is ignored. A configuration packet is carried out within 16 core cycles of reaching the head of the configuration queue.
 
-A configuration read returns one readback frame on the uplink: a header of type 2 with the address and the 16-bit value, and no further words (see `Uplink frames`_). The value is read when the packet leaves the configuration queue. Readback frames leave in the order of the reads. Up to two readback frames wait in the readback queue for the merger; while both places are taken, a read at the head of the configuration queue waits, and further packets queue behind it up to its four places. A readback frame is inserted between event segments, never inside one.
+A configuration read returns one readback frame on the uplink: a header of type 2 with the address and the 16-bit value, and no further words (see `Uplink frames`_). The value is read when the packet leaves the configuration queue. Readback frames leave in the order of the reads. Up to two readback frames wait in the readback queue for the merger; while both places are taken, a read at the head of the configuration queue waits, and further packets queue behind it up to its four places. A readback frame is inserted between event segments, never inside one. A waiting readback frame is written at the next boundary between segments.
 
 .. list-table:: Partition registers (address[4:0])
    :header-rows: 1
@@ -205,14 +205,14 @@ A configuration read returns one readback frame on the uplink: a header of type 
      - ``ECC_COUNTS``
      - RO
      - 0
-     - bits 7:0 corrected, bits 15:8 uncorrectable words among the words the reader has sent or used as a trailer, each saturating at 255
+     - bits 7:0 corrected, bits 15:8 uncorrectable words among the words the reader has sent or read as a trailer, the uncorrectable cluster trailer that ends a walk included, each saturating at 255
    * - 0x14
      - ``EVENT_COUNTS``
      - RO
      - 0
-     - bits 7:0 truncated events, bits 15:8 frames with a late or early ``adc_valid``, each saturating at 255
+     - bits 7:0 truncated events (an aborted window is not counted), bits 15:8 frames with a late or early ``adc_valid``, each saturating at 255
 
-Register values take effect as follows. ``PEDESTAL`` and ``THRESHOLD`` apply to every frame captured after the write. ``WINDOW`` is sampled when a window opens, so a write during an open window applies to the next window.
+Register values take effect as follows. ``PEDESTAL`` applies to every frame captured after the write, and ``THRESHOLD`` applies to every comparison after the write, so also to the ``PRETRIG_DEPTH`` frames captured before the write that are still in the ring. ``WINDOW`` is sampled when a window opens, so a write during an open window applies to the next window.
 
 .. list-table:: Top registers (target 7)
    :header-rows: 1
@@ -269,14 +269,14 @@ Counters are 16 bits wide and saturate. Reset clears them.
 Sample path
 -----------
 
-A frame is marked by ``adc_valid``, which a partition expects once in every 12 core cycles. ``adc_valid`` loads the partition's 80 bits of ``adc_data``. An ``adc_valid`` that comes less than 12 cycles after the previous accepted one is ignored and counted in ``EVENT_COUNTS``. A frame that is missing or late simply comes later: every count below is in accepted frames, not in time, and a late frame is counted as well. The front end holds ``adc_data`` from one ``adc_valid`` to the next, as the ADCs' output registers do. The partition samples ``adc_data`` only in the ``adc_valid`` cycle, so its value between frames has no effect.
+A frame is marked by ``adc_valid``, which a partition expects once in every 12 core cycles. ``adc_valid`` loads the partition's 80 bits of ``adc_data``. An ``adc_valid`` that comes less than 12 cycles after the previous accepted one is ignored and counted in ``EVENT_COUNTS``. A frame that is missing or late simply comes later: every count below is in accepted frames, not in time, and a late frame is counted as well. The first accepted frame after a core reset is neither early nor late. The front end holds ``adc_data`` from one ``adc_valid`` to the next, as the ADCs' output registers do. The partition samples ``adc_data`` only in the ``adc_valid`` cycle, so its value between frames has no effect.
 
 Each sample is pedestal-subtracted and clamped: s = max(adc - PEDESTAL[c], 0), 10 bits. The samples go into a ring of ``PRETRIG_DEPTH`` frames (12 in this design). The ring's output at a frame is the sample written ``PRETRIG_DEPTH`` frames earlier. Reset does not clear the ring, so its output is undefined until ``PRETRIG_DEPTH`` frames have been accepted after a core reset. An event whose window opens earlier has undefined samples in its first frames. The frame counter counts accepted frames from reset or from the last time reset, modulo 2^16, the current frame included, so it reads 1 at the first accepted frame after either.
 
 Windows
 ~~~~~~~
 
-A window opens on ``trg_open`` for the slot in ``trg_slot``. Its first frame is the first accepted frame after ``trg_open`` reaches the partition. It lasts ``WINDOW`` frames. At its frame i (0 to WINDOW-1) the cluster former sees the ring's output, which is the sample of frame i - ``PRETRIG_DEPTH`` relative to the opening frame. The trigger time of the event is the frame counter at the opening frame. An L1's window opens at most 500 ns after the event number's byte was on ``dl_data``.
+A window opens on ``trg_open`` for the slot in ``trg_slot``. Its first frame is the first accepted frame whose ``adc_valid`` comes after the cycle in which ``trg_open`` is high at the partition's port. It lasts ``WINDOW`` frames. At its frame i (0 to WINDOW-1) the cluster former sees the ring's output, which is the sample of frame i - ``PRETRIG_DEPTH`` relative to the opening frame. The trigger time of the event is the frame counter at the opening frame. An L1's window opens at most 500 ns after the event number's byte was on ``dl_data``.
 
 Clusters
 ~~~~~~~~
@@ -377,7 +377,7 @@ Error injection
    * - 15:14
      - target: 0 the next cluster trailer written, 1 the next data word, 2 the next event trailer, 3 none
 
-Bits 13 and 12 clear when the flip has been applied. One flipped bit is corrected by the reader and counted. Two flipped bits make the word uncorrectable.
+Bits 13 and 12 clear when the flip has been applied. Where bit A equals bit B and both flips are set, the flips cancel and the word is stored unchanged. One flipped bit is corrected by the reader and counted. Two flipped bits make the word uncorrectable.
 
 Uplink frames
 -------------
@@ -457,7 +457,7 @@ Each of the four slots is in one of the states free, writing, closing, closed, q
      - L2 accept or reject
      - ignored, counted in ``L2_IGNORED``
 
-The first L2 for a slot in writing decides its outcome: once the accepted flag is set, a later L2 with its number is ignored and counted, so an accepted event is never aborted. An L2 that matches more than one slot acts on the lowest-numbered one. A slot aborted by an L2 reject is free again within 2 us of the reject's last byte, and every partition reports a window closed within 2.5 us of its last frame. Queued slots are read in the order in which they were queued. Commands are taken one per core cycle in their downlink order.
+The first L2 for a slot in writing decides its outcome: once the accepted flag is set, a later L2 with its number is ignored and counted, so an accepted event is never aborted. An L2 that matches more than one slot acts on the lowest-numbered one. A slot aborted by an L2 reject is free again within 2 us of the reject's last byte, and every partition reports a window closed within 2.5 us of its last frame. A slot that enters freeing after an L2 reject of a closed slot, a timeout or its readout is free again within 1 us. The slot manager drives ``trg_open``, ``trg_abort``, ``trg_free`` and ``trg_time_reset`` to the four partitions in the same cycle. Queued slots are read in the order in which they were queued. Commands are taken one per core cycle in their downlink order.
 
 Partition ports
 ---------------
@@ -549,7 +549,7 @@ The minimum length is four cycles of the slowest clock that the reset reaches. A
 
 What each reset alone does at the ports:
 
-- ``rst_core_n`` alone: open slots and their data are lost and ADC samples are ignored until the release. Commands whose first byte arrives before the command FIFO's write side leaves reset, two ``clk_dn`` cycles after ``rst_core_n`` rises, are lost. The uplink can still move up to three words after ``rst_core_n`` falls, as section Uplink gives. The framer, if it is inside a frame, completes that frame with filler words of reason 3 up to the header's count, then drops merge FIFO entries until a marked header. Commands in the command FIFO are lost, and so are those that enter it before its write side's copy asserts. The downlink receiver keeps its packet alignment.
+- ``rst_core_n`` alone: open slots and their data are lost and ADC samples are ignored until the release. A command is lost if its last byte is sampled before the first ``clk_dn`` edge after ``rst_core_n`` rises, and can be lost if its last byte is sampled at that edge, where the rise falls within the edge's setup window. An unknown command byte counts as a command of one byte here, and is counted in ``DL_ERRORS`` only when it is taken. The uplink can still move up to three words after ``rst_core_n`` falls, as section Uplink gives. The framer, if it is inside a frame, completes that frame with filler words of reason 3 up to the header's count, then drops merge FIFO entries until a marked header. Commands in the command FIFO are lost, and so are those that enter it before its write side's copy asserts. The downlink receiver keeps its packet alignment.
 - ``rst_up_n`` alone: the merge FIFO is emptied. After the release the framer sends 264 link idle words, more than the longest frame of 257 words, so that a receiver that was inside a frame finds a header position again. It then drops merge FIFO entries until a marked header. While the FIFO's write side is held in reset, the merger waits. Slots and events are not lost, apart from the frame that was being sent and the entries that were dropped.
 - ``rst_dn_n`` alone: commands in the command FIFO are lost, and the receiver ignores ``dl_data`` until eight idle bytes in a row have been received.
 

@@ -56,14 +56,8 @@ Where the Interface leaves a choice, the bench takes the reading below.
      - The frame counter has counted the opening frame, so the first frame after a reset or a time reset has trigger time 1 (``FIRST_TRIGGER_TIME``).
    * - first frame after a reset
      - A frame less than 4.5 core cycles after the release of ``rst_core_n`` may or may not be accepted. After a time reset, any frame in the next 500 ns may be the first one counted. The first event after each narrows the choice, and every later event must agree with it.
-   * - closing of an aborted slot
-     - The Interface gives no closing time. The bench takes an aborted slot to be free again 2 us after its L2 reject, so an L1 sent then, with no other slot writing or closing, must open a window.
    * - end of an 8-frame window
      - Every partition has written its event trailer 2.5 us after the L1 (500 ns to the opening frame, nine frames and 1 us to drain). This bound is the bench's own and is used only by the L2 timeout case.
-   * - readback during an event
-     - A readback that is waiting when a segment ends is written before the next segment. The bench checks this for a read sent during the first segment of an event of four 81-word segments, whose readback must come before the fourth, with a merge FIFO that never fills.
-   * - first command after ``rst_core_n``
-     - A command in the first ``clk_dn`` cycle after the release may be carried out or lost, but not twice.
    * - downlink after ``rst_dn_n``
      - The bench sends ten idle bytes before a command. A command after only seven idle bytes must be ignored.
    * - reads at a full merge FIFO
