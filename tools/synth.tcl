@@ -22,7 +22,7 @@ if {[info exists platform(scan_cells)]} {
 }
 set_tie_cells -high $platform(tie_high) -low $platform(tie_low)
 
-# register enables become clock gates; their test pin is tied to test_mode after synthesis
+# register enables become clock gates; their test pin is tied low here and to scan_en by the scan swap after the floorplan
 unset_dont_use $platform(clock_gate)
 set_clock_gating -cells $platform(clock_gate)
 
