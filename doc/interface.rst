@@ -271,7 +271,7 @@ Sample path
 
 A frame is marked by ``adc_valid``, which a partition expects once in every 12 core cycles. ``adc_valid`` loads the partition's 80 bits of ``adc_data``. An ``adc_valid`` that comes less than 12 cycles after the previous accepted one is ignored and counted in ``EVENT_COUNTS``. A frame that is missing or late simply comes later: every count below is in accepted frames, not in time, and a late frame is counted as well. The first accepted frame after a core reset is neither early nor late. The front end holds ``adc_data`` from one ``adc_valid`` to the next, as the ADCs' output registers do. The partition samples ``adc_data`` only in the ``adc_valid`` cycle, so its value between frames has no effect.
 
-Each sample is pedestal-subtracted and clamped: s = max(adc - PEDESTAL[c], 0), 10 bits. The samples go into a ring of ``PRETRIG_DEPTH`` frames (12 in this design). The ring's output at a frame is the sample written ``PRETRIG_DEPTH`` frames earlier. Reset does not clear the ring, so its output is undefined until ``PRETRIG_DEPTH`` frames have been accepted after a core reset. An event whose window opens earlier has undefined samples in its first frames. The frame counter counts accepted frames from reset or from the last time reset, modulo 2^16, the current frame included, so it reads 1 at the first accepted frame after either.
+Each sample is pedestal-subtracted and clamped: s = max(adc - PEDESTAL[c], 0), 10 bits. The samples go into a ring of ``PRETRIG_DEPTH`` frames (12 in this design). The ring's output at a frame is the sample written ``PRETRIG_DEPTH`` frames earlier. Reset does not clear the ring, so its output is undefined until ``PRETRIG_DEPTH`` frames have been accepted after a core reset. An event whose window opens earlier has undefined samples in its first frames. The frame counter counts accepted frames from reset or from the last time reset, modulo 2^16, the current frame included, so it reads 1 at the first accepted frame after either. A frame whose ``adc_valid`` is high in the same cycle as ``trg_time_reset`` at the partition's ports, or in a later cycle, falls after the time reset, and one whose ``adc_valid`` comes earlier falls before it.
 
 Windows
 ~~~~~~~

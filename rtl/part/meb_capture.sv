@@ -59,12 +59,13 @@ module meb_capture (
     end
   end
 
-  // the count follows one cycle after the accept to keep adc_valid off the incrementer; a time reset in that cycle wins
+  // the count follows one cycle after the accept to keep adc_valid off the incrementer; a time reset in that
+  // cycle restarts the count at the frame, so that the frame falls after the time reset and is counted once
   always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_count <= 16'd0;
     end else if (time_reset) begin
-      frame_count <= 16'd0;
+      frame_count <= {15'd0, accepted};
     end else if (accepted) begin
       frame_count <= frame_count + 16'd1;
     end
