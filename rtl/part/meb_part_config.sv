@@ -38,7 +38,9 @@ module meb_part_config (
   logic [7:0]  adc_error_count;
 
   logic [1:0]  flip_enable;
+  logic [1:0]  flip_pending;
   logic [13:0] ecc_test_fields;
+  logic        ecc_test_written;
 
   assign clock_enable = cfg_valid || access || cfg_ack || adc_error || corrected || uncorrectable || truncated;
 
@@ -119,18 +121,25 @@ module meb_part_config (
     end
   end
 
-  // flip enables stay on the free-running clock so the store's clear takes effect in the next cycle; a write in the same cycle wins
+  // flip enables stay on the free-running clock so the store's clear takes effect in the next cycle. The store
+  // reports a flip a cycle late, so the applied flip is masked in that cycle, and a write in the flip's own cycle
+  // is kept for the next word. A write in the clear's cycle wins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flip_enable <= 2'd0;
-    end else if (write && access_addr == 5'h11) begin
-      flip_enable <= access_data[13:12];
-    end else if (ecc_test_used) begin
-      flip_enable <= 2'd0;
+      ecc_test_written <= 1'b0;
+    end else begin
+      ecc_test_written <= write && access_addr == 5'h11;
+      if (write && access_addr == 5'h11) begin
+        flip_enable <= access_data[13:12];
+      end else if (ecc_test_used && !ecc_test_written) begin
+        flip_enable <= 2'd0;
+      end
     end
   end
 
-  assign ecc_test = {ecc_test_fields[13:12], flip_enable, ecc_test_fields[11:0]};
+  assign flip_pending = ecc_test_used && !ecc_test_written ? 2'd0 : flip_enable;
+  assign ecc_test = {ecc_test_fields[13:12], flip_pending, ecc_test_fields[11:0]};
 
   // event pulses from the store
   always_ff @(posedge clk or negedge rst_n) begin

@@ -59,7 +59,6 @@ module meb_writer (
   logic [39:0] word;
 
   logic        event_written;
-  logic        inject_hold;
 
   logic        may_pop;
   logic        popping;
@@ -231,7 +230,7 @@ module meb_writer (
   // encode, error injection and the macro write registers
   assign write = word_valid && !abort && (word_kind == KIND_EVENT || !dropping);
   assign target = ecc_test[15:14];
-  assign flip = !inject_hold && (ecc_test[13:12] != 2'b00) && (target == word_kind);
+  assign flip = (ecc_test[13:12] != 2'b00) && (target == word_kind);
   assign inject = write && flip;
   assign flip_a = ecc_test[12] ? (47'd1 << ecc_test[5:0]) : 47'd0;
   assign flip_b = ecc_test[13] ? (47'd1 << ecc_test[11:6]) : 47'd0;
@@ -246,7 +245,6 @@ module meb_writer (
       bank_wr_en <= 2'b00;
       write_offset <= '0;
       event_written <= 1'b0;
-      inject_hold <= 1'b0;
       ecc_test_used <= 1'b0;
     end else begin
       bank_wr_en <= write ? (slot[1] ? 2'b10 : 2'b01) : 2'b00;
@@ -257,11 +255,6 @@ module meb_writer (
       end
       if (state == STATE_IDLE && win_open) begin
         write_offset <= '0;
-      end
-      if (inject) begin
-        inject_hold <= 1'b1;
-      end else if (ecc_test[13:12] == 2'b00) begin
-        inject_hold <= 1'b0;
       end
     end
   end
@@ -301,7 +294,7 @@ module meb_writer (
     end
   end
 
-  assign active = win_open || (state != STATE_IDLE) || inject_hold || ecc_test_used || event_truncated;
+  assign active = win_open || (state != STATE_IDLE) || ecc_test_used || event_truncated;
 
   // lane contract
   always_ff @(posedge clk) begin
