@@ -167,7 +167,7 @@ On the way in, the partition's share is a port buffer, up to about 100 um of spi
    * - ``rst_n``
      - 4.0 ns
      -
-     - the top's synchronizer register, test-mode multiplexer and wire to four partitions get 4.0 ns, and the partition's reset tree gets 4.42 ns
+     - the top's release register for the partition, test-mode multiplexer and wire get 4.0 ns, and the partition's reset tree gets 4.42 ns
    * - trigger, readout and configuration inputs
      - 6.0 ns
      -
@@ -224,10 +224,10 @@ Crossings and resets
      - synchronizer
    * - reset pins
      - every domain that each reaches
-     - ``rst_core_n``, ``rst_up_n`` and ``rst_dn_n`` into the reset synchronizers of their own domain and the far-side copies (seven in all)
+     - ``rst_core_n``, ``rst_up_n`` and ``rst_dn_n`` into the reset synchronizer of their own domain (three in all), the far-side copies (four) and, for ``rst_core_n``, the five release registers of the ``clk_core`` domain
      - reset, in ``func``
 
-Every path between two clocks is bounded by ``set_max_delay -ignore_clock_latency`` of 8.0 ns, and its hold check is removed. The bound is below the shortest source period (8.680 ns), so the bits of a Gray pointer never arrive a whole source cycle apart, and a command FIFO entry, which is written no later than its pointer, is settled long before the two synchronizer stages and the empty flag let it be read. The reset pins are bounded to 8.0 ns from the pin in the same way, because a release must reach every synchronizer (in ``shift``, every register) within one cycle of the fastest clock. The same bound keeps each far-side reset copy, which now samples the raw reset as data in the far clock, within one edge of the pointer synchronizers beside it. In ``shift`` the tester holds the resets still while it shifts, so the bypassed synchronizers need no crossing structure there, and the crossing search leaves that mode out because every register in it only shifts.
+Every path between two clocks is bounded by ``set_max_delay -ignore_clock_latency`` of 8.0 ns, and its hold check is removed. The bound is below the shortest source period (8.680 ns), so the bits of a Gray pointer never arrive a whole source cycle apart, and a command FIFO entry, which is written no later than its pointer, is settled long before the two synchronizer stages and the empty flag let it be read. The reset pins are bounded to 8.0 ns from the pin in the same way, because a release must reach every synchronizer and release register (in ``shift``, every register) within one cycle of the fastest clock. The same bound keeps each far-side reset copy, which now samples the raw reset as data in the far clock, within one edge of the pointer synchronizers beside it. In ``shift`` the tester holds the resets still while it shifts, so the bypassed synchronizers need no crossing structure there, and the crossing search leaves that mode out because every register in it only shifts.
 
 The words of the merge FIFO cross inside the two 256x32 macros, whose port A is clocked by ``clk_core`` and port B by ``clk_up``. Timing sees no path through a macro, so the rule that an entry is read only after its write pointer has crossed rests on the read stage's comparison with the synchronized pointer and on the testbench.
 

@@ -268,7 +268,7 @@ Each budget is the chip's share of the cycle at the block's pin. An input delay 
      -
      -
 
-The block's share is the period less the budget and the setup uncertainty. The scan budgets hold in both modes, at 40 ns in shift and at the functional periods otherwise. ``scan_en`` and ``test_mode`` are held at fixed values in both sign-off modes, so their budget is used only by layout, and there only for ``scan_en`` (see `Scan`_). In functional use a reset pin may be asserted and released at any time, and in a scan test only as section Test program allows. Inside the block each reset pin reaches its own domain's synchronizer and the far-side copies within 8.0 ns, and every register that it clears in another domain is cleared through such a copy, in step with that domain's clock.
+The block's share is the period less the budget and the setup uncertainty. The scan budgets hold in both modes, at 40 ns in shift and at the functional periods otherwise. ``scan_en`` and ``test_mode`` are held at fixed values in both sign-off modes, so their budget is used only by layout, and there only for ``scan_en`` (see `Scan`_). In functional use a reset pin may be asserted and released at any time, and in a scan test only as section Test program allows. Inside the block each reset pin reaches its own domain's synchronizer, the far-side copies and, for ``rst_core_n``, the release registers of the ``clk_core`` domain within 8.0 ns, and every register that it clears in another domain is cleared through such a copy, in step with that domain's clock.
 
 Resets
 ------

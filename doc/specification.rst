@@ -66,7 +66,7 @@ Every register is a scan flop, and the test enable of every clock gate, at both 
 Resets
 ------
 
-Each domain has its own reset input. In its own domain a reset is asserted asynchronously and released through a two-stage synchronizer (``meb_reset_sync``). A partition receives the synchronized core reset on ``rst_n``. A reset also clears the far side of every FIFO that its domain shares, through a copy in the far domain, so that both pointers restart together.
+Each domain has its own reset input. In its own domain a reset is asserted asynchronously and released through a two-stage synchronizer (``meb_reset_sync``). The ``clk_core`` domain has one synchronizer. The top's logic and each partition take its release through a register of their own, which ``rst_core_n`` clears at once, so every register of the domain leaves reset at the same edge, three edges after ``rst_core_n`` rises, or four where the rise falls within the first edge's setup window. The registers keep the partitions' reset nets short. A partition receives its register's output on ``rst_n``. A reset also clears the far side of every FIFO that its domain shares, through a copy in the far domain, so that both pointers restart together.
 
 A copy (``meb_reset_copy``) is a two-stage synchronizer in the far clock that takes the reset input as its data. It asserts as well as releases just after an edge of the far clock, two edges after the reset input changes, or three where the change falls within the first edge's setup window. The far domain's own synchronized reset clears the copy at once, so that the copy is also asserted at power-up and during the far domain's own reset. ``test_mode`` bypasses the copies like the other synchronizers.
 
@@ -97,7 +97,7 @@ A copy (``meb_reset_copy``) is a two-stage synchronizer in the far clock that ta
 
 The minimum length of a reset is four cycles of the slowest clock that it reaches. A copy asserts within three cycles of its clock after the reset input falls, because the first edge can be lost to the synchronizer's setup window and the second stage adds one edge. The reset must then still be low at one more edge, at which the cleared logic acts. A reset that is shorter than two cycles of a copy's clock can be missed by that copy altogether. ``rst_core_n`` reaches ``clk_dn`` through the copy that clears the write side of the command FIFO, so it needs four ``clk_dn`` cycles (100 ns, 11.5 core cycles). ``rst_up_n`` reaches ``clk_core`` through the copy for the write side of the merge FIFO, and ``clk_up`` is the slower of its two clocks, so it needs four ``clk_up`` cycles (50 ns). ``rst_dn_n`` reaches ``clk_core`` through the copy for the read side of the command FIFO, and ``clk_dn`` is the slower, so it needs 100 ns. The lengths are listed in the Interface chapter, section Resets, together with what each reset alone does at the ports.
 
-Inside the design the reset rules come down to three mechanisms. Each FIFO's far side is cleared by its copy before the near side leaves reset, because the near side is released two of its own edges after the reset input rises, which a reset of the minimum length puts after the copy's assertion. Neither side can then take the other's old pointer. The header marker in every merge FIFO entry lets the framer find a frame boundary after either side was reset. The link idle words after ``rst_up_n`` and the eight idle bytes after ``rst_dn_n`` let the link partners find their own frame and packet boundaries again.
+Inside the design the reset rules come down to three mechanisms. Each FIFO's far side is cleared by its copy before the near side leaves reset, because the near side is released two of its own edges after the reset input rises at the earliest, which a reset of the minimum length puts after the copy's assertion. Neither side can then take the other's old pointer. The header marker in every merge FIFO entry lets the framer find a frame boundary after either side was reset. The link idle words after ``rst_up_n`` and the eight idle bytes after ``rst_dn_n`` let the link partners find their own frame and packet boundaries again.
 
 Reset crossings
 ~~~~~~~~~~~~~~~

@@ -16,7 +16,8 @@ module meb_reset_copy (
     .q    (synced)
   );
 
-  // the tester drives the raw reset in test mode
-  assign rst_out_n = test_mode ? rst_in_n : synced;
+  // the tester drives the raw reset in test mode. Written as gates, since synthesis builds a choice between two
+  // asynchronous signals glitch-free, with a term that passes the raw reset outside test mode as well
+  assign rst_out_n = (test_mode & rst_in_n) | (!test_mode & synced);
 
 endmodule

@@ -15,7 +15,8 @@ module meb_reset_sync (
     .q    (released)
   );
 
-  // the tester drives the raw reset in test mode
-  assign rst_out_n = test_mode ? rst_in_n : released;
+  // the tester drives the raw reset in test mode. Written as gates, since synthesis builds a choice between two
+  // asynchronous signals glitch-free, with a term that passes the raw reset outside test mode as well
+  assign rst_out_n = (test_mode & rst_in_n) | (!test_mode & released);
 
 endmodule

@@ -32,13 +32,31 @@ module meb_top (
   logic merge_wr_rst_n;
   logic merge_rd_rst_n;
   logic core_ok;
+  logic core_released;
+  logic [4:0] core_release_stage;
+  logic [3:0] part_rst_n;
 
+  // one synchronizer releases the whole clk_core domain. The top's logic and each partition take the release
+  // through a register of their own, which the pin clears at once, so that the partitions' reset nets stay short
+  // and every register of the domain leaves reset at the same edge
   meb_reset_sync u_rst_core (
     .clk      (clk_core),
     .rst_in_n (rst_core_n),
     .test_mode(test_mode),
-    .rst_out_n(rst_core_core_n)
+    .rst_out_n(core_released)
   );
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_release_stage <= 5'd0;
+    end else begin
+      core_release_stage <= {5{core_released}};
+    end
+  end
+
+  // the tester drives the raw reset in test mode, written as gates as in meb_reset_sync
+  assign rst_core_core_n = (test_mode & rst_core_n) | (!test_mode & core_release_stage[4]);
+  assign part_rst_n = {4{test_mode & rst_core_n}} | ({4{!test_mode}} & core_release_stage[3:0]);
 
   meb_reset_copy u_rst_up_core (
     .clk      (clk_core),
@@ -401,18 +419,6 @@ module meb_top (
     .ul_valid (ul_valid),
     .busy     (framer_busy)
   );
-
-  // partition resets, one synchronizer for each partition
-  logic [3:0] part_rst_n;
-
-  for (genvar p = 0; p < 4; p++) begin : g_part_rst
-    meb_reset_sync u_sync (
-      .clk      (clk_core),
-      .rst_in_n (rst_core_n),
-      .test_mode(test_mode),
-      .rst_out_n(part_rst_n[p])
-    );
-  end
 
   // partitions
   meb_part u_part0 (
