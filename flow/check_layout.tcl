@@ -10,20 +10,10 @@ set file [open $out/check_setup.rpt]
 set findings [split [string trim [read $file]] \n]
 close $file
 
-# The flow does not time from the test_mode port, which both sign-off modes hold, so
-# the clock gates' test pins, which only that port drives, have no path to time.
-set left {}
-foreach line $findings {
-    set pin [string trim $line]
-    if {$pin eq "" || [string match "Warning: There are * unconstrained endpoints." $pin]} continue
-    if {[string match "*/$platform(clock_gate_test_pin)" $pin]} {
-        set cell [get_cells -quiet [string map {[ \\[ ] \\]} [file dirname $pin]]]
-        if {$cell ne "" && [get_property $cell ref_name] eq $platform(clock_gate)} continue
-    }
-    lappend left $line
-}
+set left [lsearch -all -inline -not -regexp $findings {^\s*$}]
 if {[llength $left]} {
-    lappend failures "constraints: [llength $left] unconstrained endpoints or unclocked registers beside the clock gates' test pins, see check_setup.rpt"
+    set pins [lsearch -all -inline -not -regexp $left {^\s*Warning:}]
+    lappend failures "constraints: [llength $pins] unconstrained endpoints or unclocked registers, see check_setup.rpt"
 }
 
 # macros inside the core, on the grid, unrotated and apart
