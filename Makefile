@@ -235,8 +235,10 @@ FORCE:
 # landing checks, the README's test command; each sign-off run gets its own folder
 SIGNOFF_CI := $(BUILD)/signoff/ci
 
-.PHONY: test test-model test-bench test-assert test-early test-gate-model test-macro-pessimism test-lane-head test-scan-enable
-test: test-model test-bench test-assert ci-flow test-early test-gate-model test-macro-pessimism test-lane-head test-scan-enable
+.PHONY: test test-model test-bench test-assert test-early test-gate-model test-macro-pessimism test-lane-head test-scan-enable \
+	test-trigger-time test-core-release test-ecc-flip
+test: test-model test-bench test-assert ci-flow test-early test-gate-model test-macro-pessimism test-lane-head test-scan-enable \
+	test-trigger-time test-core-release test-ecc-flip
 
 test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
@@ -414,6 +416,17 @@ test-lane-head:
 # every clock gate of the RTL under scan_en and under its own enable, with bad copies that must fail
 test-scan-enable:
 	THREADS=$(THREADS) $(PYTHON) tests/scan_enable/scan_enable.py --out $(BUILD)/tests/scan_enable
+
+# directed tests of the frame counter at a time reset, the core reset's release and an ECC_TEST write during a flip,
+# each with release 2.2's RTL as a bad copy that must fail
+test-trigger-time:
+	THREADS=$(THREADS) $(PYTHON) tests/trigger_time/trigger_time.py --out $(BUILD)/tests/trigger_time
+
+test-core-release:
+	THREADS=$(THREADS) $(PYTHON) tests/core_release/core_release.py --out $(BUILD)/tests/core_release
+
+test-ecc-flip:
+	THREADS=$(THREADS) $(PYTHON) tests/ecc_flip/ecc_flip.py --out $(BUILD)/tests/ecc_flip
 
 HANDOFF_RELEASE := 2.2
 
