@@ -472,14 +472,14 @@ Clock structure
 - the capture registers and the frame counter, open in the ``adc_valid`` cycle, in the cycle after an accepted frame, and in the cycle in which the trigger input register holds a time reset
 - the pre-trigger ring's pointer and output register and the ring's entry gates, open in the two cycles of each frame in which the ring writes the frame and copies out the oldest entry, with each entry gate open in the write cycle of its own entry
 - the cluster former and staging, open from ``trg_open`` in the trigger input register while the window is pending, open, draining or discarding
-- the writer, open while a window is open, while a cluster or the event trailer waits to be written, and while an ``ECC_TEST`` flip or a truncation is pending
+- the writer, open while a window is open, while a cluster or the event trailer waits to be written, in the cycle after an ``ECC_TEST`` flip and while a truncation is pending
 - the reader, open from ``rd_start`` in the readout input register until the segment's last word has moved, and for each ECC event
 - the configuration registers, open for every access, read or write, until ``cfg_ack`` has fallen, and for each event that a counter counts
 - each event bank's write port and read port, open in the cycle of an access, so that the macros' clock pins are off the ungated tree
 
 The writer's and the reader's gates are also open while ``rst_n`` is low and at the first edge after its release. Every gate of the partition is open while ``scan_en`` is high.
 
-The writer's ``slot_closed`` register and the ``ECC_TEST`` flip enables are on the ungated tree, so that ``trg_free`` and the store's clear act in the next cycle whatever the gates do.
+The writer's ``slot_closed`` register and the ``ECC_TEST`` flip enables are on the ungated tree, so that ``trg_free`` and the store's clear act in the next cycle whatever the gates do. The register that marks the cycle after an ``ECC_TEST`` write is behind the configuration gate, which is open in the write's cycle and the next.
 
 The top's gates are listed in the next section. Only logic that must see work arrive stays on the ungated trees: the downlink receiver's port register, alignment and push, and the command FIFO's write pointer, the FIFOs' pointer synchronizers and flags, the reset synchronizers, each gate's wake logic, and each partition's trigger, readout and configuration input registers. No function depends on a gate being closed. Every register and clock gate that stays on a partition's ungated tree is placed beside the root with the root gates, because the ungated tree otherwise runs to wherever such a register is placed.
 

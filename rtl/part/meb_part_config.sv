@@ -121,20 +121,25 @@ module meb_part_config (
     end
   end
 
+  // marks the cycle after an ECC_TEST write; the gate is open in the write's cycle (access) and the next (cfg_ack)
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ecc_test_written <= 1'b0;
+    end else begin
+      ecc_test_written <= write && access_addr == 5'h11;
+    end
+  end
+
   // flip enables stay on the free-running clock so the store's clear takes effect in the next cycle. The store
   // reports a flip a cycle late, so the applied flip is masked in that cycle, and a write in the flip's own cycle
   // is kept for the next word. A write in the clear's cycle wins
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flip_enable <= 2'd0;
-      ecc_test_written <= 1'b0;
-    end else begin
-      ecc_test_written <= write && access_addr == 5'h11;
-      if (write && access_addr == 5'h11) begin
-        flip_enable <= access_data[13:12];
-      end else if (ecc_test_used && !ecc_test_written) begin
-        flip_enable <= 2'd0;
-      end
+    end else if (write && access_addr == 5'h11) begin
+      flip_enable <= access_data[13:12];
+    end else if (ecc_test_used && !ecc_test_written) begin
+      flip_enable <= 2'd0;
     end
   end
 
