@@ -6,13 +6,23 @@ open_stage
 # own; the tool's hook turns the skew and slew bounds into its own options
 set clock_tree_options {}
 run_hook clock_tree
+if {[info exists cts_buffers]} {
+    lappend clock_tree_options -buf_list $cts_buffers
+}
 if {[info exists clock_trunk]} {
     source [file join [file dirname [info script]] $clock_trunk]
     detach_trunk_pins
 }
+if {[info exists free_branch]} {
+    source [file join [file dirname [info script]] $free_branch]
+    detach_free_pins
+}
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$clock_tree_options
 if {[info exists clock_trunk]} {
     build_trunk
+}
+if {[info exists free_branch]} {
+    build_free_branch
 }
 
 # The tree builder leaves the root gates on the clock port's own net. Where they take it
@@ -43,6 +53,11 @@ set ::clock_tree_built 1
 read_constraints
 if {[info exists clock_trunk]} {
     balance_trunk
+    detailed_placement
+    check_placement
+}
+if {[info exists free_branch]} {
+    balance_free_branch
     detailed_placement
     check_placement
 }

@@ -66,6 +66,15 @@ set cts_cluster_size 8
 set cts_max_skew 0.15
 set cts_max_sink_slew 0.22
 set clock_gate_buffer sg13g2_buf_8
+# buffers only: where the rows had room, the tree builder met its leaf aim with pairs of
+# small inverters, which count two cells where a buffer counts one
+set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# the registers on the free clock get a branch of their own (meb_part.free_branch.tcl)
+set free_branch meb_part.free_branch.tcl
+set free_branch_clock clk_core
+set free_branch_leaf sg13g2_buf_1
+set free_branch_delay sg13g2_dlygate4sd3_1
+set free_branch_trim sg13g2_dlygate4sd1_1
 
 # repair after the tree; the SRAMs ask up to 0.35 ns of hold at the fast corner
 # the margin only covers the change from estimated to routed wires: the routed ECO holds the
