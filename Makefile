@@ -129,7 +129,8 @@ $(BUILD)/$(1)/layout/$(2).odb: $(BUILD)/$(1)/layout/$(2).stamp
 $(BUILD)/$(1)/layout/$(2).def: $(BUILD)/$(1)/layout/$(2).odb
 	@test -f $$@
 
-$(BUILD)/$(1)/layout/$(2).stamp: $(3) $(4) flow/common.tcl flow/$(1).cfg.tcl $(wildcard flow/$(1).trunk.tcl) $(SDC_$(1)) $(wildcard tools/hooks/*.tcl) \
+$(BUILD)/$(1)/layout/$(2).stamp: $(3) $(4) flow/common.tcl flow/$(1).cfg.tcl $(wildcard flow/$(1).trunk.tcl flow/$(1).free_branch.tcl) $(SDC_$(1)) \
+		$(wildcard tools/hooks/*.tcl) \
 		$(BUILD)/platform/ihp/platform.tcl $(KIT_FILES_ihp) $(BLOCK_VIEWS_$(1)) FORCE
 	@$$(call stamp,$$@,$$^)
 endef
@@ -428,7 +429,7 @@ test-core-release:
 test-ecc-flip:
 	THREADS=$(THREADS) $(PYTHON) tests/ecc_flip/ecc_flip.py --out $(BUILD)/tests/ecc_flip
 
-HANDOFF_RELEASE := 2.2
+HANDOFF_RELEASE := 2.3
 
 # hand-off views, read last since its rules use the variables above
 include handoff.mk

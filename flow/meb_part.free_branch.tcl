@@ -1,7 +1,7 @@
 # The registers on the partition's free clk_core (the input registers, the capture block's
 # counters, the configuration's event pulses) sit beside the clock port and must see the edge
 # when the registers behind the gates do, about 1.8 ns later. Balanced by the tree builder,
-# their branch took 15 to 47 cells from layout to layout, all toggling in every cycle. They
+# the ungated tree took 16 to 47 cells from layout to layout, all toggling in every cycle. They
 # leave the port's net before the tree is built and get a branch of their own: a chain of
 # delay cells from the port and a leaf buffer for each group of them.
 
