@@ -483,7 +483,7 @@ The writer's ``slot_closed`` register and the ``ECC_TEST`` flip enables are on t
 
 The top's gates are listed in the next section. Only logic that must see work arrive stays on the ungated trees: the downlink receiver's port register, alignment and push, and the command FIFO's write pointer, the FIFOs' pointer synchronizers and flags, the reset synchronizers, each gate's wake logic, and each partition's trigger, readout and configuration input registers. No function depends on a gate being closed. Every register and clock gate that stays on a partition's ungated tree is placed beside the root with the root gates, because the ungated tree otherwise runs to wherever such a register is placed.
 
-Layout builds the branch to the registers on a partition's ungated tree itself (``flow/meb_part.free_branch.tcl``). They must see the edge when the registers behind the gates do, about 1.8 ns after the clock pin, and the tree builder balanced them with a chain of 15 to 47 cells, whose size changed from one layout to the next and moved the idle share with it. The registers leave the clock pin's net before the tree is built and get a chain of delay cells from the pin and a leaf buffer for each eight of them. The chain holds as many delay cells, and then smaller trim cells, as bring the mean arrival at these registers nearest the mean arrival at the other registers at the slow and the fast corner, so its size follows the tree's latency alone. The tree is built of buffers only, since in layouts whose rows had room the tree builder met its leaf slew with pairs of small inverters, which count two cells where a buffer counts one.
+Layout builds the branch to the registers on a partition's ungated tree itself (``flow/meb_part.free_branch.tcl``). They must see the edge when the registers behind the gates do, about 1.8 ns after the clock pin, and the tree builder balanced them with chains on the ungated tree whose size changed from one layout to the next, between 16 and 47 cells with those ahead of the root gates, and moved the idle share with it. The registers leave the clock pin's net before the tree is built and get a chain of delay cells from the pin and a leaf buffer for each eight of them. The chain holds as many delay cells, and then smaller trim cells, as bring the mean arrival at these registers nearest the mean arrival at the other registers at the slow and the fast corner, so its size follows the tree's latency alone. The tree is built of buffers only, since in layouts whose rows had room the tree builder met its leaf slew with pairs of small inverters, which count two cells where a buffer counts one.
 
 Clock gates of the top
 ~~~~~~~~~~~~~~~~~~~~~~

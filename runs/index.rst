@@ -172,6 +172,26 @@ Partition ``meb_part``
      - 0
      - about 521,800
      - -
+   * - 024
+     - release 2.3: mended RTL, the free registers' clock branch built by the flow, the tree of buffers only (idle share 15.1% to 15.3%, over 15%)
+     - hold ECO, final
+     - +0.779 / 0
+     - +0.091
+     - +0.798 / +0.089
+     - -
+     - 0
+     - 532,290
+     - 52.04%
+   * - 024
+     - the mended RTL with release 2.2's flow (not kept: idle share 15.4%, 21,611 placed cells)
+     - hold ECO, final
+     - +1.015 / 0
+     - +0.080
+     - not run
+     - -
+     - 0
+     - not read
+     - -
 
 
 Top ``meb_top``
@@ -351,6 +371,16 @@ Top ``meb_top``
      - 0
      - -
      - -
+   * - 024
+     - release 2.3 on its partition: one core reset synchronizer with a release register for the top and each partition, bypasses written as gates
+     - hold ECO, final
+     - +1.037 / 0
+     - +0.090
+     - +1.133 / +0.087
+     - -
+     - 0
+     - 176,987
+     - 87.67%
 
 
 The top's utilization counts the four partitions as macros, so it is only reported.
@@ -511,5 +541,9 @@ Sign-off runs
      - release 2.2 rebuilt by ``make -k signoff``, equal to the project's build
      - all, with ``record`` compared
      - SIGNOFF OPEN at both levels (28 and 29 checks passed, ``record`` included; the partition's goals and the top's ``levels`` open), every target script passed, ``make handoff`` passed at ``672f323`` (023)
+   * - ``meb_part`` and ``meb_top``, release 2.3
+     - the layouts of ``runs/024``, built in the project's build folder
+     - all, ``--record``, the top's run started after the partition's had ended
+     - SIGNOFF OPEN at both levels: the partition's goals (placed cells, cell area) open and 28 checks passed, the top's ``levels`` open and 29 passed (024)
 
-The sign-off folders are ``build/signoff_runs/RUN``. ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the whole runs on release 2.2's layouts. A run of the timing and layout groups took 5 to 10 minutes on the shared machine. The flow itself took about 90 s for the partition and 90 s for the top, from the floorplan to the GDS and views, with four to eight threads.
+The sign-off folders are ``build/signoff_runs/RUN``. ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the whole runs on release 2.3's layouts. A run of the timing and layout groups took 5 to 10 minutes on the shared machine. The flow itself took about 90 s for the partition and 90 s for the top, from the floorplan to the GDS and views, with four to eight threads.
