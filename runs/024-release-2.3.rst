@@ -219,6 +219,13 @@ Sign-off runs
 
 The partition's run with ``--record`` on the release layouts gave ``SIGNOFF OPEN meb_part (not signed off): 28 passed; open: goals``, the goals' rows of ``signoff/pending`` (placed cells 21,898 against 21,300, cell area 532,290 against 526,000 um2). The top's run, started after the partition's had ended, gave ``SIGNOFF OPEN meb_top (not signed off): 29 passed; open: levels``, because its ``levels`` check reads the partition's open run; its own goals passed (10,031 placed cells against 10,300). Sign-off's mutant check passed at both levels, the top's control logic at its bar (14 of 20 against 70%; 15 of 20 in release 2.2). The partition's clock check read 144.4 ps at the typical corner at ``open_slot[1]``, one of the free registers, against its bar of 150 ps.
 
+Landing check and hand-off
+--------------------------
+
+Release 2.3 is commit ``1259cd9``. The landing check (``.ci/run``, the README's ``make test``) passed with an empty home folder on a clean export of ``f80d20d``, whose build inputs, tests and scripts equal the release commit's (the release commit adds the recorded figures, the pending rows and documents), in 29 minutes, the three directed tests of this release among them. ``make handoff`` in the project's build at ``1259cd9`` delivered release 2.3: 30 files, the manifest naming both runs as OPEN with their open checks (``goals`` at the partition, ``levels`` at the top).
+
+``make -k -j3 signoff`` in a fresh clone of ``1259cd9`` was started and stopped while the partition's sign-off ran, because with the capture test, which takes over an hour on this machine, it could not end within the session. The layouts were therefore not rebuilt and compared in a clean clone for this release. They were built twice from the same inputs in the project's build, in a scratch copy and then by ``make``, and the two final DEF files of the partition are equal.
+
 Not done and weaknesses
 -----------------------
 
@@ -229,4 +236,5 @@ Not done and weaknesses
 - The top's mutant check passed its control bar with no margin (14 of 20 at 70%).
 - The partition's and the top's pins moved along their north edges with the new synthesis (``doc/integration_pins_meb_part.rst`` and ``doc/integration_pins_meb_top.rst``), so a chip floorplan built on release 2.2's pin tables must take the new ones.
 - The directed tests check the event trailers and ``FRAME_COUNT`` with ``adc_data`` at zero (no clusters) and the ``ECC_TEST`` flips at the bank write port only, with the events rejected, so the reader's correction of the flipped words is not checked there. The core release test models a first stage that resolves late, never early.
+- ``make capture-test`` did not finish in the release's checks: the first run was stopped to give the second more threads, and its result is recorded below only if it ended before the session did.
 - G20 stays open, and ``reset_crossings`` stays in ``signoff/pending``: signoff 1.6d's help still lists reset-domain crossings as not judged. The new release registers are cleared by ``rst_core_n`` and take the synchronizer's output as data; ``make check-reset-crossings`` passes on them (0 of 8 path groups unprotected at the top).
