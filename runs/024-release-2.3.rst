@@ -233,7 +233,7 @@ Not done and weaknesses
 - The partition's placed-cell and cell-area goals of release 2.0 stay missed (21,898 against 21,300 and 532,290 against 526,000 um2), in ``signoff/pending``, so the partition's sign-off is SIGNOFF OPEN and the top's ``levels`` with it. The block is not signed off.
 - The free registers' leaf buffers (``sg13g2_buf_1`` for up to eight flops) give the worst clock slew, 0.225 ns at the slow corner, inside the limit of 0.25 ns but over the tree's sink target of 0.22 ns, and sign-off's typical-corner reading of 144.4 ps leaves 5.6 ps to its bar.
 - Setup at the partition fell from +1.024 to +0.798 ns (the SRAM read path, ``u_store.u_bank0.u_lo.u_macro/B_DOUT[14]`` to ``rd_data[14]``), and the hold cells rose by 130 in the partition and 68 at the top, with the later register tree.
-- The top's mutant check passed its control bar with no margin (14 of 20 at 70%).
+- The top's mutant check passed its control bar with no margin (14 of 20 at 70%), and its survivors were not answered for this release. Two are in the mended logic. Survivor 11 (``meb_part_config.sv:141``, the clear of the flip bits ignoring a write in the flip's cycle) is not caught by ``tests/ecc_flip`` either: run as a bad copy it passed, because every second flip of that bench lands on a data word that another data word follows, and the write is then applied before the clear. A bench with clusters of one data word would reach it; it was not written. Survivor 104 (``ecc_test_written`` without a reset) can change nothing at the ports, by reasoning and not by proof: the marker acts only in the cycle after a flip, a flip needs an ``ECC_TEST`` write, and that write sets the marker. The others are in logic that this release did not change: 2 (a ring entry's ``filled`` bit, answered in the Mutants section), 20 (``merge_wr_rst_n`` without ``rst_core_core_n``, which the copy ``rst_up_core_n`` already holds low outside test mode, since the core reset clears it), 24 (``reset_done``, answered there), 91 (the reader's reads ahead, answered there), 92 and 97 (the window's discard state held), 95 (a lane's assembly case) and 107 (``event_truncated`` without a reset). The partition's survivors are 7, 9, 20, 93 and 97.
 - The partition's and the top's pins moved along their north edges with the new synthesis (``doc/integration_pins_meb_part.rst`` and ``doc/integration_pins_meb_top.rst``), so a chip floorplan built on release 2.2's pin tables must take the new ones.
 - The directed tests check the event trailers and ``FRAME_COUNT`` with ``adc_data`` at zero (no clusters) and the ``ECC_TEST`` flips at the bank write port only, with the events rejected, so the reader's correction of the flipped words is not checked there. The core release test models a first stage that resolves late, never early.
 - ``make capture-test`` did not finish in the release's checks: the first run was stopped to give the second more threads, and its result is recorded below only if it ended before the session did.
