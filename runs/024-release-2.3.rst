@@ -222,7 +222,7 @@ The partition's run with ``--record`` on the release layouts gave ``SIGNOFF OPEN
 Landing check and hand-off
 --------------------------
 
-Release 2.3 is commit ``1259cd9``. The landing check (``.ci/run``, the README's ``make test``) passed with an empty home folder on a clean export of ``f80d20d``, whose build inputs, tests and scripts equal the release commit's (the release commit adds the recorded figures, the pending rows and documents), in 29 minutes, the three directed tests of this release among them. ``make handoff`` in the project's build at ``1259cd9`` delivered release 2.3: 30 files, the manifest naming both runs as OPEN with their open checks (``goals`` at the partition, ``levels`` at the top).
+Release 2.3 is commit ``1259cd9``. The landing check (``.ci/run``, the README's ``make test``) passed with an empty home folder on a clean export of ``f80d20d``, whose build inputs, tests and scripts equal the release commit's (the release commit adds the recorded figures, the pending rows and documents), in 29 minutes, the three directed tests of this release among them, and again on a clean export of ``ee531d6``, which adds records only, in 31 minutes. ``make handoff`` in the project's build at ``1259cd9`` delivered release 2.3: 30 files, the manifest naming both runs as OPEN with their open checks (``goals`` at the partition, ``levels`` at the top).
 
 ``make -k -j3 signoff`` in a fresh clone of ``1259cd9`` was started and stopped while the partition's sign-off ran, because with the capture test, which takes over an hour on this machine, it could not end within the session. The layouts were therefore not rebuilt and compared in a clean clone for this release. They were built twice from the same inputs in the project's build, in a scratch copy and then by ``make``, and the two final DEF files of the partition are equal.
 
