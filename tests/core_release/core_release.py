@@ -173,7 +173,7 @@ def read_log(path):
             found["shown"].append(line.strip())
         elif fields == ["DONE"]:
             finished = True
-        elif re.match(r"^(\S+:\d+|poppy): warning: ", line):
+        elif re.match(r"^(\S+:\d+|[\w-]+): warning: ", line):
             found["notes"].append(line.strip())
         else:
             found["other"].append(line.rstrip())
