@@ -93,13 +93,22 @@ CONFIG_2_2 = [
      "  assign ecc_test = {ecc_test_fields[13:12], flip_enable, ecc_test_fields[11:0]};\n"),
 ]
 
+# the clear of the flip bits ignoring a write in the flip's cycle
+CLEAR_IGNORES_WRITE = [
+    (CONFIG,
+     "    end else if (ecc_test_used && !ecc_test_written) begin\n      flip_enable <= 2'd0;\n",
+     "    end else if (ecc_test_used) begin\n      flip_enable <= 2'd0;\n"),
+]
+
 # bad copies, each of which must fail
 COPIES = {
     "release_2_2": WRITER_2_2 + CONFIG_2_2,
     "writer_of_release_2_2": WRITER_2_2,
     "config_of_release_2_2": CONFIG_2_2,
+    "clear_ignores_write": CLEAR_IGNORES_WRITE,
 }
 
+PHASES = ["burst", "single"]
 CLASSES = ["same_cycle", "next_cycle", "later", "replaced"]
 TIMINGS = ["same_cycle", "next_cycle"]
 
@@ -116,6 +125,12 @@ moves both against clk_core. With the 25 ns step of the downlink this spreads th
 around the aim. After the burst the bench reads ECC_TEST and writes 0xC000 (no target, no flips). Five pairs go into
 each window, the window's slot is then rejected, and the next window opens.
 
+A second phase (single) follows with the same pairs and aim, but in every 16 frames only one drawn channel is above
+threshold, for one to four frames, so that each burst is a single data word followed by its cluster trailer and
+then no data word for about 190 cycles. A second write carried out in the flip's cycle or later must then wait for
+the next burst's data word, so the bench lets that burst pass before the readback and the clear. Two to four pairs
+go into each window of this phase, as the window's last burst is kept for a pending flip.
+
 Inside the partition the bench watches the configuration block's writes, the writer's words, inject and
 ecc_test_used, and the words at the banks' write port against its own SEC-DED code. A reference gives each word the
 flips pending at its start, where a write of ECC_TEST applies from the next cycle on, and every written word's flips
@@ -124,13 +139,17 @@ must match. Each pair is classed by its second write: in the cycle in which the 
 (replaced, where the interface leaves only the second flip to apply). Bit 3 must be flipped in exactly one data word,
 the first written after the first write, except in replaced pairs, and bit 9 in exactly one, the first data word
 written after the second write. Every readback must show 0x4240, the second write with bits 13:12 clear. Both
-same_cycle and next_cycle must be reached, and the uplink may carry only readbacks and link idle words.
+same_cycle and next_cycle must be reached in each phase, and the uplink may carry only readbacks and link idle
+words.
 
 The merge FIFO's macros start unknown, so a_frame_gate_read is turned off until the first readback, as its comparison
 of their output with the capture register's copy fails in four states before the macros are written.
 
-Each bad copy in COPIES replaces the text of rtl/part/meb_writer.sv and meb_part_config.sv with release 2.2's text,
-both files in release_2_2 and one of them in the other two, and must fail on the same stimulus."""
+Each bad copy in COPIES must fail on the same stimulus. Three replace the text of rtl/part/meb_writer.sv and
+meb_part_config.sv with release 2.2's text, both files in release_2_2 and one of them in the other two. In
+clear_ignores_write the configuration block clears the flip bits in the cycle after a flip even where ECC_TEST was
+written in the flip's cycle, which only the single phase can show: in the burst phase the next data word follows
+at once and takes the second flip before the clear."""
 
 
 def bad_copies(out):
@@ -168,10 +187,10 @@ def read_log(path):
         fields = line.split()
         if not fields:
             continue
-        if fields[0] == "PAIRS" and len(fields) == 4:
-            found["pairs"][fields[1]] = (int(fields[2]), int(fields[3]))
-        elif fields[0] == "TIMING" and len(fields) == 4:
-            found["timing"][fields[1]] = (int(fields[2]), int(fields[3]))
+        if fields[0] == "PAIRS" and len(fields) == 5:
+            found["pairs"][fields[1], fields[2]] = (int(fields[3]), int(fields[4]))
+        elif fields[0] == "TIMING" and len(fields) == 5:
+            found["timing"][fields[1], fields[2]] = (int(fields[3]), int(fields[4]))
         elif fields[0] in ("WORDS", "READBACKS") and len(fields) == 3:
             found[fields[0].lower()] = (int(fields[1]), int(fields[2]))
         elif fields[0] == "WRITES" and len(fields) == 3:
@@ -191,7 +210,8 @@ def read_log(path):
     if not finished or any(key not in found for key in ("errors", "words", "readbacks", "writes")):
         tail = "\n  ".join(pathlib.Path(path).read_text(errors="replace").splitlines()[-10:])
         raise gatesim.CannotRun(f"{path}: the simulation did not finish\n  {tail}")
-    if sorted(found["pairs"]) != sorted(CLASSES) or sorted(found["timing"]) != sorted(TIMINGS):
+    if (sorted(found["pairs"]) != sorted((phase, name) for phase in PHASES for name in CLASSES)
+            or sorted(found["timing"]) != sorted((phase, name) for phase in PHASES for name in TIMINGS)):
         raise gatesim.CannotRun(f"{path}: the bench's classes differ from the script's lists")
     return found
 
@@ -234,12 +254,15 @@ def failures(found):
         lines.append(f"{found['errors']} bench errors")
     if found["simulator"]:
         lines.append(f"simulator: {found['simulator'][0]}")
-    for name in TIMINGS:
-        if sum(found["timing"][name]) == 0:
-            lines.append(f"{name} never reached")
-    checked, missed = [sum(values) for values in zip(*found["pairs"].values())]
-    if checked == 0 or missed:
-        lines.append(f"{missed} of {checked} pairs failed")
+    for phase in PHASES:
+        for name in TIMINGS:
+            if sum(found["timing"][phase, name]) == 0:
+                lines.append(f"{name} never reached in the {phase} phase")
+        checked, missed = [sum(found["pairs"][phase, name][i] for name in CLASSES) for i in (0, 1)]
+        if checked == 0:
+            lines.append(f"no pair in the {phase} phase")
+        elif missed:
+            lines.append(f"{missed} of {checked} pairs failed in the {phase} phase")
     expected, seen = found["readbacks"]
     if expected == 0 or seen != expected:
         lines.append(f"{seen} of {expected} readbacks")
@@ -251,7 +274,8 @@ def failures(found):
 def main():
     parser = argparse.ArgumentParser(description=DESCRIPTION, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--out", help="work folder (default build/tests/ecc_flip)")
-    parser.add_argument("--windows", type=int, default=40, help="windows of five pairs each (default 40)")
+    parser.add_argument("--windows", type=int, default=40, help="windows of the burst phase (default 40)")
+    parser.add_argument("--single", type=int, default=40, help="windows of the single phase (default 40)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--aim", type=float, default=0.8,
                         help="core cycles after a burst's first at which the second write is aimed (default 0.8)")
@@ -259,7 +283,7 @@ def main():
     out = pathlib.Path(args.out or ROOT / "build/tests/ecc_flip").resolve()
     out.mkdir(parents=True, exist_ok=True)
     start = time.time()
-    plusargs = [f"+seed={args.seed}", f"+windows={args.windows}", f"+aim={args.aim}"]
+    plusargs = [f"+seed={args.seed}", f"+windows={args.windows}", f"+single={args.single}", f"+aim={args.aim}"]
 
     try:
         if not HOOK.exists():
@@ -285,12 +309,13 @@ def main():
     digests = ", ".join(f"{path} {hashlib.sha256((ROOT / path).read_bytes()).hexdigest()[:12]}"
                         for path in (WRITER, CONFIG))
     print(f"rtl: {digests}; bench: {BENCH}")
-    print(f"stimulus: {args.windows} windows of 5 pairs (seed {args.seed}, aim {args.aim} cycles); "
+    print(f"stimulus: {args.windows} burst windows of 5 pairs and {args.single} single windows of 2 to 4 "
+          f"(seed {args.seed}, aim {args.aim} cycles); "
           f"{len(runs)} runs on {threads} threads, {time.time() - start:.1f} s in all")
     for note in good["notes"]:
         print(f"  simulator: {note}")
 
-    print(f"  {'run':24} {'exit':>4} {'errors':>6} " + " ".join(f"{name:>12}" for name in CLASSES)
+    print(f"  {'run':24} {'exit':>4} {'errors':>6} {'phase':>6} " + " ".join(f"{name:>12}" for name in CLASSES)
           + f" {'readbacks':>10} {'s':>5}  result")
     failed = False
     for name, found in results.items():
@@ -302,16 +327,23 @@ def main():
             good_run = bool(reasons)
             verdict = "fails as it must" if good_run else "PASSES (missed)"
         failed = failed or not good_run
-        classes = " ".join(f"{found['pairs'][c][0] - found['pairs'][c][1]:>5}/{found['pairs'][c][0]:<6}"
-                           for c in CLASSES)
         expected, seen = found["readbacks"]
-        print(f"  {name:24} {found['exit']:>4} {found['errors']:>6} {classes} {seen:>4}/{expected:<5} "
-              f"{found['seconds']:>5.1f}  {verdict}")
+        for phase in PHASES:
+            pairs = found["pairs"]
+            classes = " ".join(f"{pairs[phase, c][0] - pairs[phase, c][1]:>5}/{pairs[phase, c][0]:<6}"
+                               for c in CLASSES)
+            if phase == PHASES[0]:
+                print(f"  {name:24} {found['exit']:>4} {found['errors']:>6} {phase:>6} {classes} "
+                      f"{seen:>4}/{expected:<5} {found['seconds']:>5.1f}  {verdict}")
+            else:
+                print(f"  {'':24} {'':>4} {'':>6} {phase:>6} {classes}")
     print("  (pairs passed / pairs of each class)")
 
     print(f"  {'timing reached':24} {'no idle byte':>13} {'one idle byte':>14}")
-    for name in TIMINGS:
-        print(f"  {name:24} {good['timing'][name][0]:>13} {good['timing'][name][1]:>14}")
+    for phase in PHASES:
+        for name in TIMINGS:
+            print(f"  {phase + ' ' + name:24} {good['timing'][phase, name][0]:>13} "
+                  f"{good['timing'][phase, name][1]:>14}")
     data_words, other_words = good["words"]
     print(f"  rtl: {data_words} data words and {other_words} other words checked at the bank port, "
           f"{good['writes'][0]} configuration writes, mean latency {good['writes'][1]:.1f} ns")
@@ -325,7 +357,7 @@ def main():
             print(f"    {line}")
 
     missed = [name for name in COPIES if not failures(results[name])]
-    reached = ", ".join(f"{name} {sum(good['timing'][name])}" for name in TIMINGS)
+    reached = ", ".join(f"{phase} {name} {sum(good['timing'][phase, name])}" for phase in PHASES for name in TIMINGS)
     pairs = sum(checked for checked, _ in good["pairs"].values())
     verdict = "FAIL" if failed else "PASS"
     print(f"{verdict} ecc flip: {good['errors']} errors in {pairs} pairs ({reached}); "

@@ -8,8 +8,9 @@ module flip_bench;
   localparam real UP_PERIOD = 12.5;
   localparam real DN_PERIOD = 25.0;
 
-  // at full occupancy every lane closes a capped cluster in the same frame, so the writer's data words come in
-  // bursts of eight clusters, one burst in 16 frames and six in a window of 96 frames
+  // At full occupancy every lane closes a capped cluster in the same frame, so the writer's data words come in
+  // bursts of eight clusters, one burst in 16 frames and six in a window of 96 frames. The single phase keeps the
+  // 16-frame period with one short cluster, so that each burst is one data word and its trailer.
   localparam int BURST_CYCLES = CLUSTER_MAX * FRAME_CYCLES;
   localparam int BURSTS = WINDOW_MAX / CLUSTER_MAX;
   localparam int GAP_CYCLES = 24;
@@ -28,6 +29,11 @@ module flip_bench;
   localparam int LATER = 2;
   localparam int REPLACED = 3;
   localparam string CLASSES [4] = '{"same_cycle", "next_cycle", "later", "replaced"};
+
+  // stimulus phases
+  localparam int BURST = 0;
+  localparam int SINGLE = 1;
+  localparam string PHASES [2] = '{"burst", "single"};
 
   logic         clk_core = 1'b0;
   logic         clk_up = 1'b0;
@@ -77,7 +83,8 @@ module flip_bench;
 
   // run control
   int unsigned seed;
-  int windows;
+  int windows [2];
+  int phase = BURST;
   int errors = 0;
   int shown = 0;
 
@@ -123,15 +130,33 @@ module flip_bench;
     join_none
   endtask
 
-  // full occupancy in the partition under test, below threshold in the others
+  // Samples of the partition under test; the others stay below threshold. The burst phase has every channel above
+  // threshold. The single phase raises one channel for one to four frames in every 16, so that each cluster is a
+  // single data word. Its runs end at the same frame of the 16, and the channel, drawn for each window, changes
+  // only at the start of a period, since the writer's cycle of a cluster depends on its channel.
   int frame_phase = 0;
+  int frame_number = 0;
+  int single_channel = 0;
+  int next_channel = 0;
+  int single_run = 0;
   int unsigned sample_random = 1;
 
   always @(negedge clk_core) begin
     frame_phase = (frame_phase + 1) % FRAME_CYCLES;
     adc_valid = frame_phase == 0 ? 4'hF : 4'h0;
     if (adc_valid[PART]) begin
-      for (int c = 0; c < CHANNELS; c++) adc_data[80*PART + 10*c +: 10] = 10'(256 + xorshift(sample_random) % 768);
+      if (frame_number % CLUSTER_MAX == 0) begin
+        single_channel = next_channel;
+        single_run = 1 + xorshift(sample_random) % 4;
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (phase == BURST || (c == single_channel && frame_number % CLUSTER_MAX >= 4 - single_run
+                               && frame_number % CLUSTER_MAX < 4))
+          adc_data[80*PART + 10*c +: 10] = 10'(256 + xorshift(sample_random) % 768);
+        else
+          adc_data[80*PART + 10*c +: 10] = '0;
+      end
+      frame_number++;
     end
   end
 
@@ -226,8 +251,9 @@ module flip_bench;
   int count_second [$];
   int pair_class [$];
   int pair_idle [$];
+  int pair_phase [$];
   int idle_sent [$];
-  int timing [2][2] = '{'{0, 0}, '{0, 0}};
+  int timing [2][2][2] = '{default: 0};
   int data_words = 0;
   int other_words = 0;
 
@@ -281,14 +307,15 @@ module flip_bench;
       count_second.push_back(0);
       pair_class.push_back(-1);
       pair_idle.push_back(idle_sent.size() > 0 ? idle_sent.pop_front() : 0);
+      pair_phase.push_back(phase);
     end else if (value == SECOND && pair >= 0) begin
       pair_second[pair] = core_cycle;
       if (store_inject === 1'b1) begin
         pair_class[pair] = SAME;
-        timing[SAME][pair_idle[pair]]++;
+        timing[pair_phase[pair]][SAME][pair_idle[pair]]++;
       end else if (store_used === 1'b1) begin
         pair_class[pair] = NEXT;
-        timing[NEXT][pair_idle[pair]]++;
+        timing[pair_phase[pair]][NEXT][pair_idle[pair]]++;
       end else if (pending[0]) begin
         pair_class[pair] = REPLACED;
       end else begin
@@ -380,9 +407,21 @@ module flip_bench;
     send_write(ECC_ADDRESS, SECOND);
   endtask
 
-  // the pair's readback and the clear, once the burst has passed
-  task automatic finish_pair();
+  // The pair's readback and the clear, once the burst has passed. In the single phase a second flip that came
+  // after the burst's data word is still pending, so the next burst is let through first to take it.
+  task automatic finish_pair(inout int burst, input logic [7:0] number);
+    bit found;
     #(BURST_LENGTH * CORE_PERIOD);
+
+    // writes still on their way
+    for (int i = 0; i < 100 && write_sent.size() > 0; i++) @(negedge clk_core);
+    if (phase == SINGLE && pending != 2'b00) begin
+      next_burst(found, BURST_CYCLES + 40);
+      if (!found) fail($sformatf("window %0d: no burst for the pending flip after burst %0d", number, burst));
+      burst++;
+      #(BURST_LENGTH * CORE_PERIOD);
+    end
+
     send('{CMD_READ, ECC_ADDRESS});
     readbacks_expected++;
     send_write(ECC_ADDRESS, CLEAR);
@@ -396,24 +435,26 @@ module flip_bench;
       fail($sformatf("window %0d: no burst of data words", number));
       return;
     end
-    for (int burst = 1; burst < BURSTS; burst++) begin
+    // the single phase keeps the window's last burst for a pending flip
+    for (int burst = 1; burst < BURSTS - phase; burst++) begin
       send_pair(aim);
       next_burst(found, BURST_CYCLES + 40);
       if (!found) begin
         fail($sformatf("window %0d: burst %0d did not come", number, burst));
         return;
       end
-      finish_pair();
+      finish_pair(burst, number);
     end
     wait (part_closed != 4'h0);
     #200.0;
     send('{CMD_L2_REJECT, number});
     wait (part_closed == 4'h0);
+    if (phase == SINGLE) next_channel = next_random() % CHANNELS;
   endtask
 
   function automatic void summary();
-    int count [4] = '{0, 0, 0, 0};
-    int failed [4] = '{0, 0, 0, 0};
+    int count [2][4] = '{default: 0};
+    int failed [2][4] = '{default: 0};
     int unclassed = 0;
     for (int i = 0; i <= pair; i++) begin
       bit good;
@@ -430,21 +471,25 @@ module flip_bench;
       // the writer's inject and ecc_test_used must agree with the reference's flip
       if (pair_class[i] == SAME) good = good && expect_first[i] == pair_second[i];
       if (pair_class[i] == NEXT) good = good && expect_first[i] == pair_second[i] - 1;
-      count[pair_class[i]]++;
+      count[pair_phase[i]][pair_class[i]]++;
       if (!good) begin
-        failed[pair_class[i]]++;
-        if (failed[pair_class[i]] <= 2)
-          $display("PAIR %0d %s: writes in cycles %0d and %0d, bit A in %0d words (cycle %0d, expected %0d), %s",
-                   i, CLASSES[pair_class[i]], pair_first[i], pair_second[i], count_first[i], seen_first[i],
-                   expect_first[i], $sformatf("bit B in %0d words (cycle %0d, expected %0d)", count_second[i],
-                                              seen_second[i], expect_second[i]));
+        failed[pair_phase[i]][pair_class[i]]++;
+        if (failed[pair_phase[i]][pair_class[i]] <= 2)
+          $display("PAIR %0d %s %s: writes in cycles %0d and %0d, %s, %s", i, PHASES[pair_phase[i]],
+                   CLASSES[pair_class[i]], pair_first[i], pair_second[i],
+                   $sformatf("bit A in %0d words (cycle %0d, expected %0d)", count_first[i], seen_first[i],
+                             expect_first[i]),
+                   $sformatf("bit B in %0d words (cycle %0d, expected %0d)", count_second[i], seen_second[i],
+                             expect_second[i]));
         errors++;
       end
     end
-    for (int c = 0; c < 4; c++) $display("PAIRS %s %0d %0d", CLASSES[c], count[c], failed[c]);
+    for (int s = 0; s < 2; s++) begin
+      for (int c = 0; c < 4; c++) $display("PAIRS %s %s %0d %0d", PHASES[s], CLASSES[c], count[s][c], failed[s][c]);
+      $display("TIMING %s same_cycle %0d %0d", PHASES[s], timing[s][SAME][0], timing[s][SAME][1]);
+      $display("TIMING %s next_cycle %0d %0d", PHASES[s], timing[s][NEXT][0], timing[s][NEXT][1]);
+    end
     if (unclassed > 0) fail($sformatf("%0d pairs without a second write", unclassed));
-    $display("TIMING same_cycle %0d %0d", timing[SAME][0], timing[SAME][1]);
-    $display("TIMING next_cycle %0d %0d", timing[NEXT][0], timing[NEXT][1]);
     $display("WORDS %0d %0d", data_words, other_words);
     $display("WRITES %0d %0.2f", writes_seen, latency_sum / latency_count);
     $display("READBACKS %0d %0d", readbacks_expected, readbacks_seen);
@@ -452,8 +497,9 @@ module flip_bench;
 
   initial begin
     real aim;
-    if (!$value$plusargs("seed=%d", seed) || !$value$plusargs("windows=%d", windows)) $fatal(1, "missing plusargs");
-    if (!$value$plusargs("aim=%f", aim)) $fatal(1, "missing plusargs");
+    if (!$value$plusargs("seed=%d", seed) || !$value$plusargs("aim=%f", aim)) $fatal(1, "missing plusargs");
+    if (!$value$plusargs("windows=%d", windows[BURST]) || !$value$plusargs("single=%d", windows[SINGLE]))
+      $fatal(1, "missing plusargs");
 
     // The merge FIFO's macros hold unknown words until they are written, and a_frame_gate_read compares their
     // output with the capture register's copy, so it fails in four states until the first readback
@@ -479,7 +525,12 @@ module flip_bench;
     send_write(ECC_ADDRESS, CLEAR);
     #((PRETRIG_DEPTH + 4) * FRAME_CYCLES * CORE_PERIOD);
 
-    for (int w = 0; w < windows; w++) one_window(8'(16 + w), aim);
+    for (int w = 0; w < windows[BURST]; w++) one_window(8'(16 + w), aim);
+
+    // the ring is refilled with the single phase's samples before its first window
+    phase = SINGLE;
+    #((PRETRIG_DEPTH + 4) * FRAME_CYCLES * CORE_PERIOD);
+    for (int w = 0; w < windows[SINGLE]; w++) one_window(8'(16 + windows[BURST] + w), aim);
 
     #2000.0;
     if (write_sent.size() > 0) fail($sformatf("%0d writes were not carried out", write_sent.size()));
