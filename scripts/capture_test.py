@@ -1275,7 +1275,8 @@ def main():
         index = {gate: number for number, gate in enumerate(order)}
         wanted = {(index[gate], value) for gate in order for value in (0, 1) if gate not in proved[value]}
         rounds = 0
-        while loaded < args.patterns:
+        # the first round runs the targeted patterns, with or without random ones
+        while rounds == 0 or loaded < args.patterns:
             last = min(args.patterns, loaded + args.round)
             # sequences take several times as long as single edges, so each list gets its share of them
             numbers = sorted(range(loaded, last), key=lambda number: (len(programs[number]) == 1, number))
