@@ -129,7 +129,7 @@ $(BUILD)/$(1)/layout/$(2).odb: $(BUILD)/$(1)/layout/$(2).stamp
 $(BUILD)/$(1)/layout/$(2).def: $(BUILD)/$(1)/layout/$(2).odb
 	@test -f $$@
 
-$(BUILD)/$(1)/layout/$(2).stamp: $(3) $(4) flow/common.tcl flow/$(1).cfg.tcl $(wildcard flow/$(1).trunk.tcl flow/$(1).free_branch.tcl) $(SDC_$(1)) \
+$(BUILD)/$(1)/layout/$(2).stamp: $(3) $(4) flow/common.tcl flow/$(1).cfg.tcl $(wildcard flow/$(1).trunk.tcl flow/$(1).free_branch.tcl flow/$(1).gate_taps.tcl) $(SDC_$(1)) \
 		$(wildcard tools/hooks/*.tcl) \
 		$(BUILD)/platform/ihp/platform.tcl $(KIT_FILES_ihp) $(BLOCK_VIEWS_$(1)) FORCE
 	@$$(call stamp,$$@,$$^)

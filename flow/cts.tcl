@@ -28,23 +28,27 @@ if {[info exists free_branch]} {
 # The tree builder leaves the root gates on the clock port's own net. Where they take it
 # over the kit's fanout limit (the eight entry gates of clk_dn), a buffer takes them in
 # groups of up to that limit.
-foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT"} continue
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] <= $cts_cluster_size} continue
-    set gates [lmap iterm $loads {expr {[[[$iterm getInst] getMaster] getName] eq $platform(clock_gate) ? $iterm : [continue]}}]
-    set index 0
-    while {[llength $loads] > $cts_cluster_size && [llength $gates] > 1} {
-        set group [lrange $gates 0 [expr {$cts_cluster_size - 1}]]
-        set gates [lrange $gates $cts_cluster_size end]
-        set pins [lmap iterm $group {get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]}]
-        insert_buffer -buffer_cell $clock_gate_buffer -load_pins $pins -buffer_name "clkgate_[$bterm getName]_$index" -net_name "clkgate_[$bterm getName]_$index"
-        puts "[$bterm getName]: [llength $group] root gates behind a buffer of their own"
+proc group_port_gates {} {
+    global cts_cluster_size platform clock_gate_buffer
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getIoType] ne "INPUT"} continue
         set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-        incr index
+        if {[llength $loads] <= $cts_cluster_size} continue
+        set gates [lmap iterm $loads {expr {[[[$iterm getInst] getMaster] getName] eq $platform(clock_gate) ? $iterm : [continue]}}]
+        set index 0
+        while {[llength $loads] > $cts_cluster_size && [llength $gates] > 1} {
+            set group [lrange $gates 0 [expr {$cts_cluster_size - 1}]]
+            set gates [lrange $gates $cts_cluster_size end]
+            set pins [lmap iterm $group {get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]}]
+            insert_buffer -buffer_cell $clock_gate_buffer -load_pins $pins -buffer_name "clkgate_[$bterm getName]_$index" -net_name "clkgate_[$bterm getName]_$index"
+            puts "[$bterm getName]: [llength $group] root gates behind a buffer of their own"
+            set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+            incr index
+        }
     }
 }
+group_port_gates
 detailed_placement
 check_placement
 
@@ -59,6 +63,11 @@ if {[info exists clock_trunk]} {
 if {[info exists free_branch]} {
     balance_free_branch
     detailed_placement
+    check_placement
+}
+if {[info exists gate_taps]} {
+    source [file join [file dirname [info script]] $gate_taps]
+    move_root_gates
     check_placement
 }
 estimate_parasitics -placement

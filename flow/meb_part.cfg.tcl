@@ -65,7 +65,7 @@ set ungated_sink_inset 60.0
 set cts_cluster_size 8
 set cts_max_skew 0.15
 set cts_max_sink_slew 0.22
-set clock_gate_buffer sg13g2_buf_8
+set clock_gate_buffer sg13g2_buf_2
 # buffers only: where the rows had room, the tree builder met its leaf aim with pairs of
 # small inverters, which count two cells where a buffer counts one
 set cts_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -75,6 +75,15 @@ set free_branch_clock clk_core
 set free_branch_leaf sg13g2_buf_1
 set free_branch_delay sg13g2_dlygate4sd3_1
 set free_branch_trim sg13g2_dlygate4sd1_1
+# the root gates at the port or on the free branch's chain, their delay behind them
+# (meb_part.gate_taps.tcl); the margin keeps the enables clear of the input budgets
+set gate_taps meb_part.gate_taps.tcl
+set gate_tap_enable_margin 0.5
+set gate_tap_buffer sg13g2_buf_2
+set gate_tap_buffer_delay 0.12
+set gate_tap_driver sg13g2_buf_2
+set gate_tap_delay sg13g2_dlygate4sd3_1
+set gate_tap_trims {sg13g2_dlygate4sd1_1 sg13g2_buf_1}
 
 # repair after the tree; the SRAMs ask up to 0.35 ns of hold at the fast corner
 # the margin only covers the change from estimated to routed wires: the routed ECO holds the
