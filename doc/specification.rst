@@ -485,6 +485,8 @@ The top's gates are listed in the next section. Only logic that must see work ar
 
 Layout builds the branch to the registers on a partition's ungated tree itself (``flow/meb_part.free_branch.tcl``). They must see the edge when the registers behind the gates do, about 1.8 ns after the clock pin, and the tree builder balanced them with chains on the ungated tree whose size changed from one layout to the next, between 16 and 47 cells with those ahead of the root gates, and moved the idle share with it. The registers leave the clock pin's net before the tree is built and get a chain of delay cells from the pin and a leaf buffer for each eight of them. The chain holds as many delay cells, and then smaller trim cells, as bring the mean arrival at these registers nearest the mean arrival at the other registers at the slow and the fast corner, so its size follows the tree's latency alone. The tree is built of buffers only, since in layouts whose rows had room the tree builder met its leaf slew with pairs of small inverters, which count two cells where a buffer counts one.
 
+The root gates take the clock at the pin, and the delay that balances their branches is behind them. The tree builder balances a shallow gated branch against the deep ones with a chain of buffers ahead of its gate, and such a chain toggles in every cycle, idle or not. Once the tree is built, layout (``flow/meb_part.gate_taps.tcl``) moves each root gate to the earliest point of the ungated tree at which its enable keeps 0.5 ns of setup slack and which is no later than where the tree builder put it: the clock pin, or a net of the free branch's delay chain. It then puts a buffer and delay cells between the gate and its branch until the branch's mean arrival is back where it was at both corners, and removes the chain buffers that are left without loads. The five gates that synthesis inserted for the configuration input registers take the clock from the free branch's chain through a buffer of their own, since their enable comes from ``cfg_valid`` within the input budget. Every other root gate sits on the pin, eight of them behind one buffer for the kit's fanout limit. The delay behind a gate toggles only while the gate is open.
+
 Clock gates of the top
 ~~~~~~~~~~~~~~~~~~~~~~
 

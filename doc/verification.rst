@@ -343,7 +343,7 @@ Release 2.3 mends three defects that no testbench run shows, and a directed test
 
 ``tests/trigger_time/trigger_time.py`` (``make test-trigger-time``) drives ``adc_valid`` to all four partitions in phase every 12 cycles, with ``WINDOW`` at 4 and ``L2_TIMEOUT`` at 0, and sends L1 accepts followed after 0, 1 or 2 idle bytes by a time reset, and later their L2 accepts, with the clocks started at offsets drawn from the seed. A model of each partition's ports (``adc_valid``, ``trg_open``, ``trg_time_reset``) gives the expected trigger time of every event by the rules of the Interface, and after the events the bench sends lone time resets until one meets a frame's ``adc_valid`` cycle, stops ``adc_valid`` and compares every ``FRAME_COUNT`` with the model. A seed in which the time reset never meets the opening frame's cycle fails. On the RTL three seeds check 2,400 event trailers, 164 of them with the time reset in the opening frame's ``adc_valid`` cycle, in about 5 s. Release 2.2's capture block fails every seed with trigger time 0.
 
-``tests/ecc_flip/ecc_flip.py`` (``make test-ecc-flip``) fills one partition's windows at full occupancy and writes ``ECC_TEST`` 0x5003 and then 0x6240 with no idle byte or one between them, aimed at the start of the writer's bursts, 200 pairs over seeded clock phases. The bench checks every word at the bank write port against its own SEC-DED encoder and the flips that are due, and reads ``ECC_TEST`` back after each burst. A pair is classed by where the second write falls against the writer's first flip, and the script fails unless both the flip's own cycle and the cycle after it are reached. On the RTL all pairs pass (70 in the flip's cycle, 71 in the cycle after it). Release 2.2's writer and configuration block fail, and so does each half of the mend alone. The events are rejected, not read, so the reader's correction and ``ECC_COUNTS`` are not checked here, and ``a_frame_gate_read`` is off until the first readback for the reason given for ``make test-scan-enable``.
+``tests/ecc_flip/ecc_flip.py`` (``make test-ecc-flip``) writes ``ECC_TEST`` 0x5003 and then 0x6240 to one partition with no idle byte or one between them, aimed at the start of the writer's bursts, over seeded clock phases, in two phases. In the first, 40 windows at full occupancy give bursts of data words, with five pairs in each window. In the second, one channel is above threshold for one to four frames in every 16, so that each burst is a single data word and the next comes about 190 cycles later, with two to four pairs in each of 40 windows. A second write made in the flip's cycle must then wait for the next burst's word. The bench checks every word at the bank write port against its own SEC-DED encoder and the flips that are due, and reads ``ECC_TEST`` back after each pair. A pair is classed by where the second write falls against the writer's first flip, and the script fails unless both the flip's own cycle and the cycle after it are reached in each phase. On the RTL all 294 pairs pass (70 in the flip's cycle and 71 in the cycle after it in the first phase, 28 and 32 in the second). Release 2.2's writer and configuration block fail, and so does each half of the mend alone. A configuration block that clears the flip bits in the cycle after a flip even where ``ECC_TEST`` was written in the flip's cycle fails in the 28 pairs of the second phase that reach that case. The first phase alone passes it, because there the next data word follows at once and takes the second flip before the clear. The events are rejected, not read, so the reader's correction and ``ECC_COUNTS`` are not checked here, and ``a_frame_gate_read`` is off until the first readback for the reason given for ``make test-scan-enable``.
 
 ``tests/core_release/core_release.py`` (``make test-core-release``) holds the first stage of one ``clk_core`` reset synchronizer at 0 through the first edge after ``rst_core_n`` rises, as a metastable stage can resolve, for each such synchronizer that the RTL holds, over 16 core resets at rise times that step through the ``clk_core`` period. It records the edge at which each partition's ``rst_n`` rises, drives six frames in phase from the edge after the earliest release and compares the four ``FRAME_COUNT`` readbacks. On the RTL every partition leaves reset at the same edge and counts all six frames. Release 2.2's top fails with each of its four partition synchronizers held late, and passes with ``u_rst_core`` held late, which delays only the top's own logic. A run without the hold must be reported by the bench, and is.
 

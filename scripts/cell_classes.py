@@ -8,7 +8,7 @@ import sys
 # classes by the name that the flow gives a cell it adds; every other cell comes from synthesis
 ADDED = [
     ("port buffers", re.compile(r"(input|output)\d+$")),
-    ("clock tree", re.compile(r"clk(buf|load|inv|trunk|delay|free)_")),
+    ("clock tree", re.compile(r"clk(buf|load|inv|trunk|delay|free|gate)_")),
     ("hold cells", re.compile(r"hold\d+$")),
     ("repair buffers", re.compile(r"(rebuffer|fanout|load_slew|split|wire|max_cap|max_length)\d+$")),
     ("antenna diodes", re.compile(r"(block_)?antenna_?\d+$|ANTENNA")),
