@@ -429,7 +429,7 @@ test-core-release:
 test-ecc-flip:
 	THREADS=$(THREADS) $(PYTHON) tests/ecc_flip/ecc_flip.py --out $(BUILD)/tests/ecc_flip
 
-HANDOFF_RELEASE := 2.3
+HANDOFF_RELEASE := 2.4
 
 # hand-off views, read last since its rules use the variables above
 include handoff.mk
