@@ -27,15 +27,16 @@ if {[info exists free_branch]} {
 
 # The tree builder leaves the root gates on the clock port's own net. Where they take it
 # over the kit's fanout limit (the eight entry gates of clk_dn), a buffer takes them in
-# groups of up to that limit.
-proc group_port_gates {} {
+# groups of up to that limit; gates named in keep stay on the port's net.
+proc group_port_gates {{keep {}}} {
     global cts_cluster_size platform clock_gate_buffer
     foreach bterm [[ord::get_db_block] getBTerms] {
         set net [$bterm getNet]
         if {$net eq "NULL" || [$bterm getIoType] ne "INPUT"} continue
         set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
         if {[llength $loads] <= $cts_cluster_size} continue
-        set gates [lmap iterm $loads {expr {[[[$iterm getInst] getMaster] getName] eq $platform(clock_gate) ? $iterm : [continue]}}]
+        set gates [lmap iterm $loads {expr {[[[$iterm getInst] getMaster] getName] eq $platform(clock_gate)
+            && [[$iterm getInst] getName] ni $keep ? $iterm : [continue]}}]
         set index 0
         while {[llength $loads] > $cts_cluster_size && [llength $gates] > 1} {
             set group [lrange $gates 0 [expr {$cts_cluster_size - 1}]]

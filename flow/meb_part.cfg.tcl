@@ -75,6 +75,7 @@ set free_branch_clock clk_core
 set free_branch_leaf sg13g2_buf_1
 set free_branch_delay sg13g2_dlygate4sd3_1
 set free_branch_trim sg13g2_dlygate4sd1_1
+set free_branch_fine sg13g2_buf_1
 # the root gates at the port or on the free branch's chain, their delay behind them
 # (meb_part.gate_taps.tcl); the margin keeps the enables clear of the input budgets
 set gate_taps meb_part.gate_taps.tcl

@@ -109,8 +109,9 @@ proc remove_free_delay {} {
 # Delay cells go in at the root buffer's input while the branch's registers stay earlier than
 # the others at both corners (slow: latest arrivals, fast: earliest), then trim cells as long
 # as each lowers the larger of the two offsets.
-proc balance_free_branch {} {
-    global free_branch_clock free_branch_delay free_branch_trim
+# the branch's register clock pins and the others', as timing sees them
+proc free_branch_sets {} {
+    global free_branch_clock
     set block [ord::get_db_block]
     set free {}
     set own {}
@@ -127,6 +128,68 @@ proc balance_free_branch {} {
     if {[llength $free] != [llength $::free_pins]} {
         error "free branch: [llength $free] of [llength $::free_pins] register clock pins found in timing"
     }
+    return [list $free $own]
+}
+
+# After later changes to the tree, trim cells ahead of the root buffer leave as long as each
+# removal lowers the larger offset; a cell whose output feeds anything but the root stays.
+proc retrim_free_branch {} {
+    global free_branch_trim free_branch_fine
+    set block [ord::get_db_block]
+    lassign [free_branch_sets] free own
+    foreach inst [$block getInsts] {
+        if {[string match clkfree_* [$inst getName]]} {
+            $inst setDoNotTouch 0
+        }
+    }
+    set root [[$block findInst clkfree_root] findITerm A]
+    estimate_parasitics -placement
+    set offsets [free_branch_offsets $free $own]
+    set removed 0
+    while {1} {
+        set net [$root getNet]
+        set cell [[$net getFirstOutput] getInst]
+        if {[[$cell getMaster] getName] ne $free_branch_trim || [llength [$net getITerms]] != 2} break
+        remove_free_delay
+        estimate_parasitics -placement
+        set moved [free_branch_offsets $free $own]
+        if {[worst $moved] >= [worst $offsets]} {
+            # a finer cell in its place, or the trim cell back
+            set kept $free_branch_trim
+            foreach cell [list $free_branch_fine $free_branch_trim] {
+                insert_buffer -buffer_cell $cell -load_pins [get_pins [free_pin_name $root]] \
+                    -buffer_name clkfree_delay -net_name clkfree_delay_net
+                estimate_parasitics -placement
+                set moved [free_branch_offsets $free $own]
+                if {$cell eq $free_branch_trim || [worst $moved] < [worst $offsets]} {
+                    set kept $cell
+                    set offsets $moved
+                    break
+                }
+                remove_free_delay
+            }
+            if {$kept ne $free_branch_trim} {
+                puts "free branch: the last trim cell became $kept"
+            }
+            break
+        }
+        set offsets $moved
+        incr removed
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[string match clkfree_* [$inst getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+    puts [format "free branch: %d trim cells removed, its registers earlier than the others by %.3f ns slow, %.3f ns fast" \
+        $removed {*}$offsets]
+}
+
+proc balance_free_branch {} {
+    global free_branch_delay free_branch_trim
+    set block [ord::get_db_block]
+    lassign [free_branch_sets] free own
     set root [get_pins [free_pin_name [[$block findInst clkfree_root] findITerm A]]]
     estimate_parasitics -placement
     set offsets [free_branch_offsets $free $own]

@@ -166,6 +166,7 @@ proc move_root_gates {} {
     # where each gate goes, and the arrivals its loads must keep; off the port, the gates of
     # one tap share a buffer, since a delay cell's output cannot drive them
     set moves {}
+    set stays {}
     foreach gate [tap_root_gates] {
         set clock [get_pins [tap_pin_name [$gate findITerm CLK]]]
         set enable [get_pins [tap_pin_name [$gate findITerm GATE]]]
@@ -183,6 +184,7 @@ proc move_root_gates {} {
         }
         if {$chosen eq "NULL" || $chosen eq [[$gate findITerm CLK] getNet]} {
             puts [format "gate taps: %s stays, clock %.3f ns, enable slack %.3f ns" [$gate getName] $arrival $slack]
+            lappend stays [$gate getName]
             continue
         }
         set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -202,11 +204,17 @@ proc move_root_gates {} {
         }
     }
     puts "gate taps: [llength $moves] root gates moved, [remove_idle_buffers] buffers left without loads removed"
+    # the buffer sits beside the chain cell, so that the chain sees its pin and no wire
     dict for {name pins} $shared {
         insert_buffer -buffer_cell $gate_tap_buffer -load_pins $pins -buffer_name clkgate_tap -net_name clkgate_tap_net
+        set chain [[[[ord::get_db_block] findNet $name] getFirstOutput] getInst]
+        set gate [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [lindex $pins 0]]]]
+        set buffer [[[$gate findITerm CLK] getNet] getFirstOutput]
+        [$buffer getInst] setLocation {*}[$chain getLocation]
         puts "gate taps: [llength $pins] gates behind a buffer on $name"
     }
-    group_port_gates
+    # only the moved gates, which are balanced below, go behind a buffer for the fanout limit
+    group_port_gates $stays
     detailed_placement
     estimate_parasitics -placement
 
@@ -215,6 +223,9 @@ proc move_root_gates {} {
     }
     detailed_placement
     estimate_parasitics -placement
+    if {[info exists ::free_pins]} {
+        retrim_free_branch
+    }
     foreach move $moves {
         set gate [lindex $move 0]
         puts [format "gate taps: %s enable slack %.3f ns" [$gate getName] \
