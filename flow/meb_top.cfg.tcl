@@ -71,6 +71,9 @@ set trunk_block meb_part
 set trunk_buffer sg13g2_buf_16
 set trunk_delay_buffer sg13g2_buf_4
 set trunk_offset 24.0
+# the longest run that one trunk buffer drives within the clock slew limit at the slow corner;
+# the run from the port to the centre (about 1,600 um) read 0.27 ns at the centre's input
+set trunk_span 1400.0
 # the offset that the balance may leave at either corner, at the tree and on the routed top
 set trunk_balance_limit 0.15
 

@@ -41,7 +41,7 @@ proc trunk_buffer {name x y input} {
 }
 
 proc build_trunk {} {
-    global trunk_clock trunk_offset
+    global trunk_clock trunk_offset trunk_span
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
@@ -57,7 +57,17 @@ proc build_trunk {} {
     set port_y [expr {min([$box yMin], [$core yMax] - 4 * $dbu)}]
 
     set root [trunk_buffer root $port_x $port_y $port_net]
-    set centre [trunk_buffer centre [expr {($x1 + $x2) / 2}] $y $root]
+
+    # repeaters on the run from the port to the centre where it is longer than one buffer drives
+    set centre_x [expr {($x1 + $x2) / 2}]
+    set run [expr {abs($centre_x - $port_x) + abs($y - $port_y)}]
+    set repeaters [expr {int(ceil($run / ($trunk_span * $dbu))) - 1}]
+    set feed $root
+    for {set index 1} {$index <= $repeaters} {incr index} {
+        set x [expr {$port_x + ($centre_x - $port_x) * $index / ($repeaters + 1)}]
+        set feed [trunk_buffer "mid_$index" $x $y $feed]
+    }
+    set centre [trunk_buffer centre $centre_x $y $feed]
     set west [trunk_buffer west [expr {($x0 + $x1) / 2}] $y $centre]
     set east [trunk_buffer east [expr {($x2 + $x3) / 2}] $y $centre]
     foreach pin $::trunk_pins branch [list $west $west $east $east] index {0 1 2 3} {
