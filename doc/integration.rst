@@ -3,7 +3,9 @@ Integration
 
 Cunner-MEB enters the chip as one hard block, ``meb_top``, which holds the top logic, the two merge FIFO macros and four placed copies of the hardened partition ``meb_part``. The chip reaches it through signal pins on its north and south edges and feeds it through TopMetal2 straps that cross the whole block from the west edge to the east edge. Nothing of the chip may be routed over it.
 
-The figures in this chapter come from the layouts of release 2.3, which ``make`` builds from the release commit in ``build/meb_part`` and ``build/meb_top``, and from the whole sign-off runs on them in ``build/signoff/meb_part`` and ``build/signoff/meb_top`` (SIGNOFF OPEN, 28 checks passed and the goals open at the partition, 29 passed and ``levels`` open at the top), recorded in ``runs/024``. The block is therefore not signed off: the partition misses its placed-cell and cell-area goals, which stand in ``signoff/pending``, and the idle share is over its limit (see `Power`_). Every other check passed at both levels. Each table names the run or script behind it, and `Refreshing the figures`_ gives the commands that write them again after a rebuild.
+The figures in this chapter come from the layouts of release 2.4, which ``make`` builds from the release commit in ``build/meb_part`` and ``build/meb_top``, and from the whole sign-off runs on them in ``build/signoff/meb_part`` and ``build/signoff/meb_top`` (SIGNOFF OPEN, 28 checks passed and the goals open at the partition, 29 passed and ``levels`` open at the top), recorded in ``runs/025``. The block is therefore not signed off: the partition misses its placed-cell and cell-area goals, which stand in ``signoff/pending``. Every other check passed at both levels. Each table names the run or script behind it, and `Refreshing the figures`_ gives the commands that write them again after a rebuild.
+
+Release 2.4 is release 2.3's design with the partition's root gates moved to its clock pin, their balancing delay behind them (Specification, section Clock structure), which brings the idle share under its limit, and with a repeater on the top's clock trunk between the clock port and the trunk's centre (Specification, section Top clock trunk). Its outline, straps and pins are release 2.3's, and the pin tables written from its final DEF files equal release 2.3's.
 
 Release 2.3 is release 2.2's design with three defects of the RTL mended (the trigger time at a time reset, an ``ECC_TEST`` write during a flip, and the core reset's release, which now reaches every partition at the same edge) and laid out again, the partition's clock tree with it (Specification, section Clock structure). Its outline and straps are release 2.2's. Both levels' pins sit at new positions along their north edges, as the pin tables give them, since the pins are placed again with each synthesis.
 
@@ -14,7 +16,7 @@ Release 2.0 laid out both levels again from a changed RTL and flow, where releas
 Deliverables
 ------------
 
-``make handoff`` gathers the views of both levels of release 2.3 from their layouts, once both have been through sign-off, into ``build/handoff`` and lists each file with its checksum, the release, the commit and the sign-off runs on those layouts in ``MANIFEST.json``.
+``make handoff`` gathers the views of both levels of release 2.4 from their layouts, once both have been through sign-off, into ``build/handoff`` and lists each file with its checksum, the release, the commit and the sign-off runs on those layouts in ``MANIFEST.json``.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +37,7 @@ Deliverables
    * - ``meb_top_{func,shift}_{corner}.sdc``, ``meb_part_{func,shift}_{corner}.sdc``
      - constraints by mode and corner that read no other file, every budget as a number
 
-The timing views of both levels and the top's abstract are written by ``make handoff`` from the final databases with sign-off's parasitics. The partition's abstract is the one that the top was built and signed off with, and it must equal one written again from the partition's database. The layouts that ``make handoff`` delivers are ``build/meb_part`` and ``build/meb_top``, signed off in ``build/signoff/meb_part`` and ``build/signoff/meb_top``, and it refuses a run whose verdict is neither PASS nor OPEN. An OPEN run, in which every failed check is on the pending list, is delivered with its open checks listed in ``MANIFEST.json``. On release 2.3's layouts both runs are SIGNOFF OPEN: the partition's on its goals, and the top's on ``levels``, which reads the partition's run. The top's run judges the partition's GDS inside the block through the partition's own run. The delivered constraints are plain SDC and read no other file. Each port budget is written as a number against the clock pin of one register of the level, the one whose arrival lies nearest the mean clock arrival at that corner (``-reference_pin``), which ``make handoff`` picks on the routed layout with the parasitics of the same corner, as sign-off does (see `Clocks`_). A chip-level timing run reads the timing views, which need no constraints of the block. Where the block itself is timed, the constraints of one mode and corner are read with the level's final netlist and the parasitics of that corner, and the top with the partition's timing view of the same corner, as ``make handoff`` checks each file. The DEF and the GDS share their origin at the lower-left corner of the die, and the GDS carries the die outline on the kit's boundary layer (189/4).
+The timing views of both levels and the top's abstract are written by ``make handoff`` from the final databases with sign-off's parasitics. The partition's abstract is the one that the top was built and signed off with, and it must equal one written again from the partition's database. The layouts that ``make handoff`` delivers are ``build/meb_part`` and ``build/meb_top``, signed off in ``build/signoff/meb_part`` and ``build/signoff/meb_top``, and it refuses a run whose verdict is neither PASS nor OPEN. An OPEN run, in which every failed check is on the pending list, is delivered with its open checks listed in ``MANIFEST.json``. On release 2.4's layouts both runs are SIGNOFF OPEN: the partition's on its goals, and the top's on ``levels``, which reads the partition's run. The top's run judges the partition's GDS inside the block through the partition's own run. The delivered constraints are plain SDC and read no other file. Each port budget is written as a number against the clock pin of one register of the level, the one whose arrival lies nearest the mean clock arrival at that corner (``-reference_pin``), which ``make handoff`` picks on the routed layout with the parasitics of the same corner, as sign-off does (see `Clocks`_). A chip-level timing run reads the timing views, which need no constraints of the block. Where the block itself is timed, the constraints of one mode and corner are read with the level's final netlist and the parasitics of that corner, and the top with the partition's timing view of the same corner, as ``make handoff`` checks each file. The DEF and the GDS share their origin at the lower-left corner of the die, and the GDS carries the die outline on the kit's boundary layer (189/4).
 
 Each level's SPEF stops at the partitions' edges. The top's file holds the outer part of every net that enters or leaves a partition, up to the partition pin, which it names as a pin of the copy (``u_part0:rd_data[0]``), and the partition's file holds the inner part from its port. A chip-level run on the timing views needs nothing more, because each view holds the inside of its level. A flat run of the block, with the partition's netlist linked into each copy, needs each such net as one network, and a timer that reads the two files by hierarchy (``read_spef -path`` for each copy) keeps neither part of it: on release 2.1's layouts 264 of the partitions' output drivers and 478 of the top's drivers into the partitions were left with no or partial parasitics. ``scripts/join_spef.py`` joins the two files of one corner: the top's node on the partition pin and the copy's node on the port become one internal node, whose ground capacitance is the sum of the two, the pin and the port leave the connections, and every other net of the partition is written once for each copy under its name. It reads the top's netlist for the net on each partition pin and joins the hand-off's files as well as the layout's own. The project's flat scripts read the joined files in ``build/flat`` and fail when a driver with a load has no parasitics (``doc/targets.rst``, section Flat design).
 
@@ -64,7 +66,7 @@ The chip's grid must join each of the 37 full straps, 18 of VDD and 19 of VSS, a
 
 The specification limits the static drop of each rail to 3%, shared as 1.5% in the partition and 1.5% in the top. Both levels measure their drop with the TopMetal2 straps held at the supply over their whole length, so the drop along the straps and in the chip's grid lies outside both shares, and the specification keeps no share for it. The chip's feed may take what the two levels leave of 3%.
 
-.. list-table:: Static IR drop, sign-off of release 2.3 (``build/signoff/meb_part`` and ``build/signoff/meb_top``, summed by ``scripts/check_ir_sum.py``)
+.. list-table:: Static IR drop, sign-off of release 2.4 (``build/signoff/meb_part`` and ``build/signoff/meb_top``, summed by ``scripts/check_ir_sum.py``)
    :header-rows: 1
    :widths: 12 20 20 16 32
 
@@ -74,17 +76,17 @@ The specification limits the static drop of each rail to 3%, shared as 1.5% in t
      - sum
      - left of 3% for the chip's feed
    * - VDD
-     - 0.020% (0.235 mV)
-     - 0.037% (0.444 mV)
-     - 0.057%
-     - 2.943% (35.3 mV)
+     - 0.014% (0.170 mV)
+     - 0.032% (0.382 mV)
+     - 0.046%
+     - 2.954% (35.4 mV)
    * - VSS
-     - 0.041% (0.486 mV)
-     - 0.037% (0.444 mV)
-     - 0.077%
-     - 2.923% (35.1 mV)
+     - 0.049% (0.585 mV)
+     - 0.044% (0.526 mV)
+     - 0.093%
+     - 2.907% (34.9 mV)
 
-The sums are of the unrounded drops. A later layout may use more of each level's 1.5%, so the chip's share is taken again from the sum of each rebuild. The drop along one strap can be estimated from the kit's sheet resistance of TopMetal2 (0.0145 ohm per square). A strap is 502 squares long, 7.3 ohm. The block draws 34.35 mW in sign-off's workload at the typical corner, the partitions at the power of their own run included (see `Power`_), and spread over the 18 VDD straps that gives 1.6 mA a strap. Fed from both ends, its middle sits about 1.4 mV (0.12%) below the ends, and fed from one end, its far end sits about 5.8 mV (0.48%) below. This is an estimate from the figures named and was not measured.
+The sums are of the unrounded drops. A later layout may use more of each level's 1.5%, so the chip's share is taken again from the sum of each rebuild. The drop along one strap can be estimated from the kit's sheet resistance of TopMetal2 (0.0145 ohm per square). A strap is 502 squares long, 7.3 ohm. The block draws 34.26 mW in sign-off's workload at the typical corner, the partitions at the power of their own run included (see `Power`_), and spread over the 18 VDD straps that gives 1.6 mA a strap. Fed from both ends, its middle sits about 1.4 mV (0.12%) below the ends, and fed from one end, its far end sits about 5.8 mV (0.48%) below. This is an estimate from the figures named and was not measured.
 
 Clocks
 ------
@@ -118,7 +120,7 @@ The three clocks are asynchronous to one another. Every path between them ends o
 
 Cell and net delays are derated by 5% early and late. The block's timing was signed off with these uncertainties, so the jitter of the chip's clocks at the block's pins must fit within them. The insertion delay below runs from the block's clock pin to the clock pins of its registers and macros, timed flat with the netlists of the top and of all four partition copies and the parasitics of both levels joined at the partition pins, each corner with its own scaled extraction (the nominal one at the typical corner). The FIFO macros' column holds their clock pins on that clock.
 
-.. list-table:: Insertion delay in ns, final layouts of release 2.3 (``scripts/clock_insertion.tcl``)
+.. list-table:: Insertion delay in ns, final layouts of release 2.4 (``scripts/clock_insertion.tcl``)
    :header-rows: 1
    :widths: 14 12 26 22 26
 
@@ -129,57 +131,57 @@ Cell and net delays are derated by 5% early and late. The block's timing was sig
      - partition registers and SRAMs
    * - ``clk_core``
      - slow
-     - 3.047 to 3.137
-     - 3.043 to 3.059
-     - 2.813 to 3.194
+     - 3.115 to 3.191
+     - 3.082 to 3.091
+     - 2.924 to 3.329
    * - ``clk_core``
      - typical
-     - 1.897 to 2.001
-     - 1.897 to 1.910
-     - 1.794 to 2.045
+     - 1.942 to 2.020
+     - 1.945 to 1.958
+     - 1.856 to 2.109
    * - ``clk_core``
      - fast
-     - 1.257 to 1.371
-     - 1.277 to 1.284
-     - 1.206 to 1.398
+     - 1.281 to 1.390
+     - 1.329 to 1.345
+     - 1.240 to 1.410
    * - ``clk_up``
      - slow
-     - 1.078 to 1.210
-     - 1.087 to 1.091
+     - 1.081 to 1.182
+     - 1.031 to 1.045
      -
    * - ``clk_up``
      - typical
-     - 0.664 to 0.791
-     - 0.688 to 0.701
+     - 0.664 to 0.790
+     - 0.667 to 0.685
      -
    * - ``clk_up``
      - fast
-     - 0.435 to 0.563
-     - 0.470 to 0.484
+     - 0.432 to 0.571
+     - 0.467 to 0.485
      -
    * - ``clk_dn``
      - slow
-     - 0.709 to 0.761
+     - 0.732 to 0.786
      -
      -
    * - ``clk_dn``
      - typical
-     - 0.439 to 0.475
+     - 0.452 to 0.495
      -
      -
    * - ``clk_dn``
      - fast
-     - 0.283 to 0.318
+     - 0.294 to 0.332
      -
      -
 
-The slow corner is 1.08 V and 125 C, typical 1.2 V and 25 C, and fast 1.32 V and -40 C. The partitions take ``clk_core`` from the trunk (Specification, section Top clock trunk). The clock tree stage's placement estimates put the partitions' clock pins at 1.032 to 1.042 ns at the slow corner and 0.496 to 0.502 ns at the fast corner (``build/meb_top/layout/7_cts.log``). Timed alone, each partition's own tree gives 1.816 to 2.171 ns at the slow corner and 0.726 to 0.907 ns at the fast corner from an ideal edge at its pin (``scripts/clock_report.tcl`` on the partition, the extraction of each corner).
+The slow corner is 1.08 V and 125 C, typical 1.2 V and 25 C, and fast 1.32 V and -40 C. The partitions take ``clk_core`` from the trunk (Specification, section Top clock trunk). The clock tree stage's placement estimates put the partitions' clock pins at 1.102 to 1.114 ns at the slow corner and 0.503 to 0.510 ns at the fast corner (``build/meb_top/layout/7_cts.log``). Timed alone, each partition's own tree gives 1.845 to 2.239 ns at the slow corner and 0.745 to 0.906 ns at the fast corner from an ideal edge at its pin (``scripts/clock_report.tcl`` on the partition, the extraction of each corner).
 
-The top's own tree starts behind 11 delay buffers (``sg13g2_buf_4``) at the clock port. The clock tree stage placed them on placement estimates, and the hold ECO stage kept them after it had read the offset between the partitions' and the top's registers on the extracted routing. On the final layouts the partitions' registers see the clock 0.080 ns before the top's own registers on average at the slow corner (3.008 against 3.088 ns, latest arrivals) and 0.012 ns after them at the fast corner (1.193 against 1.182 ns, earliest arrivals), within the Specification's bound of 0.15 ns (``make trunk-offset``). One buffer moves the offset by 0.133 ns at the slow corner but only 0.050 ns at the fast corner (``build/meb_top/layout/13_eco.log``), so no whole number of buffers brings both offsets to zero.
+The top's own tree starts behind 12 delay buffers (``sg13g2_buf_4``) at the clock port. The clock tree stage placed them on placement estimates, and the hold ECO stage kept them after it had read the offset between the partitions' and the top's registers on the extracted routing. On the final layouts the partitions' registers see the clock 0.021 ns before the top's own registers on average at the slow corner (3.122 against 3.143 ns, latest arrivals) and 0.016 ns after them at the fast corner (1.225 against 1.209 ns, earliest arrivals), within the Specification's bound of 0.15 ns (``make trunk-offset``). One buffer moves the offset by 0.134 ns at the slow corner but only 0.050 ns at the fast corner (``build/meb_top/layout/13_eco.log``), so no whole number of buffers brings both offsets to zero.
 
-Port budgets count from the clock edge at the block's own registers, at the mean of their arrivals, which sign-off reports for release 2.3's top as follows (the mean of its ``sink`` lines in ``build/signoff/meb_top/timing/func/CORNER/sta.tsv``).
+Port budgets count from the clock edge at the block's own registers, at the mean of their arrivals, which sign-off reports for release 2.4's top as follows (the mean of its ``sink`` lines in ``build/signoff/meb_top/timing/func/CORNER/sta.tsv``).
 
-.. list-table:: Mean clock arrival at the top's registers in ns, ``func``, sign-off of release 2.3 (``build/signoff/meb_top``)
+.. list-table:: Mean clock arrival at the top's registers in ns, ``func``, sign-off of release 2.4 (``build/signoff/meb_top``)
    :header-rows: 1
    :widths: 25 25 25 25
 
@@ -188,17 +190,17 @@ Port budgets count from the clock edge at the block's own registers, at the mean
      - typical
      - fast
    * - ``clk_core``
-     - 2.925
-     - 1.835
-     - 1.239
+     - 2.981
+     - 1.873
+     - 1.269
    * - ``clk_up``
-     - 1.087
-     - 0.714
-     - 0.504
+     - 1.085
+     - 0.723
+     - 0.518
    * - ``clk_dn``
-     - 0.693
-     - 0.432
-     - 0.287
+     - 0.716
+     - 0.446
+     - 0.295
 
 Port budgets
 ------------
@@ -301,7 +303,7 @@ Scan
 
 The block has 20 scan chains, each inside one clock domain, so shift needs no lockup latch. ``scan_in[n]`` and ``scan_out[n]`` are the ends of chain n.
 
-.. list-table:: Scan chains of release 2.3 (``scripts/scan_shift.py``)
+.. list-table:: Scan chains of release 2.4 (``scripts/scan_shift.py``)
    :header-rows: 1
    :widths: 22 26 16 36
 
@@ -328,7 +330,7 @@ The block has 20 scan chains, each inside one clock domain, so shift needs no lo
 
 The chains hold all 24,764 scan flops. In shift, ``scan_en`` and ``test_mode`` are high and every clock runs at 25 MHz from the tester. The longest chain therefore loads in 1,447 cycles, 57.9 us. ``scan_en`` opens every clock gate of both levels, so every flop shifts, and the tester lowers it for each capture edge, at which every gate follows its own enable as in functional use. ``test_mode`` is raised before the first shift and held high to the end of the test. It bypasses the reset synchronizers and copies, so the reset pins reach every register directly, and it has no other function. In functional use both pins are held low. Chains 16 and 19 have a delay cell behind the pin's input buffer, added for hold at the fast corner, so those inputs need nothing from the chip beyond the budget's minimum of 0 ns.
 
-Sign-off times the shift and the functional mode each with ``scan_en`` and ``test_mode`` held, so the switch of either pin is not timed at sign-off. The tester changes ``scan_en`` only at a falling edge of the shift clock, 20 ns after one rising edge and 20 ns before the next, and raises ``test_mode`` at least one shift period before the first shift edge. A change at the falling edge reaches every clock gate while the clock is low, so no clock pulse is shortened, and it comes long after the hold window of the edge before. In the release 2.3 layouts the latest arrival of ``scan_en`` at any scan flop's scan enable or clock gate's test enable, from the block's pin with no input delay at the slow corner, is 8.493 ns over all 28,318 such pins (24,764 scan enables and 3,554 test enables), against the 20 ns window (``scripts/scan_en_arrival.tcl`` on the top, flat with the joined parasitics, as ``make scan-en-arrival`` runs it). A lane register of ``u_part2`` (``g_lane[6].u_lane.data_fifo[6][0]``) is the latest. The partition alone gives 5.796 ns over its 6,668 pins. Layout times ``scan_en`` against that window, with a maximum delay of 14.0 ns from the pin, and not at the functional period of ``clk_core``, which sign-off never applies to this pin. Layout disables timing from ``test_mode``, since sign-off times no path from it, so the switch of ``test_mode`` is timed nowhere.
+Sign-off times the shift and the functional mode each with ``scan_en`` and ``test_mode`` held, so the switch of either pin is not timed at sign-off. The tester changes ``scan_en`` only at a falling edge of the shift clock, 20 ns after one rising edge and 20 ns before the next, and raises ``test_mode`` at least one shift period before the first shift edge. A change at the falling edge reaches every clock gate while the clock is low, so no clock pulse is shortened, and it comes long after the hold window of the edge before. In the release 2.4 layouts the latest arrival of ``scan_en`` at any scan flop's scan enable or clock gate's test enable, from the block's pin with no input delay at the slow corner, is 8.996 ns over all 28,318 such pins (24,764 scan enables and 3,554 test enables), against the 20 ns window (``scripts/scan_en_arrival.tcl`` on the top, flat with the joined parasitics, as ``make scan-en-arrival`` runs it). A lane register of ``u_part1`` (``g_lane[6].u_lane.data_fifo[6][0]``) is the latest. The partition alone gives 6.019 ns over its 6,668 pins. Layout times ``scan_en`` against that window, with a maximum delay of 14.0 ns from the pin, and not at the functional period of ``clk_core``, which sign-off never applies to this pin. Layout disables timing from ``test_mode``, since sign-off times no path from it, so the switch of ``test_mode`` is timed nowhere.
 
 Test program
 ~~~~~~~~~~~~
@@ -351,7 +353,7 @@ Power
 
 The figures are standard-cell power at the typical corner, with the SRAMs and the FIFO macros left out, from the bench's ``idle`` run (ADCs running, no triggers) and its ``workload`` run over the sustained span of its throughput figure.
 
-.. list-table:: Standard-cell power of release 2.3 (``scripts/power_ratio.py``, ``scripts/power_design.py``)
+.. list-table:: Standard-cell power of release 2.4 (``scripts/power_ratio.py``, ``scripts/power_design.py``)
    :header-rows: 1
    :widths: 34 14 16 12 24
 
@@ -361,32 +363,32 @@ The figures are standard-cell power at the typical corner, with the SRAMs and th
      - idle share
      - run
    * - ``meb_part``, ``u_part0``
-     - 0.935 mW
-     - 6.173 mW
-     - 15.1%
-     - Runs, *Release 2.3, the trigger time at a time reset, a lost ECC_TEST write, the core reset's release and the unconstrained-endpoint check*
+     - 0.885 mW
+     - 6.143 mW
+     - 14.4%
+     - Runs, *Release 2.4, the partition's root gates at the clock pin*
    * - ``meb_top``, its own cells
-     - 0.981 mW
+     - 1.010 mW
      - 6.700 mW
-     - 14.6%
+     - 15.1%
      - the same
    * - ``meb_part``, ``u_part1`` to ``u_part3``
-     - 0.939 to 0.946 mW
-     - 6.192 to 6.203 mW
-     - 15.1 to 15.3%
+     - 0.889 to 0.896 mW
+     - 6.163 to 6.173 mW
+     - 14.4 to 14.5%
      - the same
    * - whole design, four partitions and the top
-     - 4.741 mW
-     - 31.461 mW
-     - 15.1%
+     - 4.570 mW
+     - 31.351 mW
+     - 14.6%
      - the same
 
-The whole design misses the specification's idle limit of 15%, at 15.1%, and so does each partition instance, at 15.1% to 15.3% (``runs/024`` gives the cause). The top's own cells are only reported, at 14.6%, because the limit is applied to the design as a whole. The whole-design figure takes each partition instance, ``u_part0`` to ``u_part3``, at its own activity in the testbench: 4.741 of 31.461 mW on the final layouts of release 2.3 (``make power-ratio``, logs in ``build/targets/power``). Sign-off's own power check of the workload, over the whole run and with the macros included, gives 5.799 mW for a partition and 34.35 mW for the block, the four partitions at the power of their own run and all macros included (``build/signoff/meb_part`` and ``build/signoff/meb_top``).
+The whole design meets the specification's idle limit of 15%, at 14.6%, and so does each partition instance, at 14.4% to 14.5%. The top's own cells are only reported, at 15.1%, because the limit is applied to the design as a whole. The whole-design figure takes each partition instance, ``u_part0`` to ``u_part3``, at its own activity in the testbench: 4.570 of 31.351 mW on the final layouts of release 2.4 (``make power-ratio``, logs in ``build/targets/power``). Sign-off's own power check of the workload, over the whole run and with the macros included, gives 5.768 mW for a partition and 34.26 mW for the block, the four partitions at the power of their own run and all macros included (``build/signoff/meb_part`` and ``build/signoff/meb_top``).
 
 Physical verification
 ---------------------
 
-.. list-table:: State of the delivered GDS, sign-off of release 2.3 (``build/signoff/meb_part`` and ``build/signoff/meb_top``)
+.. list-table:: State of the delivered GDS, sign-off of release 2.4 (``build/signoff/meb_part`` and ``build/signoff/meb_top``)
    :header-rows: 1
    :widths: 24 22 22 32
 

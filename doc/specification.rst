@@ -435,7 +435,7 @@ The top is 5,020 um wide and 1,520 um tall in the first plan (release 2.0: 5023.
 Top clock trunk
 ~~~~~~~~~~~~~~~
 
-``clk_core`` reaches the four partitions through a trunk of its own and the top's own registers through the tree builder's tree. The trunk is a balanced tree of eight ``sg13g2_buf_16`` along the strip, 24 um above the partitions' clock pins: a root buffer at the clock port, a centre buffer midway between the pins of ``u_part1`` and ``u_part2``, a branch buffer midway between each outer pair and a leaf buffer above each pin. Every partition pin is reached through the same cells and the same lengths of wire (1,251 um from the centre to a branch and 625 um from a branch to a leaf), so their skew does not move with the corner. The trunk is built by ``flow/meb_top.trunk.tcl``, which finds the pins by query after placement, before the tree builder takes the port's net.
+``clk_core`` reaches the four partitions through a trunk of its own and the top's own registers through the tree builder's tree. The trunk is a balanced tree of nine ``sg13g2_buf_16`` along the strip, 24 um above the partitions' clock pins: a root buffer at the clock port, a repeater on the run of about 1,600 um from the root to a centre buffer midway between the pins of ``u_part1`` and ``u_part2``, a branch buffer midway between each outer pair and a leaf buffer above each pin. Without the repeater the centre's input read 0.27 ns of transition at the slow corner, over the clock limit (section Design rules). Every partition pin is reached through the same cells and the same lengths of wire (1,251 um from the centre to a branch and 625 um from a branch to a leaf), so their skew does not move with the corner. The trunk is built by ``flow/meb_top.trunk.tcl``, which finds the pins by query after placement, before the tree builder takes the port's net.
 
 A partition's registers sit about 1.8 ns behind its pin at the slow corner and 0.7 ns at the fast corner. The mean ``clk_core`` arrival at the partitions' registers and the mean arrival at the top's own registers must differ by at most 0.15 ns in the final layout, at the slow corner (latest arrivals) and at the fast corner (earliest arrivals). The bound is the clock tree's skew target, and it keeps the crossing paths between the two groups of registers within the hold margins that each level keeps for itself. It is measured flat, with the netlists of both levels and their parasitics joined at the partition pins, by ``scripts/trunk_offset.tcl`` (``make trunk-offset``).
 
@@ -485,7 +485,7 @@ The top's gates are listed in the next section. Only logic that must see work ar
 
 Layout builds the branch to the registers on a partition's ungated tree itself (``flow/meb_part.free_branch.tcl``). They must see the edge when the registers behind the gates do, about 1.8 ns after the clock pin, and the tree builder balanced them with chains on the ungated tree whose size changed from one layout to the next, between 16 and 47 cells with those ahead of the root gates, and moved the idle share with it. The registers leave the clock pin's net before the tree is built and get a chain of delay cells from the pin and a leaf buffer for each eight of them. The chain holds as many delay cells, and then smaller trim cells, as bring the mean arrival at these registers nearest the mean arrival at the other registers at the slow and the fast corner, so its size follows the tree's latency alone. The tree is built of buffers only, since in layouts whose rows had room the tree builder met its leaf slew with pairs of small inverters, which count two cells where a buffer counts one.
 
-The root gates take the clock at the pin, and the delay that balances their branches is behind them. The tree builder balances a shallow gated branch against the deep ones with a chain of buffers ahead of its gate, and such a chain toggles in every cycle, idle or not. Once the tree is built, layout (``flow/meb_part.gate_taps.tcl``) moves each root gate to the earliest point of the ungated tree at which its enable keeps 0.5 ns of setup slack and which is no later than where the tree builder put it: the clock pin, or a net of the free branch's delay chain. It then puts a buffer and delay cells between the gate and its branch until the branch's mean arrival is back where it was at both corners, and removes the chain buffers that are left without loads. The five gates that synthesis inserted for the configuration input registers take the clock from the free branch's chain through a buffer of their own, since their enable comes from ``cfg_valid`` within the input budget. Every other root gate sits on the pin, eight of them behind one buffer for the kit's fanout limit. The delay behind a gate toggles only while the gate is open.
+The root gates take the clock at the pin, and the delay that balances their branches is behind them. The tree builder balances a shallow gated branch against the deep ones with a chain of buffers ahead of its gate, and such a chain toggles in every cycle, idle or not. Once the tree is built, layout (``flow/meb_part.gate_taps.tcl``) moves each root gate to the earliest point of the ungated tree at which its enable keeps 0.5 ns of setup slack and which is no later than where the tree builder put it: the clock pin, or a net of the free branch's delay chain. It then puts a buffer and delay cells between the gate and its branch until the branch's mean arrival is back where it was at both corners, and removes the chain buffers that are left without loads. The five gates that synthesis inserted for the configuration input registers take the clock from the free branch's chain through a buffer of their own, since their enable comes from ``cfg_valid`` within the input budget. Every other root gate sits on the pin, and eight of the moved ones share one buffer there for the kit's fanout limit. The gates on the chain load it, so the free branch's last trim cell is then taken out or replaced by a finer one as long as that brings its registers closer to the others. The delay behind a gate toggles only while the gate is open.
 
 Clock gates of the top
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -165,7 +165,7 @@ The sweeps gave the outcomes below in the runs recorded under Results.
 Results
 -------
 
-On the RTL of release 2.3 every run passes in Verilator with the RTL's assertions on (``tb/run.sh``, 20.1 s together on a loaded machine). The sign-off's bench check passes for both configurations in the release's recorded runs, the top with 16 of 16 items and the partition, tested as ``dut.u_part0`` to ``dut.u_part3``, with 14 of 14. The four-state run of the whole list (8.3 s together) and the runs ``review_a``, ``review_b``, ``protocol_a`` and ``protocol_b`` from all ones and from random start states with seeds 1 to 3 (``+verilator+rand+reset``) were made on release 2.0's RTL and not repeated since. Sign-off's ``gatesim`` check runs the bench on the final netlists from three random starts and from all ones in every recorded run.
+On the RTL of release 2.3, which release 2.4 keeps, every run passes in Verilator with the RTL's assertions on (``tb/run.sh``, 20.1 s together on a loaded machine). The sign-off's bench check passes for both configurations in release 2.4's recorded runs, the top with 16 of 16 items and the partition, tested as ``dut.u_part0`` to ``dut.u_part3``, with 14 of 14. The four-state run of the whole list (8.3 s together) and the runs ``review_a``, ``review_b``, ``protocol_a`` and ``protocol_b`` from all ones and from random start states with seeds 1 to 3 (``+verilator+rand+reset``) were made on release 2.0's RTL and not repeated since. Sign-off's ``gatesim`` check runs the bench on the final netlists from three random starts and from all ones in every recorded run.
 
 .. list-table:: Figures of ``+test=workload``
    :header-rows: 1

@@ -236,5 +236,5 @@ Not done and weaknesses
 - The top's mutant check passed its control bar with no margin (14 of 20 at 70%), and its survivors were not answered for this release. Two are in the mended logic. Survivor 11 (``meb_part_config.sv:141``, the clear of the flip bits ignoring a write in the flip's cycle) is not caught by ``tests/ecc_flip`` either: run as a bad copy it passed, because every second flip of that bench lands on a data word that another data word follows, and the write is then applied before the clear. A bench with clusters of one data word would reach it; it was not written. Survivor 104 (``ecc_test_written`` without a reset) can change nothing at the ports, by reasoning and not by proof: the marker acts only in the cycle after a flip, a flip needs an ``ECC_TEST`` write, and that write sets the marker. The others are in logic that this release did not change: 2 (a ring entry's ``filled`` bit, answered in the Mutants section), 20 (``merge_wr_rst_n`` without ``rst_core_core_n``, which the copy ``rst_up_core_n`` already holds low outside test mode, since the core reset clears it), 24 (``reset_done``, answered there), 91 (the reader's reads ahead, answered there), 92 and 97 (the window's discard state held), 95 (a lane's assembly case) and 107 (``event_truncated`` without a reset). The partition's survivors are 7, 9, 20, 93 and 97.
 - The partition's and the top's pins moved along their north edges with the new synthesis (``doc/integration_pins_meb_part.rst`` and ``doc/integration_pins_meb_top.rst``), so a chip floorplan built on release 2.2's pin tables must take the new ones.
 - The directed tests check the event trailers and ``FRAME_COUNT`` with ``adc_data`` at zero (no clusters) and the ``ECC_TEST`` flips at the bank write port only, with the events rejected, so the reader's correction of the flipped words is not checked there. The core release test models a first stage that resolves late, never early.
-- ``make capture-test`` fails at the top: ``FAIL capture meb_top: at 0 3554 seen, 0 proved, 0 neither; at 1 3488 seen, 65 proved, 1 neither; of 3554 gates, 2048 random and 84 targeted patterns`` (``scripts/capture_test.py`` with 12 threads, the first run having been stopped to give it more). The gate is ``clockgate$_4`` at 1, which synthesis inserted in this release for four of the framer's idle-count registers (``u_framer.idle_left``, plain registers in release 2.2): ``enable at 0 with its clock running in 79 plain captures, and no known captured value changed``. A targeted pattern written from the redundancy proof's counterexample (``--clock clk_up --repeat 8 --serial``) did not see it when run alone (``--patterns 0``) and was not kept. The partition's gates were all seen or proved.
+- ``make capture-test`` fails at the top: ``FAIL capture meb_top: at 0 3554 seen, 0 proved, 0 neither; at 1 3488 seen, 65 proved, 1 neither; of 3554 gates, 2048 random and 84 targeted patterns`` (``scripts/capture_test.py`` with 12 threads, the first run having been stopped to give it more). The gate is ``clockgate$_4`` at 1, which synthesis inserted in this release for four of the framer's idle-count registers (``u_framer.idle_left``, plain registers in release 2.2): ``enable at 0 with its clock running in 79 plain captures, and no known captured value changed``. A targeted pattern written from the redundancy proof's counterexample (``--clock clk_up --repeat 8 --serial``) did not see it when run alone (``--patterns 0``) and was not kept. That run ran no pattern at all, since with no random pattern the script ran no round; ``runs/025`` records the mend and the pattern seeing the gate. The partition's gates were all seen or proved.
 - G20 stays open, and ``reset_crossings`` stays in ``signoff/pending``: signoff 1.6d's help still lists reset-domain crossings as not judged. The new release registers are cleared by ``rst_core_n`` and take the synchronizer's output as data; ``make check-reset-crossings`` passes on them (0 of 8 path groups unprotected at the top).

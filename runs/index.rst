@@ -192,6 +192,26 @@ Partition ``meb_part``
      - 0
      - not read
      - -
+   * - 025
+     - root gates at the pin with their delay behind them, first layout (not kept: the window gate behind the fanout buffer, idle share 14.4% to 14.6%)
+     - hold ECO, final
+     - +0.676 / 0
+     - +0.097
+     - +0.686 / +0.051
+     - -
+     - 0
+     - 533,069
+     - 52.08%
+   * - 025
+     - release 2.4: root gates at the pin with their delay behind them, the window gate left on the pin, the free branch trimmed again (idle share 14.4% to 14.5%)
+     - hold ECO, final
+     - +0.771 / 0
+     - +0.093
+     - +0.774 / +0.092
+     - -
+     - 0
+     - 532,510
+     - 52.06%
 
 
 Top ``meb_top``
@@ -381,6 +401,16 @@ Top ``meb_top``
      - 0
      - 176,987
      - 87.67%
+   * - 025
+     - release 2.4 on its partition, a repeater on the trunk from the port to its centre
+     - hold ECO, final
+     - +1.076 / 0
+     - +0.084
+     - +1.166 / +0.084
+     - -
+     - 0
+     - 177,437
+     - 87.67%
 
 
 The top's utilization counts the four partitions as macros, so it is only reported.
@@ -545,5 +575,13 @@ Sign-off runs
      - the layouts of ``runs/024``, built in the project's build folder
      - all, ``--record``, the top's run started after the partition's had ended
      - SIGNOFF OPEN at both levels: the partition's goals (placed cells, cell area) open and 28 checks passed, the top's ``levels`` open and 29 passed (024)
+   * - ``meb_part`` and ``meb_top``, first layout of release 2.4's flow
+     - the layouts of commit ``1e2db7d``, replaced before the release (``runs/025``)
+     - all, ``--record``, the top's run started after the partition's had ended
+     - SIGNOFF OPEN at both levels, the same open checks; its figures in ``runs/signoff.csv`` were overwritten by the release's runs
+   * - ``meb_part`` and ``meb_top``, release 2.4
+     - the layouts of ``runs/025``, built in the project's build folder
+     - all, ``--record``, the top's run started after the partition's had ended
+     - SIGNOFF OPEN at both levels: the partition's goals (placed cells, cell area) open and 28 checks passed, the top's ``levels`` open and 29 passed (025)
 
-The sign-off folders are ``build/signoff_runs/RUN``. ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the whole runs on release 2.3's layouts. A run of the timing and layout groups took 5 to 10 minutes on the shared machine. The flow itself took about 90 s for the partition and 90 s for the top, from the floorplan to the GDS and views, with four to eight threads.
+The sign-off folders are ``build/signoff_runs/RUN``. ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the figures of the whole runs on release 2.4's layouts. A run of the timing and layout groups took 5 to 10 minutes on the shared machine. The flow itself took about 90 s for the partition and 90 s for the top, from the floorplan to the GDS and views, with four to eight threads.
