@@ -6,7 +6,7 @@ Cunner-MEB has three clocks, two levels and one data path. ADC samples enter eac
 Conventions
 -----------
 
-A cycle is a rising edge of the clock named for the port. A pulse is high for exactly one cycle. Bit 0 is the least significant. Register bits that a table does not name are reserved. A value in a reserved field is written as zero and ignored on input. All resets are active low. A reset is asserted asynchronously in its own clock domain and released there through a two-stage synchronizer. Another domain that it reaches sees it through a synchronized copy, which asserts and releases at that domain's clock edges.
+A cycle is a rising edge of the clock named for the port. A pulse is high for exactly one cycle. Bit 0 is the least significant. Register bits that a table does not name are reserved. A value in a reserved field is written as zero and ignored on input. All resets are active low. A reset is asserted asynchronously in its own clock domain and released there through a synchronizer, at the edges that section `Resets`_ gives. Another domain that it reaches sees it through a synchronized copy, which asserts and releases at that domain's clock edges.
 
 Top ports
 ---------
@@ -522,7 +522,7 @@ All partition ports are on ``clk_core``. Every functional input except ``adc_dat
 Resets
 ------
 
-Each clock domain has its own reset input. A reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. A reset of one domain also clears the far side of every FIFO that the domain shares, through a synchronized copy of that reset in the far domain, so that both pointers restart together. The copy asserts and releases two edges of the far clock after the reset input changes, or three where the change falls within the first edge's setup window, so the far side keeps working for up to three of its edges after the reset is asserted. No port accepts a transfer while the logic behind it is in reset.
+Each clock domain has its own reset input. A reset is asserted asynchronously and released through a two-stage synchronizer in its own domain. ``rst_core_n`` then passes a release register, so the ``clk_core`` domain leaves reset at the third ``clk_core`` edge after ``rst_core_n`` rises, or the fourth where the rise falls within the first edge's setup window, and takes an ADC frame from the next edge. A reset of one domain also clears the far side of every FIFO that the domain shares, through a synchronized copy of that reset in the far domain, so that both pointers restart together. The copy asserts and releases two edges of the far clock after the reset input changes, or three where the change falls within the first edge's setup window, so the far side keeps working for up to three of its edges after the reset is asserted. No port accepts a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
